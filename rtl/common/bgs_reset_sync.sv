@@ -1,0 +1,21 @@
+// Reset synchronizer, bypassed in test mode
+module bgs_reset_sync (
+  input  logic clk,
+  input  logic reset_in_n,
+  input  logic test_mode,
+  output logic reset_out_n
+);
+
+  // The kit's scan flops have no reset, so the reset is sampled like data and leaves
+  // the synchronizer one clock edge after two flops. These flops stay off the chains.
+  logic stage1_n;
+  logic stage2_n;
+
+  always_ff @(posedge clk) begin
+    stage1_n <= reset_in_n;
+    stage2_n <= stage1_n;
+  end
+
+  assign reset_out_n = test_mode ? reset_in_n : stage2_n;
+
+endmodule
