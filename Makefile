@@ -1,0 +1,124 @@
+# Zebulon-BGS implementation flow
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+THREADS ?= 6
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM)/lib/NLDM
+
+include tools/tools.mk
+
+# libraries
+# SS corner, RVT and LVT. The macros' views come last.
+STD_LIBS := $(sort $(foreach vt,RVT LVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(filter-out %250407.lib.gz,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))))
+LANE_MACROS := fakeram_256x64
+TOP_MACROS := fakeram_256x128 fakeram7_64x256
+
+# sources
+COMMON_RTL := rtl/common/bgs_pkg.sv $(filter-out rtl/common/bgs_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+LANE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv))
+TOP_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv))
+FLOW_LIB := flow/lib/flow.tcl flow/lib/scan_swap.tcl
+
+LANE := build/bgs_lane
+TOP := build/bgs_top
+
+# Content stamps: a stamp file is rewritten only when the hash of its inputs changes, so a
+# stage reruns on a changed input and never on a touched one.
+# $(call stamp,STAMP,FILES,TEXT)
+stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } > $(1).new && \
+  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+.PHONY: all lane-synth lane-floorplan lane-pdn lane-place lane-abstract top-synth top-floorplan \
+  top-pdn top-place ci-flow clean-flow FORCE
+
+all: lane-place top-place
+
+# bgs_lane
+lane-synth: $(LANE)/synth.v
+lane-floorplan: $(LANE)/floorplan.odb
+lane-pdn: $(LANE)/pdn.odb
+lane-place: $(LANE)/place.odb $(LANE)/place.png
+lane-abstract: $(LANE)/bgs_lane.lef $(LANE)/bgs_lane.lib
+
+$(LANE)/synth.stamp: FORCE
+	@$(call stamp,$@,$(LANE_RTL) tools/synth.tcl constraints/bgs_lane.func.sdc,$(STD_LIBS) $(TOOL_VERSIONS))
+
+$(LANE)/synth.v: $(LANE)/synth.stamp
+	$(call synthesize,bgs_lane,constraints/bgs_lane.func.sdc,$(LANE_RTL),\
+	  $(STD_LIBS) $(LIB_DIR)/fakeram_256x64.lib,,$(LANE))
+	@grep -E '^(cells|registers|area|worst slack)' $(LANE)/synth.results.rpt
+
+$(LANE)/floorplan.stamp: $(LANE)/synth.v FORCE
+	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_lane/setup.tcl flow/bgs_lane/floorplan.tcl constraints/bgs_lane.func.sdc)
+
+$(LANE)/pdn.stamp: $(LANE)/floorplan.odb FORCE
+	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_lane/setup.tcl flow/bgs_lane/pdn.tcl)
+
+$(LANE)/place.stamp: $(LANE)/pdn.odb FORCE
+	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_lane/setup.tcl flow/bgs_lane/place.tcl constraints/bgs_lane.func.sdc)
+
+$(LANE)/abstract.stamp: $(LANE)/place.odb FORCE
+	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_lane/setup.tcl flow/bgs_lane/abstract.tcl constraints/bgs_lane.func.sdc)
+
+$(LANE)/%.odb: $(LANE)/%.stamp
+	$(call layout,bgs_lane,$*,constraints/bgs_lane.func.sdc,$(abspath $(LANE)/synth.v),$(LANE))
+
+$(LANE)/netlist.v: $(LANE)/place.odb
+	$(call layout,bgs_lane,netlist,constraints/bgs_lane.func.sdc,,$(LANE))
+
+# The lane's abstract is written from an SDC without the driving cell, which would otherwise
+# be counted into every arc of the timing model.
+$(LANE)/abstract.sdc: constraints/bgs_lane.func.sdc
+	grep -v '^set_driving_cell' $< > $@
+
+$(LANE)/bgs_lane.lef $(LANE)/bgs_lane.lib &: $(LANE)/abstract.stamp $(LANE)/abstract.sdc
+	$(call layout,bgs_lane,abstract,$(abspath $(LANE)/abstract.sdc),,$(LANE))
+
+$(LANE)/place.png: $(LANE)/place.def
+	$(call picture,$<,$(PLATFORM)/lef/fakeram_256x64.lef,$@,0.1)
+
+$(LANE)/place.def: $(LANE)/place.odb
+
+# bgs_top
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/floorplan.odb
+top-pdn: $(TOP)/pdn.odb
+top-place: $(TOP)/place.odb $(TOP)/place.png
+
+# The lane is a black box in the top's synthesis; its ports come from its RTL.
+$(TOP)/synth.stamp: FORCE
+	@$(call stamp,$@,$(TOP_RTL) rtl/lane/bgs_lane.sv tools/synth.tcl constraints/bgs_top.func.sdc,$(STD_LIBS) $(TOOL_VERSIONS))
+
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	$(call synthesize,bgs_top,constraints/bgs_top.func.sdc,$(TOP_RTL) rtl/lane/bgs_lane.sv,\
+	  $(STD_LIBS) $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib),bgs_lane,$(TOP))
+	@grep -E '^(cells|registers|area|worst slack)' $(TOP)/synth.results.rpt
+
+$(TOP)/floorplan.stamp: $(TOP)/synth.v $(LANE)/bgs_lane.lef $(LANE)/bgs_lane.lib FORCE
+	@$(call stamp,$@,$(TOP)/synth.v $(LANE)/bgs_lane.lef $(LANE)/bgs_lane.lib $(FLOW_LIB) flow/bgs_top/setup.tcl flow/bgs_top/floorplan.tcl constraints/bgs_top.func.sdc)
+
+$(TOP)/pdn.stamp: $(TOP)/floorplan.odb FORCE
+	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_top/setup.tcl flow/bgs_top/pdn.tcl)
+
+$(TOP)/place.stamp: $(TOP)/pdn.odb FORCE
+	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_top/setup.tcl flow/bgs_top/place.tcl constraints/bgs_top.func.sdc)
+
+$(TOP)/%.odb: $(TOP)/%.stamp
+	$(call layout,bgs_top,$*,constraints/bgs_top.func.sdc,$(abspath $(TOP)/synth.v),$(TOP))
+
+$(TOP)/place.def: $(TOP)/place.odb
+
+$(TOP)/place.png: $(TOP)/place.def
+	$(call picture,$<,$(foreach macro,$(TOP_MACROS),$(PLATFORM)/lef/$(macro).lef) $(abspath $(LANE)/bgs_lane.lef),$@,0.25)
+
+# CI: the lane through placement with all flow checks, then the netlist for the
+# equivalence check
+ci-flow: $(LANE)/place.odb $(LANE)/netlist.v
+	@cat $(LANE)/place.figures
+
+clean-flow:
+	rm -rf $(LANE) $(TOP)

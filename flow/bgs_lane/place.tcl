@@ -1,0 +1,40 @@
+# bgs_lane pins and placement
+
+source flow/lib/flow.tcl
+source flow/$level/setup.tcl
+
+read_libraries $macro_lefs $macro_libs
+open_stage pdn
+
+# pins
+# Every signal pin is on the north edge, the port edge. The clock enters at its middle.
+set block [ord::get_db_block]
+set signal_pins [lmap bterm [$block getBTerms] {
+  expr {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] eq "clk" ? [continue] : [$bterm getName]}
+}]
+set die [$block getDieArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set_io_pin_constraint -pin_names $signal_pins -region top:*
+set_io_pin_constraint -pin_names clk -region top:[expr {$middle - 2}]-[expr {$middle + 2}]
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 1 -min_distance_in_tracks
+
+# global placement
+global_placement -timing_driven -density 0.65
+
+# repair and legalization
+# scan_en is held by case analysis, so its net is buffered only on request.
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+check_placement -verbose
+
+# checks and reports
+estimate_parasitics -placement
+check_constraints place
+check_macros $macro_orients
+check_supply place
+report_stage_timing place
+run_hook place_reports
+report_design_area
+save_stage place

@@ -1,0 +1,268 @@
+# Shared steps of the layout flow
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set level $::env(FLOW_LEVEL)
+set out_dir $::env(FLOW_OUT)
+
+set_thread_count $::env(FLOW_THREADS)
+
+# names that match nothing
+# A constraint or query whose pattern finds no object stops the run instead of leaving a
+# warning behind.
+foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  if {[info commands ::flow_raw_$query] eq ""} {
+    rename $query ::flow_raw_$query
+    proc $query {args} [string map [list QUERY $query] {
+      set found [::flow_raw_QUERY {*}$args]
+      if {![llength $found]} {
+        error "QUERY $args matches nothing"
+      }
+      return $found
+    }]
+  }
+}
+
+# libraries
+proc read_libraries {macro_lefs macro_libs} {
+  global platform
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+  foreach lib [standard_libraries] {
+    read_liberty $lib
+  }
+  foreach lib $macro_libs {
+    read_liberty $lib
+  }
+}
+
+# SS corner, RVT and LVT
+proc standard_libraries {} {
+  global platform
+  set found {}
+  foreach vt {RVT LVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      lappend found {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2201*.lib* \
+                            $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2111*.lib*]
+    }
+  }
+  return [lsort -unique $found]
+}
+
+proc read_constraints {} {
+  global platform
+  read_sdc $::env(FLOW_SDC)
+  source $platform/setRC.tcl
+  # The platform's clock wire value is M5's times 2.7, so clocks are estimated on M5.
+  set_wire_rc -clock -layer M5
+}
+
+proc dont_use_cells {} {
+  set_dont_use {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7* ICGx*DC_*}
+}
+
+# stage database and DEF
+proc save_stage {stage} {
+  global out_dir
+  write_db $out_dir/$stage.odb
+  write_def $out_dir/$stage.def
+}
+
+proc open_stage {stage} {
+  global out_dir
+  read_db $out_dir/$stage.odb
+  read_constraints
+  dont_use_cells
+}
+
+# Tool-specific reports live outside the flow and are sourced when the make include names
+# their folder.
+proc run_hook {name} {
+  if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
+    uplevel #0 [list source $::env(FLOW_HOOKS)/$name.tcl]
+  }
+}
+
+# checks
+proc fail {message} {
+  puts "FLOW-FAIL: $message"
+  error $message
+}
+
+proc check_constraints {stage} {
+  global out_dir
+  set report $out_dir/$stage.check_setup.rpt
+  check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock \
+    -multiple_clock -loops -generated_clocks > $report
+  set handle [open $report]
+  set lines [split [string trim [read $handle]] \n]
+  close $handle
+
+  # Until the chains are stitched, the scan inputs of the swapped flops are open and are
+  # the only endpoints left out of the check.
+  set open_scan_inputs 0
+  set gaps {}
+  foreach line $lines {
+    if {[regexp {^\s*(\S+)/SI$} $line -> flop] && [is_open_scan_input $flop]} {
+      incr open_scan_inputs
+    } elseif {![regexp {^Warning: There are \d+ unconstrained endpoints\.$} $line] && $line ne ""} {
+      lappend gaps $line
+    }
+  }
+  set unconstrained [regexp -all -line {^\s+\S+$} [join $gaps \n]]
+  if {$open_scan_inputs} {
+    puts "$stage: $open_scan_inputs scan inputs are open until the chains are stitched"
+  }
+  if {[llength $gaps]} {
+    puts [join $gaps \n]
+    fail "$stage: constraints leave gaps ($unconstrained pins listed), see $report"
+  }
+}
+
+proc is_open_scan_input {flop} {
+  set inst [[ord::get_db_block] findInst $flop]
+  if {$inst eq "NULL"} { return 0 }
+  set pin [$inst findITerm SI]
+  return [expr {$pin ne "NULL" && [$pin getNet] eq "NULL"}]
+}
+
+# Every macro is fixed, inside the die, in one of its allowed orientations and clear of
+# the others.
+proc check_macros {allowed} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      fail "macro $name is [$inst getPlacementStatus], not fixed"
+    }
+    set box [$inst getBBox]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      fail "macro $name lies outside the die"
+    }
+    if {![inside_die $corners]} {
+      fail "macro $name lies outside the die outline"
+    }
+    set orient [$inst getOrient]
+    set wanted [dict get $allowed [$master getName]]
+    if {$orient ni $wanted} {
+      fail "macro $name is $orient, allowed: $wanted"
+    }
+    foreach {other other_box} $boxes {
+      lassign $other_box x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        fail "macros $name and $other overlap"
+      }
+    }
+    lappend boxes $name $corners
+  }
+  puts "macros: [expr {[llength $boxes] / 2}] checked"
+}
+
+# A box lies inside the die polygon when its four corners do (the outlines here are
+# rectilinear and convex at every notch corner that a macro could reach).
+proc inside_die {corners} {
+  set polygon [die_polygon]
+  if {![llength $polygon]} { return 1 }
+  lassign $corners x0 y0 x1 y1
+  foreach {x y} [list $x0 $y0 $x1 $y0 $x1 $y1 $x0 $y1] {
+    if {![point_in_polygon $x $y $polygon]} { return 0 }
+  }
+  return 1
+}
+
+proc die_polygon {} {
+  global die_outline
+  if {![info exists die_outline]} { return {} }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [lmap value $die_outline { expr {round($value * $dbu)} }]
+}
+
+# Points on the boundary count as inside.
+proc point_in_polygon {x y polygon} {
+  set count [expr {[llength $polygon] / 2}]
+  set inside 0
+  for {set i 0; set j [expr {$count - 1}]} {$i < $count} {set j $i; incr i} {
+    lassign [lrange $polygon [expr {2 * $i}] [expr {2 * $i + 1}]] xi yi
+    lassign [lrange $polygon [expr {2 * $j}] [expr {2 * $j + 1}]] xj yj
+    if {$xi == $xj && $x == $xi && $y >= min($yi, $yj) && $y <= max($yi, $yj)} { return 1 }
+    if {$yi == $yj && $y == $yi && $x >= min($xi, $xj) && $x <= max($xi, $xj)} { return 1 }
+    if {($yi > $y) != ($yj > $y)} {
+      set cross [expr {double($xj - $xi) * ($y - $yi) / ($yj - $yi) + $xi}]
+      if {$x < $cross} { set inside [expr {!$inside}] }
+    }
+  }
+  return $inside
+}
+
+# Every supply pin of every instance is on a net, and the grid of each net is joined.
+proc check_supply {stage} {
+  global out_dir
+  set block [ord::get_db_block]
+  set loose 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL"} {
+        incr loose
+        if {$loose <= 10} { puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]" }
+      }
+    }
+  }
+  if {$loose} {
+    fail "$stage: $loose supply pins are unconnected"
+  }
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net -error_file $out_dir/$stage.$net.grid.rpt} message]} {
+      fail "$stage: grid of $net is not joined: $message"
+    }
+  }
+}
+
+# timing at the SS corner
+proc report_stage_timing {stage} {
+  global out_dir
+  set report $out_dir/$stage.timing.rpt
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $report
+  report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+  report_wns -digits 1 >> $report
+  report_tns -digits 1 >> $report
+  set wns [worst_slack -max]
+  set tns [total_negative_slack -max]
+  puts [format "%s: worst setup slack %.1f ps, total negative %.1f ps" $stage $wns $tns]
+  set handle [open $out_dir/$stage.figures w]
+  puts $handle [format "wns_ps %.1f\ntns_ps %.1f\ncells %d\nutilization %.3f" $wns $tns \
+    [llength [[ord::get_db_block] getInsts]] [core_utilization]]
+  close $handle
+  return $wns
+}
+
+# standard-cell area over the core less the macros
+proc core_utilization {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set cells 0.0
+  set macros 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } else {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  set core [expr {[[$block getCoreArea] area] / double($dbu) / $dbu}]
+  if {[info exists ::core_outline_area]} { set core $::core_outline_area }
+  return [expr {$cells / ($core - $macros)}]
+}
