@@ -1,0 +1,27 @@
+# Tool invocations of the flow, included by the Makefile
+
+GATESYN  ?= gatesyn
+LAYPNR   ?= laypnr
+OPENROAD ?= openroad
+
+TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1 | head -1; $(LAYPNR) --version 2>&1 | head -1; $(OPENROAD) -version 2>&1 | head -1)
+
+# Runs a command into a log and shows the log's end when it fails.
+# $(call logged,LOG,COMMAND)
+logged = { $(2); } > $(1) 2>&1 || { tail -40 $(1); echo "failed, see $(1)"; exit 1; }
+
+# $(call synthesize,TOP,SDC,RTL,LIBS,BLACKBOXES,OUT_DIR)
+synthesize = $(call logged,$(6)/synth.log,\
+  SYNTH_TOP='$(1)' SYNTH_SDC='$(2)' SYNTH_RTL='$(3)' SYNTH_LIBS='$(4)' SYNTH_BLACKBOX='$(5)' \
+  SYNTH_OUT='$(6)' SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl)
+
+# $(call layout,LEVEL,STAGE,SDC,NETLIST,OUT_DIR)
+layout = $(call logged,$(5)/$(2).log,\
+  FLOW_HOOKS=tools/hooks FLOW_LEVEL=$(1) FLOW_SDC='$(3)' FLOW_NETLIST='$(4)' FLOW_OUT='$(5)' FLOW_THREADS=$(THREADS) \
+  $(LAYPNR) -exit flow/$(1)/$(2).tcl)
+
+# $(call picture,DEF,LEFS,PNG,MICRONS_PER_PIXEL)
+picture = $(call logged,$(basename $(3)).picture.log,\
+  mkdir -p -m 700 $(abspath build)/.runtime && QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath build)/.runtime \
+  PICTURE_DEF='$(1)' PICTURE_LEFS='$(2)' PICTURE_PNG='$(3)' PICTURE_RESOLUTION=$(4) \
+  $(OPENROAD) -no_init -exit flow/lib/picture.tcl)
