@@ -1,0 +1,295 @@
+// Read side of one lane: burst planning, R write queue, read-ahead buffer and model port.
+// At a frame start we count the frame's models (WIDTH x HEIGHT, shift-and-add over twelve
+// cycles) and then ask for 8-beat bursts while the buffer can hold every outstanding beat.
+// R beats wait in an eight-entry queue and enter the buffer in cycles that the lane's
+// reads leave free. A cut lowers the frame's model limit to the models of the pixels
+// already passed. Once the limit has been delivered we drop every later beat and buffered
+// model, and the lane is drained when the last beat has landed and every credit is back.
+module bgs_top_rd_lane
+  import bgs_pkg::*;
+(
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           scan_en,
+
+  input  logic           frame_start,
+  input  logic           frame_cut,
+  input  logic [23:0]    cut_models,
+  input  logic           frame_init,
+  input  logic [31:0]    frame_base,
+  input  logic [11:0]    frame_width,
+  input  logic [11:0]    frame_height,
+  output logic           idle,
+
+  output logic           request,
+  output logic [31:0]    request_address,
+  output logic [2:0]     request_length,
+  input  logic           grant,
+
+  input  logic           beat_valid,
+  input  logic [255:0]   beat_data,
+  output logic [3:0]     queue_count,
+
+  output logic           lane_mdl_valid,
+  output logic [255:0]   lane_mdl_data,
+  input  logic           lane_mdl_credit
+);
+
+  typedef enum logic [1:0] {
+    ST_IDLE,
+    ST_COUNT,
+    ST_READ,
+    ST_DRAIN
+  } state_t;
+
+  localparam int BUFFER_MODELS = 256;
+  localparam int BURST = 8;
+
+  state_t      state;
+  logic [23:0] multiplicand;
+  logic [11:0] multiplier;
+  logic [3:0]  count_steps;
+  logic [23:0] remaining;
+  logic [23:0] limit;
+  logic [23:0] issued;
+  logic [23:0] delivered;
+  logic        limit_reached;
+  logic [8:0]  reserved;
+  logic [8:0]  outstanding;
+  logic [2:0]  credits;
+  logic        credit_q;
+  logic [8:0]  buffer_count;
+  logic [7:0]  write_ptr;
+  logic [7:0]  read_ptr;
+  logic        lane_read;
+  logic        buffer_write;
+  logic        queue_pop;
+  logic [3:0]  grant_models;
+  logic        drained;
+
+  always_ff @(posedge clk) begin
+    credit_q <= lane_mdl_credit;
+  end
+
+  assign grant_models = {1'b0, request_length} + 4'd1;
+  assign limit_reached = delivered >= limit;
+  assign drained = (outstanding == 9'd0) && (queue_count == 4'd0) &&
+                   (credits == 3'(MDL_RD_CREDITS));
+
+  // Frame state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= ST_IDLE;
+      remaining <= 24'd0;
+      limit <= 24'd0;
+      count_steps <= 4'd0;
+    end else begin
+      case (state)
+        ST_IDLE: begin
+          if (frame_start && !frame_init) begin
+            state <= ST_COUNT;
+            limit <= 24'd0;
+            count_steps <= 4'd0;
+          end
+        end
+        ST_COUNT: begin
+          if (frame_cut) begin
+            state <= ST_READ;
+            limit <= cut_models;
+            remaining <= cut_models;
+          end else if (count_steps == 4'd12) begin
+            state <= ST_READ;
+            remaining <= limit;
+          end else begin
+            if (multiplier[0]) begin
+              limit <= limit + multiplicand;
+            end
+            count_steps <= count_steps + 4'd1;
+          end
+        end
+        ST_READ: begin
+          if (frame_cut) begin
+            limit <= cut_models;
+            remaining <= (cut_models > issued) ? cut_models - issued : 24'd0;
+          end else if (limit_reached) begin
+            state <= ST_DRAIN;
+          end else if (grant) begin
+            remaining <= remaining - 24'(grant_models);
+          end
+        end
+        default: begin
+          if (drained) begin
+            state <= ST_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_start) begin
+      issued <= 24'd0;
+    end else if (grant) begin
+      issued <= issued + 24'(grant_models);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_start) begin
+      delivered <= 24'd0;
+    end else if (lane_read) begin
+      delivered <= delivered + 24'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_start) begin
+      multiplicand <= 24'(frame_width);
+      multiplier <= frame_height;
+    end else begin
+      multiplicand <= multiplicand << 1;
+      multiplier <= multiplier >> 1;
+    end
+  end
+
+  assign idle = state == ST_IDLE;
+
+  // Burst requests
+  // The request is registered and falls in the cycle after a grant, so the next one is
+  // formed from the updated counts.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+    end else begin
+      request <= (state == ST_READ) && !frame_cut && !grant && (remaining != 24'd0) &&
+                 (reserved <= 9'(BUFFER_MODELS - BURST));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!grant) begin
+      request_length <= (remaining >= 24'(BURST)) ? 3'(BURST - 1) : 3'(remaining - 24'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_start) begin
+      request_address <= frame_base;
+    end else if (grant) begin
+      request_address <= request_address + 32'd1;
+    end
+  end
+
+  // Beat accounting
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_start) begin
+      reserved <= 9'd0;
+      outstanding <= 9'd0;
+    end else begin
+      reserved <= reserved + (grant ? 9'(grant_models) : 9'd0) - 9'(lane_read);
+      outstanding <= outstanding + (grant ? 9'(grant_models) : 9'd0) - 9'(beat_valid);
+    end
+  end
+
+  // R write queue
+  logic [255:0] queue_head;
+
+  bgs_top_queue #(
+    .WIDTH (256),
+    .DEPTH (8)
+  ) u_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .push      (beat_valid),
+    .push_data (beat_data),
+    .pop       (queue_pop),
+    .head      (queue_head),
+    .count     (queue_count)
+  );
+
+  // Buffer port
+  // The lane's read wins the port. In a drain the queue empties without writing.
+  assign lane_read = (state == ST_READ) && !limit_reached && (buffer_count != 9'd0) &&
+                     (credits != 3'd0);
+  assign buffer_write = (state == ST_READ) && (queue_count != 4'd0) && !lane_read;
+  assign queue_pop = buffer_write || ((state != ST_READ) && (queue_count != 4'd0));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_start) begin
+      write_ptr <= 8'd0;
+      read_ptr <= 8'd0;
+      buffer_count <= 9'd0;
+    end else if (state == ST_DRAIN) begin
+      buffer_count <= 9'd0;
+    end else begin
+      if (buffer_write) begin
+        write_ptr <= write_ptr + 8'd1;
+      end
+      if (lane_read) begin
+        read_ptr <= read_ptr + 8'd1;
+      end
+      buffer_count <= buffer_count + 9'(buffer_write) - 9'(lane_read);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= 3'(MDL_RD_CREDITS);
+    end else begin
+      credits <= credits - 3'(lane_read) + 3'(credit_q);
+    end
+  end
+
+  // Read-ahead buffer
+  logic         buffer_enable;
+  logic [7:0]   buffer_address;
+  logic [255:0] buffer_rdata;
+
+  assign buffer_enable = lane_read || buffer_write;
+  assign buffer_address = lane_read ? read_ptr : write_ptr;
+
+  bgs_sram_256x128 u_buffer_lo (
+    .clk   (clk),
+    .ce    (buffer_enable),
+    .we    (buffer_write),
+    .addr  (buffer_address),
+    .wdata (queue_head[127:0]),
+    .rdata (buffer_rdata[127:0])
+  );
+
+  bgs_sram_256x128 u_buffer_hi (
+    .clk   (clk),
+    .ce    (buffer_enable),
+    .we    (buffer_write),
+    .addr  (buffer_address),
+    .wdata (queue_head[255:128]),
+    .rdata (buffer_rdata[255:128])
+  );
+
+  // Model port
+  logic read_pending;
+  logic data_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+      lane_mdl_valid <= 1'b0;
+    end else begin
+      read_pending <= lane_read;
+      lane_mdl_valid <= read_pending;
+    end
+  end
+
+  bgs_clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (read_pending),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    lane_mdl_data <= buffer_rdata;
+  end
+
+endmodule
