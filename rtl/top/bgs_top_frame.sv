@@ -94,16 +94,13 @@ module bgs_top_frame
   assign head_last = head[24];
 
   // tready is registered, so two more beats can land after it falls: the one at the pins
-  // and the one in the pin register.
-  logic [2:0] count_next;
-
-  assign count_next = count + 3'(push) - 3'(pop);
-
+  // and the one in the pin register. The pop of this cycle is left out to keep the path
+  // short; the queue drains faster than the lane takes pixels.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pix_tready <= 1'b0;
     end else begin
-      pix_tready <= count_next <= 3'(QUEUE_DEPTH - 2);
+      pix_tready <= (count + 3'(push)) <= 3'(QUEUE_DEPTH - 2);
     end
   end
 
@@ -122,6 +119,7 @@ module bgs_top_frame
   logic        drop;
   logic        row_done;
   logic        frame_full;
+  logic        last_row;
   logic        finish;
 
   assign stop = cfg_valid && cfg.stop;
@@ -135,7 +133,7 @@ module bgs_top_frame
                 ((state == ST_FIRST) || ((state == ST_RUN) && !stop && !head_user));
   assign send_cut = (state == ST_CUT) && (credits != 3'd0);
   assign row_done = pass && head_last;
-  assign frame_full = row_done && (rows + 12'd1 == frame_cfg.height);
+  assign frame_full = row_done && last_row;
   assign finish = (state == ST_WAIT) && read_idle && write_idle;
   assign pop = pass || drop;
 
@@ -146,26 +144,28 @@ module bgs_top_frame
   // Models the lane uses
   // A cut frame still needs the models of every pixel already passed: WIDTH for each
   // finished row, since short rows are completed and long rows trimmed, and one for each
-  // pixel of the open row up to WIDTH.
+  // pixel of the open row up to WIDTH. The sum takes two register stages, so the cut
+  // reaches the read side one cycle after the marker leaves.
   logic [23:0] row_base;
-  logic [11:0] column;
+  logic [11:0] row_pixels;
+  logic [11:0] row_models;
+  logic        cut_marker;
 
   always_ff @(posedge clk) begin
     if (start) begin
       row_base <= 24'd0;
-      column <= 12'd0;
+      row_pixels <= 12'd0;
     end else if (row_done) begin
       row_base <= row_base + 24'(frame_cfg.width);
-      column <= 12'd0;
-    end else if (pass && (column != frame_cfg.width)) begin
-      column <= column + 12'd1;
+      row_pixels <= 12'd0;
+    end else if (pass && !row_pixels[11]) begin
+      row_pixels <= row_pixels + 12'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state == ST_CUT) begin
-      cut_models <= row_base + 24'(column);
-    end
+    row_models <= (row_pixels < frame_cfg.width) ? row_pixels : frame_cfg.width;
+    cut_models <= row_base + 24'(row_models);
   end
 
   always_ff @(posedge clk) begin
@@ -173,18 +173,23 @@ module bgs_top_frame
       state <= ST_IDLE;
       credits <= 3'(PIX_CREDITS);
       rows <= 12'd0;
+      last_row <= 1'b0;
       frame_was_cut <= 1'b0;
       frame_start <= 1'b0;
+      cut_marker <= 1'b0;
       frame_cut <= 1'b0;
     end else begin
       frame_start <= start;
-      frame_cut <= send_cut;
+      cut_marker <= send_cut;
+      frame_cut <= cut_marker;
       credits <= credits - 3'(pass || send_cut) + 3'(credit_q);
 
       if (start) begin
         rows <= 12'd0;
+        last_row <= cfg.height == 12'd1;
       end else if (row_done) begin
         rows <= rows + 12'd1;
+        last_row <= rows + 12'd2 == frame_cfg.height;
       end
 
       case (state)

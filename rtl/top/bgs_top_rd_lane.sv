@@ -49,11 +49,13 @@ module bgs_top_rd_lane
   logic [23:0] multiplicand;
   logic [11:0] multiplier;
   logic [3:0]  count_steps;
-  logic [23:0] remaining;
   logic [23:0] limit;
   logic [23:0] issued;
   logic [23:0] delivered;
+  logic [23:0] unread;
   logic        limit_reached;
+  logic        granted;
+  logic [3:0]  granted_models;
   logic [8:0]  reserved;
   logic [8:0]  outstanding;
   logic [2:0]  credits;
@@ -64,23 +66,20 @@ module bgs_top_rd_lane
   logic        lane_read;
   logic        buffer_write;
   logic        queue_pop;
-  logic [3:0]  grant_models;
   logic        drained;
 
   always_ff @(posedge clk) begin
     credit_q <= lane_mdl_credit;
   end
 
-  assign grant_models = {1'b0, request_length} + 4'd1;
-  assign limit_reached = delivered >= limit;
   assign drained = (outstanding == 9'd0) && (queue_count == 4'd0) &&
                    (credits == 3'(MDL_RD_CREDITS));
 
   // Frame state
+  // The model count accumulates in limit. A cut replaces the limit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= ST_IDLE;
-      remaining <= 24'd0;
       limit <= 24'd0;
       count_steps <= 4'd0;
     end else begin
@@ -96,10 +95,8 @@ module bgs_top_rd_lane
           if (frame_cut) begin
             state <= ST_READ;
             limit <= cut_models;
-            remaining <= cut_models;
           end else if (count_steps == 4'd12) begin
             state <= ST_READ;
-            remaining <= limit;
           end else begin
             if (multiplier[0]) begin
               limit <= limit + multiplicand;
@@ -110,11 +107,8 @@ module bgs_top_rd_lane
         ST_READ: begin
           if (frame_cut) begin
             limit <= cut_models;
-            remaining <= (cut_models > issued) ? cut_models - issued : 24'd0;
           end else if (limit_reached) begin
             state <= ST_DRAIN;
-          end else if (grant) begin
-            remaining <= remaining - 24'(grant_models);
           end
         end
         default: begin
@@ -128,22 +122,6 @@ module bgs_top_rd_lane
 
   always_ff @(posedge clk) begin
     if (frame_start) begin
-      issued <= 24'd0;
-    end else if (grant) begin
-      issued <= issued + 24'(grant_models);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (frame_start) begin
-      delivered <= 24'd0;
-    end else if (lane_read) begin
-      delivered <= delivered + 24'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (frame_start) begin
       multiplicand <= 24'(frame_width);
       multiplier <= frame_height;
     end else begin
@@ -152,31 +130,57 @@ module bgs_top_rd_lane
     end
   end
 
+  // Delivered models
+  // limit_reached is registered, so after a cut one more model than needed can go out;
+  // the lane drops it and returns its credit.
+  logic [23:0] delivered_next;
+
+  assign delivered_next = delivered + 24'd1;
+
+  always_ff @(posedge clk) begin
+    if (frame_start) begin
+      delivered <= 24'd0;
+      limit_reached <= 1'b0;
+    end else begin
+      if (lane_read) begin
+        delivered <= delivered_next;
+      end
+      limit_reached <= lane_read ? (delivered_next >= limit) : (delivered >= limit);
+    end
+  end
+
   assign idle = state == ST_IDLE;
 
   // Burst requests
-  // The request is registered and falls in the cycle after a grant, so the next one is
-  // formed from the updated counts.
+  // A grant is booked one cycle later, and the request stays low until the booking is
+  // done, so each request is formed from up-to-date counts.
+  assign unread = limit - issued;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request <= 1'b0;
+      granted <= 1'b0;
     end else begin
-      request <= (state == ST_READ) && !frame_cut && !grant && (remaining != 24'd0) &&
+      request <= (state == ST_READ) && !frame_cut && !grant && !granted && (issued < limit) &&
                  (reserved <= 9'(BUFFER_MODELS - BURST));
+      granted <= grant;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!grant) begin
-      request_length <= (remaining >= 24'(BURST)) ? 3'(BURST - 1) : 3'(remaining - 24'd1);
+      request_length <= (unread >= 24'(BURST)) ? 3'(BURST - 1) : 3'(unread - 24'd1);
     end
+    granted_models <= {1'b0, request_length} + 4'd1;
   end
 
   always_ff @(posedge clk) begin
     if (frame_start) begin
       request_address <= frame_base;
-    end else if (grant) begin
+      issued <= 24'd0;
+    end else if (granted) begin
       request_address <= request_address + 32'd1;
+      issued <= issued + 24'(granted_models);
     end
   end
 
@@ -186,8 +190,8 @@ module bgs_top_rd_lane
       reserved <= 9'd0;
       outstanding <= 9'd0;
     end else begin
-      reserved <= reserved + (grant ? 9'(grant_models) : 9'd0) - 9'(lane_read);
-      outstanding <= outstanding + (grant ? 9'(grant_models) : 9'd0) - 9'(beat_valid);
+      reserved <= reserved + (granted ? 9'(granted_models) : 9'd0) - 9'(lane_read);
+      outstanding <= outstanding + (granted ? 9'(granted_models) : 9'd0) - 9'(beat_valid);
     end
   end
 

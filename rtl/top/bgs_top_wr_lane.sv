@@ -72,10 +72,10 @@ module bgs_top_wr_lane
   logic [6:0] held_next;
   logic [2:0] allowance_taken;
   logic       give_credit;
-  logic [3:0] grant_models;
+  logic       granted;
+  logic [3:0] granted_models;
 
   assign port_free = !model_valid;
-  assign grant_models = {1'b0, request_length} + 4'd1;
   assign held_next = held + 7'(model_valid) - 7'(fetch);
   assign allowance_taken = allowance - 3'(lane_mdl_valid);
   assign give_credit = (allowance_taken != 3'(MDL_WR_CREDITS)) &&
@@ -116,15 +116,20 @@ module bgs_top_wr_lane
   logic [6:0] unassigned_next;
   logic [4:0] bursts_open;
 
-  assign unassigned_next = unassigned + 7'(model_valid) - (grant ? 7'(grant_models) : 7'd0);
+  // As on the read side, a grant is booked one cycle later and the request stays low
+  // until then.
+  assign unassigned_next = unassigned + 7'(model_valid) - (granted ? 7'(granted_models) : 7'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       unassigned <= 7'd0;
       request <= 1'b0;
+      granted <= 1'b0;
     end else begin
       unassigned <= unassigned_next;
-      request <= !grant && ((unassigned >= 7'(BURST)) || (end_seen && (unassigned != 7'd0)));
+      request <= !grant && !granted &&
+                 ((unassigned >= 7'(BURST)) || (end_seen && (unassigned != 7'd0)));
+      granted <= grant;
     end
   end
 
@@ -132,12 +137,13 @@ module bgs_top_wr_lane
     if (!grant) begin
       request_length <= (unassigned >= 7'(BURST)) ? 3'(BURST - 1) : 3'(unassigned - 7'd1);
     end
+    granted_models <= {1'b0, request_length} + 4'd1;
   end
 
   always_ff @(posedge clk) begin
     if (frame_start) begin
       request_address <= frame_base;
-    end else if (grant) begin
+    end else if (granted) begin
       request_address <= request_address + 32'd1;
     end
   end
@@ -149,7 +155,7 @@ module bgs_top_wr_lane
       bursts_open <= 5'd0;
       idle <= 1'b1;
     end else begin
-      bursts_open <= bursts_open + 5'(grant) - 5'(response);
+      bursts_open <= bursts_open + 5'(granted) - 5'(response);
       if (frame_start) begin
         idle <= 1'b0;
       end else if (end_seen && (unassigned == 7'd0) && !request && (bursts_open == 5'd0)) begin
