@@ -1,0 +1,132 @@
+// AHB-Lite master for the register block, with the one-wait-state response checks
+`timescale 1ns/1ps
+module bgs_ahb_master (
+  input  logic        hclk,
+  input  logic        hresetn,
+  output logic        hsel,
+  output logic [11:0] haddr,
+  output logic [1:0]  htrans,
+  output logic        hwrite,
+  output logic [2:0]  hsize,
+  output logic [31:0] hwdata,
+  output logic        hready,
+  input  logic        hreadyout,
+  input  logic [31:0] hrdata,
+  input  logic        hresp
+);
+
+  int errors = 0;
+  bit in_data = 0;
+  int rst_cycles = 0;
+  int run_cycles = 0;
+  bit scramble = 0;
+  bit trace = 0;
+
+  initial trace = $test$plusargs("ahb_trace");
+
+  assign hready = hreadyout;
+
+  function automatic void fail(string text);
+    errors++;
+    $display("BENCH FAIL ahb t=%0t: %s", $realtime, text);
+  endfunction
+
+  initial begin
+    hsel = 0;
+    haddr = 0;
+    htrans = 0;
+    hwrite = 0;
+    hsize = 3'd2;
+    hwdata = 0;
+  end
+
+  // Idle and reset response, sampled mid-cycle to stay clear of the transfer task's edges
+  always @(negedge hclk) begin
+    if (scramble) begin
+      rst_cycles = 0;
+      run_cycles = 0;
+    end else if (!hresetn) begin
+      if (trace)
+        $display("ahb t=%0t: hresetn low, hreadyout %b hresp %b", $realtime, hreadyout, hresp);
+      rst_cycles++;
+      run_cycles = 0;
+      if (rst_cycles > 4 && (hreadyout !== 1'b1 || hresp !== 1'b0))
+        fail("hreadyout low or hresp ERROR during hresetn");
+    end else begin
+      rst_cycles = 0;
+      run_cycles++;
+      if (trace)
+        $display("ahb t=%0t: hsel %b htrans %b haddr %03h hsize %0d | hreadyout %b hresp %b hrdata %08h",
+                 $realtime, hsel, htrans, haddr, hsize, hreadyout, hresp, hrdata);
+      if (run_cycles > 1 && !in_data && (hreadyout !== 1'b1 || hresp !== 1'b0))
+        fail("hreadyout low or hresp ERROR with no transfer in its data phase");
+    end
+  end
+
+  // Inputs change a little after the rising edge and outputs are sampled at the falling
+  // edge, so no sample races the design's flops. A transfer starts just after a rising
+  // edge and returns just after the edge that ends its data phase.
+  localparam real SKEW = 0.2;
+
+  task automatic transfer(input logic [11:0] addr, input bit write, input logic [2:0] size,
+                          input logic [31:0] wdata, output logic [31:0] rdata,
+                          output bit error);
+    #(SKEW);
+    hsel = 1;
+    htrans = 2'b10;
+    haddr = addr;
+    hwrite = write;
+    hsize = size;
+    @(posedge hclk);
+    #(SKEW);
+    in_data = 1;
+    hsel = 1'($urandom);
+    htrans = 2'b00;
+    haddr = 12'($urandom);
+    hwrite = 1'($urandom);
+    hwdata = wdata;
+    @(negedge hclk);
+    if (hreadyout !== 1'b0)
+      fail($sformatf("no wait state on the transfer to 0x%03h", addr));
+    if (hresp !== (size != 3'd2))
+      fail($sformatf("hresp %b in the first data cycle of a size-%0d transfer to 0x%03h",
+                     hresp, size, addr));
+    @(negedge hclk);
+    if (hreadyout !== 1'b1)
+      fail($sformatf("hreadyout low in the second data cycle to 0x%03h", addr));
+    if (hresp !== (size != 3'd2))
+      fail($sformatf("hresp %b in the second data cycle of a size-%0d transfer to 0x%03h",
+                     hresp, size, addr));
+    rdata = hrdata;
+    error = hresp;
+    @(posedge hclk);
+    in_data = 0;
+  endtask
+
+  // random inputs before the first reset
+  task automatic scramble_cycles(input int cycles);
+    scramble = 1;
+    repeat (cycles) begin
+      #(SKEW);
+      {hsel, haddr, htrans, hwrite, hsize, hwdata} = 51'({$urandom, $urandom});
+      @(posedge hclk);
+    end
+    #(SKEW);
+    hsel = 0;
+    htrans = 2'b00;
+    hsize = 3'd2;
+    scramble = 0;
+  endtask
+
+  task automatic write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit error;
+    transfer(addr, 1, 3'd2, data, rdata, error);
+  endtask
+
+  task automatic read(input logic [11:0] addr, output logic [31:0] data);
+    bit error;
+    transfer(addr, 0, 3'd2, 32'($urandom), data, error);
+  endtask
+
+endmodule

@@ -1,0 +1,664 @@
+// Test sequences, included in bgs_top_tb
+
+  // both resets at their minimum length from the start, ID read in the first cycle after
+  task automatic power_on();
+    clk_side_reset();
+    hclk_side_reset();
+    fork
+      release_clk_reset();
+      release_fabric_reset();
+    join
+    repeat (20)
+      @(posedge clk);
+  endtask
+
+  // one configuration per lane, regions filled with models of which some are invalid
+  task automatic configure_all(int widths[4], int heights[4], bit init);
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_cfg_t cfg = small_cfg(lane, widths[lane], heights[lane], init);
+      preload(lane, cfg.base, widths[lane] * heights[lane], 10);
+      write_lane(lane, cfg);
+    end
+  endtask
+
+  task automatic set_init_all(bit init);
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_cfg_t cfg = staged[lane];
+      cfg.init = init;
+      write_lane(lane, cfg);
+    end
+  endtask
+
+  task automatic wait_taken(int lane, longint count);
+    int cycles = 0;
+    while (taken(lane) < count && cycles < 50000) begin
+      @(posedge clk);
+      cycles++;
+    end
+    if (taken(lane) < count)
+      fail($sformatf("lane %0d took %0d pixels, waited for %0d", lane, taken(lane), count));
+  endtask
+
+  //----------------------------------------------------------------------------------------
+  // sustained four-lane workload
+  //----------------------------------------------------------------------------------------
+  task automatic test_workload();
+    int widths[4] = '{128, 128, 128, 128};
+    int heights[4] = '{8, 8, 8, 8};
+    longint total = 0;
+    longint start_cycle = 0;
+    longint end_cycle = 0;
+    longint cycle = 0;
+    longint reads = 0;
+    longint writes = 0;
+    longint stalls = 0;
+    real figure;
+
+    set_gaps(0);
+    u_sink.ready_pct = 100;
+    u_mem.ready_pct = 100;
+    u_mem.latency_min = 40;
+    u_mem.latency_max = 80;
+    power_on();
+    configure_all(widths, heights, 1);
+    commit();
+    for (int number = 0; number < 3; number++)
+      for (int lane = 0; lane < 4; lane++)
+        queue_plain(lane, number);
+    total = 3 * 4 * 128 * 8;
+
+    // steady state: from 10% to 90% of the pixels taken
+    while (end_cycle == 0 && cycle < 100000) begin
+      longint sum;
+      @(posedge clk);
+      cycle++;
+      sum = taken(0) + taken(1) + taken(2) + taken(3);
+      if (start_cycle == 0 && sum >= total / 10) begin
+        start_cycle = cycle;
+        reads = u_mem.read_beats;
+        writes = u_mem.write_beats;
+        stalls = u_mem.rready_low;
+      end
+      if (sum >= total * 9 / 10)
+        end_cycle = cycle;
+    end
+    figure = real'(total * 8 / 10) / real'(end_cycle - start_cycle);
+    $display("steady state: %0d cycles, %0d R beats, %0d W beats, rready low in %0d cycles",
+             end_cycle - start_cycle, u_mem.read_beats - reads, u_mem.write_beats - writes,
+             u_mem.rready_low - stalls);
+    $display("FIGURE pixels_per_cycle %0.3f", figure);
+    if (figure < 0.72)
+      fail($sformatf("%0.3f pixels per cycle is below the 0.72 goal", figure));
+    wait_drained();
+    check_status("after the workload");
+  endtask
+
+  //----------------------------------------------------------------------------------------
+  // back-to-back frames, odd sizes, configuration in blanking and mid-frame
+  //----------------------------------------------------------------------------------------
+  task automatic test_frames();
+    int widths[4];
+    int heights[4];
+    longint mark[4];
+    set_gaps(25);
+
+    // first frames of 16 x 4, 17 x 3 (51 models), 40 x 3 and 33 x 2
+    power_on();
+    widths = '{16, 17, 40, 33};
+    heights = '{4, 3, 3, 2};
+    configure_all(widths, heights, 0);
+    commit();
+    for (int number = 0; number < 2; number++)
+      for (int lane = 0; lane < 4; lane++)
+        queue_plain(lane, number);
+    wait_drained();
+    check_status("after the first frames");
+
+    // written in blanking: one-row frames, 24 x 2 after 17 x 3, and new thresholds
+    widths = '{16, 24, 64, 20};
+    heights = '{1, 2, 2, 3};
+    configure_all(widths, heights, 0);
+    commit();
+    for (int number = 2; number < 5; number++)
+      for (int lane = 0; lane < 4; lane++)
+        queue_plain(lane, number);
+    wait_drained();
+    check_status("after blanking writes");
+
+    // written mid-frame: the open frame keeps its group, the next takes the new one
+    widths = '{48, 48, 48, 48};
+    heights = '{6, 6, 6, 6};
+    configure_all(widths, heights, 0);
+    commit();
+    for (int lane = 0; lane < 4; lane++) begin
+      mark[lane] = taken(lane);
+      queue_plain(lane, 5);
+    end
+    for (int lane = 0; lane < 4; lane++)
+      wait_taken(lane, mark[lane] + 48 + 24);
+    widths = '{32, 16, 24, 40};
+    heights = '{3, 5, 4, 2};
+    configure_all(widths, heights, 0);
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_cfg_t cfg = staged[lane];
+      cfg.t_own = 12'(200 + 50 * lane);
+      cfg.t_nb = 10'(60 + 40 * lane);
+      write_lane(lane, cfg);
+    end
+    commit();
+    for (int number = 6; number < 8; number++)
+      for (int lane = 0; lane < 4; lane++)
+        queue_plain(lane, number);
+    wait_drained();
+    check_status("after mid-frame writes");
+
+    // INIT written in blanking: the next frame reads nothing
+    set_init_all(1);
+    commit();
+    set_init_all(0);
+    for (int number = 8; number < 10; number++)
+      for (int lane = 0; lane < 4; lane++)
+        queue_plain(lane, number);
+    wait_drained();
+    check_status("after an initialization frame");
+  endtask
+
+  //----------------------------------------------------------------------------------------
+  // register map and AHB-Lite responses
+  //----------------------------------------------------------------------------------------
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] rdata;
+    bit error;
+    lane_cfg_t cfg;
+    int rows[$];
+
+    power_on();
+    @(posedge hclk);
+    reg_expect(REG_CTRL, 32'd0, "CTRL after reset");
+    for (int lane = 0; lane < 4; lane++)
+      check_lane_regs(lane, reset_cfg());
+    check_idle(4'hF, "after reset");
+    check_status("after reset");
+
+    // field masks, clamping and the reserved BW_FLOOR
+    @(posedge hclk);
+    for (int lane = 0; lane < 4; lane++) begin
+      reg_write(lane_reg(lane, LANE_BASE_LO), 32'hFFFF_FFFF);
+      reg_write(lane_reg(lane, LANE_BASE_HI), 32'hFFFF_FFFF);
+      reg_write(lane_reg(lane, LANE_SIZE), 32'hFFFF_FFFF);
+      reg_write(lane_reg(lane, LANE_THRESH), 32'hFFFF_FFFF);
+      reg_write(lane_reg(lane, LANE_MODE), 32'hFFFF_FFFC);
+      reg_expect(lane_reg(lane, LANE_BASE_LO), 32'hFFFF_FF00, "BASE_LO mask");
+      reg_expect(lane_reg(lane, LANE_BASE_HI), 32'h0000_00FF, "BASE_HI mask");
+      reg_expect(lane_reg(lane, LANE_SIZE), 32'h0FFF_0800, "SIZE clamped high");
+      reg_expect(lane_reg(lane, LANE_THRESH), 32'h03FF_0FFF, "THRESH mask");
+      reg_expect(lane_reg(lane, LANE_MODE), 32'h000F_FF00, "MODE mask, BW_FLOOR reads zero");
+      reg_write(lane_reg(lane, LANE_SIZE), 32'h0000_0008);
+      reg_expect(lane_reg(lane, LANE_SIZE), 32'h0001_0010, "SIZE clamped low");
+      reg_write(lane_reg(lane, LANE_SIZE), 32'h0005_0811);
+      reg_expect(lane_reg(lane, LANE_SIZE), 32'h0005_0800, "WIDTH above 2048");
+      reg_write(lane_reg(lane, LANE_SIZE), 32'h0003_0011);
+      reg_expect(lane_reg(lane, LANE_SIZE), 32'h0003_0011, "SIZE in range");
+      reg_write(lane_reg(lane, LANE_FRAMES), 32'h1234_5678);
+      reg_write(lane_reg(lane, LANE_EVENTS), 32'h1234_5678);
+      reg_write(lane_reg(lane, LANE_AXI_ERR), 32'h1234_5678);
+      reg_expect(lane_reg(lane, 12'h14), 32'd0, "unmapped lane word");
+      reg_expect(lane_reg(lane, 12'h3C), 32'd0, "unmapped lane word");
+    end
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_STATE, 32'hFFFF_FFFF);
+    reg_write(12'h200, 32'hFFFF_FFFF);
+    reg_expect(REG_ID, 32'h5A42_0001, "ID after a write");
+    reg_expect(12'h003, 32'h5A42_0001, "ID with haddr[1:0] set");
+    reg_expect(12'h200, 32'd0, "unmapped 0x200");
+    reg_expect(12'hFFC, 32'd0, "unmapped 0xFFC");
+    reg_expect(REG_CTRL, 32'd0, "CTRL with no commit");
+
+    // only 32-bit transfers are taken
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2)
+        continue;
+      u_ahb.transfer(lane_reg(1, LANE_SIZE), 1, 3'(size), 32'h0002_0020, rdata, error);
+      u_ahb.transfer(lane_reg(1, LANE_SIZE), 0, 3'(size), 32'h0, rdata, error);
+      u_ahb.transfer(REG_CTRL, 1, 3'(size), 32'h1, rdata, error);
+    end
+    reg_expect(lane_reg(1, LANE_SIZE), 32'h0003_0011, "SIZE after narrow writes");
+    reg_expect(REG_CTRL, 32'd0, "CTRL after a narrow COMMIT");
+    u_ahb.transfer(lane_reg(2, LANE_BASE_HI) | 12'h2, 1, 3'd2, 32'h0000_0042, rdata, error);
+    reg_expect(lane_reg(2, LANE_BASE_HI) | 12'h1, 32'h0000_0042, "BASE_HI at haddr[1:0] = 1");
+
+    // COMMIT reads 1 at once, and a second COMMIT while busy is kept
+    for (int lane = 0; lane < 4; lane++)
+      write_lane(lane, small_cfg(lane, 16, 2, 1));
+    @(posedge hclk);
+    reg_write(REG_CTRL, 32'd1);
+    reg_read(REG_CTRL, data);
+    check_equal("CTRL right after COMMIT", data, 1);
+    cfg = staged[0];
+    cfg.base = cfg.base + 40'h1000;
+    reg_write(lane_reg(0, LANE_BASE_LO), {cfg.base[31:8], 8'd0});
+    staged[0] = cfg;
+    commit();
+    check_lane_regs(0, cfg);
+    for (int lane = 0; lane < 4; lane++)
+      queue_plain(lane, 0);
+    wait_drained();
+    check_status("after the queued COMMIT");
+
+    // A staged write after COMMIT waits for the next commit.
+    set_init_all(0);
+    commit();
+    cfg = staged[3];
+    cfg.width = 12'd32;
+    write_lane(3, cfg);
+    for (int lane = 0; lane < 4; lane++)
+      queue_plain(lane, 1);
+    wait_drained();
+    check_status("after a staged write");
+    commit();
+    queue_plain(3, 2);
+    wait_drained();
+
+    // frames open: idle flags clear, then set again
+    rows = '{16, 16};
+    for (int lane = 0; lane < 3; lane++)
+      queue_frame(lane, rows[0:0], 3);
+    check_idle(4'h8, "lanes 0 to 2 mid-frame");
+    for (int lane = 0; lane < 3; lane++)
+      queue_frame(lane, rows[1:1], 3, 1);
+    wait_drained();
+    check_idle(4'hF, "frames complete");
+    check_status("end of register test");
+  endtask
+
+  //----------------------------------------------------------------------------------------
+  // malformed streams, each followed by normal frames
+  //----------------------------------------------------------------------------------------
+  task automatic test_malformed();
+    int widths[4] = '{32, 24, 16, 32};
+    int heights[4] = '{3, 3, 2, 4};
+    int rows[$];
+    pix_beat_t beat;
+    set_gaps(20);
+    power_on();
+
+    // pixels before any tuser are dropped
+    for (int lane = 0; lane < 4; lane++)
+      queue_frame(lane, '{5}, 0, 1);
+    configure_all(widths, heights, 0);
+    commit();
+
+    // lane 0: short rows, in the initialization frame and then in a normal one
+    queue_frame(0, '{32, 20, 32}, 1);
+    queue_frame(0, '{7, 32, 31}, 2);
+    // lane 1: long rows, then a row that ends exactly at WIDTH
+    queue_frame(1, '{24, 30, 24}, 1);
+    queue_frame(1, '{40, 24, 24}, 2);
+    // lane 2: extra rows after a complete frame
+    queue_frame(2, '{16, 16, 16, 16, 9}, 1);
+    queue_frame(2, '{16, 16}, 2);
+    // lane 3: initialization frame cut mid-row, so the next one initializes again, then a
+    // cut at a row boundary
+    queue_frame(3, '{32, -10}, 1);
+    queue_frame(3, '{32, 32}, 2);
+    for (int number = 3; number < 5; number++)
+      for (int lane = 0; lane < 4; lane++)
+        queue_plain(lane, number);
+    wait_drained();
+    check_status("after malformed frames");
+
+    // early tuser inside the first row, long and short rows mixed, then normal frames
+    queue_frame(0, '{-3}, 5);
+    queue_frame(1, '{10, 50, -30}, 5);
+    queue_frame(2, '{16, 16, 3, 3}, 5);
+    queue_frame(3, '{32, 32, 32, -31}, 5);
+    for (int number = 6; number < 8; number++)
+      for (int lane = 0; lane < 4; lane++)
+        queue_plain(lane, number);
+    wait_drained();
+    check_status("after cuts");
+  endtask
+
+  //----------------------------------------------------------------------------------------
+  // STOP between frames and during a frame
+  //----------------------------------------------------------------------------------------
+  task automatic stop_lane(int lane, bit stop);
+    lane_cfg_t cfg = staged[lane];
+    cfg.stop = stop;
+    write_lane(lane, cfg);
+  endtask
+
+  task automatic test_stop();
+    int widths[4] = '{32, 24, 16, 20};
+    int heights[4] = '{6, 3, 3, 4};
+    longint mark;
+    set_gaps(10);
+    power_on();
+    configure_all(widths, heights, 0);
+    commit();
+    set_init_all(0);
+    for (int lane = 0; lane < 4; lane++)
+      queue_plain(lane, 0);
+    wait_drained();
+
+    // lane 1 stopped in blanking: its pixels are dropped with tready high
+    stop_lane(1, 1);
+    commit();
+    check_idle(4'hF, "lane 1 stopped");
+    queue_frame(1, '{24, 24, 24}, 1, 1);
+    for (int lane = 0; lane < 4; lane++)
+      if (lane != 1)
+        queue_plain(lane, 1);
+    wait_drained();
+    stop_lane(1, 0);
+    commit();
+    queue_plain(1, 2);
+    wait_drained();
+    check_status("after STOP between frames");
+
+    // lane 0 stopped after two and a half rows, lane 2 after one row
+    mark = taken(0);
+    queue_frame(0, '{32, 32, -16}, 3);
+    queue_frame(2, '{16}, 3);
+    wait_taken(0, mark + 80);
+    repeat (600)
+      @(posedge clk);
+    check_idle(4'hA, "lanes 0 and 2 mid-frame");
+    stop_lane(0, 1);
+    stop_lane(2, 1);
+    commit();
+    cut_frame(0);
+    cut_frame(2);
+    queue_frame(0, '{-16, 32, 32}, 3, 1);
+    queue_frame(2, '{16, 16}, 3, 1);
+    wait_drained();
+    check_idle(4'hF, "lanes 0 and 2 stopped");
+    check_status("while stopped");
+    stop_lane(0, 0);
+    stop_lane(2, 0);
+    commit();
+    for (int number = 4; number < 6; number++)
+      for (int lane = 0; lane < 4; lane++)
+        queue_plain(lane, number);
+    wait_drained();
+    check_status("after STOP during a frame");
+  endtask
+
+  //----------------------------------------------------------------------------------------
+  // memory stall, then one lane's bursts back to back; error responses
+  //----------------------------------------------------------------------------------------
+  int rready_low_cycles = 0;
+
+  task automatic test_rqueue();
+    int widths[4] = '{64, 64, 64, 64};
+    int heights[4] = '{4, 4, 4, 4};
+    set_gaps(0);
+    u_sink.ready_pct = 100;
+    power_on();
+    configure_all(widths, heights, 0);
+    commit();
+    set_init_all(0);
+    for (int lane = 0; lane < 4; lane++)
+      queue_plain(lane, 0);
+    wait_drained();
+
+    // errors on a few reads of lane 1 and writes of lane 2
+    for (int i = 0; i < 6; i++) begin
+      u_mem.error_read[longint'(staged[1].base >> 5) + 37 * i + 3] = 1;
+      u_mem.error_write[longint'(staged[2].base >> 5) + 41 * i + 5] = 1;
+    end
+
+    u_mem.stall = 1;
+    u_mem.ready_pct = 100;
+    u_mem.prefer_id = 0;
+    for (int number = 1; number < 3; number++)
+      for (int lane = 0; lane < 4; lane++)
+        queue_plain(lane, number);
+    repeat (600)
+      @(posedge clk);
+    u_mem.stall = 0;
+    fork
+      begin
+        repeat (3000) begin
+          @(posedge clk);
+          if (!axi_rready)
+            rready_low_cycles++;
+        end
+      end
+    join_none
+    wait_drained();
+    u_mem.prefer_id = -1;
+    if (rready_low_cycles == 0)
+      fail("rready never fell while lane 0's bursts came back to back");
+    $display("rready low in %0d cycles after the stall", rready_low_cycles);
+    check_status("after the stall");
+  endtask
+
+  //----------------------------------------------------------------------------------------
+  // resets
+  //----------------------------------------------------------------------------------------
+
+  // the frame that follows shows the size and base in force
+  task automatic check_config_in_force(string when);
+    for (int lane = 0; lane < 4; lane++)
+      queue_plain(lane, 20);
+    wait_drained();
+    check_status(when);
+  endtask
+
+  task automatic traffic(int number);
+    for (int lane = 0; lane < 4; lane++)
+      queue_plain(lane, number);
+  endtask
+
+  task automatic test_reset_clk();
+    int widths[4] = '{32, 24, 16, 20};
+    int heights[4] = '{4, 3, 5, 4};
+    set_gaps(15);
+    power_on();
+    configure_all(widths, heights, 0);
+    commit();
+    set_init_all(0);
+    commit();
+    traffic(0);
+    traffic(1);
+
+    // rst_n alone mid-traffic, at its minimum length
+    wait_taken(0, 50);
+    assert_clk_reset();
+    traffic(2);
+    release_clk_reset();
+    wait_drained();
+    check_status("after rst_n mid-traffic");
+
+    // after an odd and after an even number of transfers
+    for (int count = 1; count <= 2; count++) begin
+      widths = '{16 + 8 * count, 32, 16, 24};
+      configure_all(widths, heights, 0);
+      repeat (count)
+        commit();
+      traffic(3);
+      wait_taken(1, taken(1) + 20);
+      assert_clk_reset();
+      traffic(4);
+      release_clk_reset(16 + 4 * count);
+      wait_drained();
+      check_status($sformatf("rst_n after %0d commits", count));
+    end
+
+    // a staged write that was never committed is not sent again
+    begin
+      lane_cfg_t cfg [4];
+      for (int lane = 0; lane < 4; lane++) begin
+        cfg[lane] = small_cfg(lane, 40, 2, 0);
+        write_lane(lane, cfg[lane]);
+      end
+      assert_clk_reset();
+      traffic(5);
+      release_clk_reset();
+      wait_drained();
+      check_status("rst_n with staged writes");
+      for (int lane = 0; lane < 4; lane++)
+        check_lane_regs(lane, cfg[lane]);
+    end
+  endtask
+
+  task automatic test_reset_fabric();
+    int widths[4] = '{32, 24, 16, 20};
+    int heights[4] = '{4, 3, 5, 4};
+    set_gaps(15);
+    power_on();
+    configure_all(widths, heights, 0);
+    commit();
+    set_init_all(0);
+    commit();
+
+    // hresetn alone mid-frame: the open frames finish with their latched group
+    for (int count = 0; count < 3; count++) begin
+      traffic(count);
+      wait_taken(2, taken(2) + 30);
+      repeat (count)
+        commit();
+      assert_fabric_reset();
+      release_fabric_reset(16 + 8 * count);
+      @(posedge hclk);
+      for (int lane = 0; lane < 4; lane++)
+        check_lane_regs(lane, reset_cfg());
+      wait_drained();
+      check_status($sformatf("hresetn after %0d more commits", count));
+
+      // the reset group set INIT, so the next frame initializes whatever is written now
+      configure_all(widths, heights, 0);
+      commit();
+      check_config_in_force($sformatf("frames after hresetn %0d", count));
+    end
+  endtask
+
+  task automatic test_reset_both();
+    int widths[4] = '{24, 16, 32, 16};
+    int heights[4] = '{3, 4, 2, 2};
+    set_gaps(15);
+
+    // random inputs with neither reset asserted, then both
+    u_mem.scramble = 1;
+    u_sink.scramble = 1;
+    u_pix0.scramble = 1;
+    u_pix1.scramble = 1;
+    u_pix2.scramble = 1;
+    u_pix3.scramble = 1;
+    rst_n = 1;
+    hresetn = 1;
+    u_ahb.scramble_cycles(30);
+    @(posedge clk);
+    #(SKEW);
+    rst_n = 0;
+    @(posedge hclk);
+    #(SKEW);
+    hresetn = 0;
+    @(posedge clk);
+    u_mem.scramble = 0;
+    u_sink.scramble = 0;
+    u_pix0.scramble = 0;
+    u_pix1.scramble = 0;
+    u_pix2.scramble = 0;
+    u_pix3.scramble = 0;
+    power_on();
+    check_status("after the first reset");
+    configure_all(widths, heights, 0);
+    commit();
+    set_init_all(0);
+    commit();
+    traffic(0);
+    traffic(1);
+
+    // Both mid-traffic, released in either order. The pixels offered at the release carry
+    // no tuser, so they are dropped whatever the configuration.
+    for (int order = 0; order < 2; order++) begin
+      wait_taken(3, taken(3) + 20);
+      fork
+        assert_clk_reset();
+        assert_fabric_reset();
+      join
+      for (int lane = 0; lane < 4; lane++)
+        queue_frame(lane, '{3}, 0, 1);
+      if (order == 0) begin
+        release_fabric_reset();
+        release_clk_reset(20);
+      end else begin
+        release_clk_reset();
+        release_fabric_reset(24);
+      end
+      for (int lane = 0; lane < 4; lane++)
+        check_lane_regs(lane, reset_cfg());
+      wait_drained();
+      check_status("after both resets");
+      configure_all(widths, heights, 0);
+      commit();
+      set_init_all(0);
+      check_config_in_force("first frames after both resets");
+      traffic(order + 3);
+    end
+    wait_drained();
+    check_status("end of reset_both");
+  endtask
+
+  // rst_n or hresetn in each hclk cycle of a configuration transfer
+  task automatic test_reset_sweep();
+    int widths[4] = '{16, 16, 16, 16};
+    int heights[4] = '{2, 2, 2, 2};
+    logic [31:0] data;
+    set_gaps(0);
+    power_on();
+    configure_all(widths, heights, 0);
+    commit();
+    set_init_all(0);
+    commit();
+
+    for (int offset = 0; offset < 10; offset++) begin
+      widths = '{16 + offset, 32 - offset, 16 + 2 * offset, 24};
+      heights = '{2, 1 + offset % 3, 2, 1};
+      configure_all(widths, heights, 0);
+      @(posedge hclk);
+      reg_write(REG_CTRL, 32'd1);
+      for (int lane = 0; lane < 4; lane++)
+        committed[lane] = staged[lane];
+      repeat (offset)
+        @(posedge hclk);
+      assert_clk_reset();
+      traffic(offset);
+      release_clk_reset();
+      wait_drained();
+      check_status($sformatf("rst_n %0d cycles into a commit", offset));
+    end
+
+    for (int offset = 0; offset < 8; offset++) begin
+      configure_all(widths, heights, 0);
+      @(posedge hclk);
+      reg_write(REG_CTRL, 32'd1);
+      repeat (offset)
+        @(posedge hclk);
+      assert_fabric_reset();
+      release_fabric_reset();
+      reg_read(REG_CTRL, data);
+      configure_all(widths, heights, 0);
+      commit();
+      check_config_in_force($sformatf("hresetn %0d cycles into a commit", offset));
+    end
+  endtask
+
+  task automatic run_test();
+    case (test)
+      "workload": test_workload();
+      "frames": test_frames();
+      "registers": test_registers();
+      "malformed": test_malformed();
+      "stop": test_stop();
+      "rqueue": test_rqueue();
+      "reset_clk": test_reset_clk();
+      "reset_fabric": test_reset_fabric();
+      "reset_both": test_reset_both();
+      "reset_sweep": test_reset_sweep();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+  endtask
