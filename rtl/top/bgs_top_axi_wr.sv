@@ -1,7 +1,9 @@
 // AXI4 write master: AW arbiter, W fetch and staging, B input.
 // Every AW grant also queues the burst's lane and length, so the W fetch reads the
 // writeback buffers in AW order. It reads one beat per free buffer cycle into an
-// eight-entry staging queue, from which W beats leave back to back.
+// eight-entry staging queue. A burst starts on W only when four of its beats (or all,
+// if fewer) are staged, which is enough for the rest to follow back to back while the
+// lane takes at most one buffer cycle in three.
 module bgs_top_axi_wr (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -121,10 +123,13 @@ module bgs_top_axi_wr (
   logic       read_pending;
   logic [1:0] read_lane;
   logic       read_last;
+  logic [2:0] read_lead;
+  logic [3:0] beats_left;
 
   assign fetch_go = (order_count != 3'd0) && port_free[order_lane] &&
                     ((stage_count + 4'(read_pending)) < 4'(STAGE_DEPTH));
   assign fetch_last = fetch_beat == order_length;
+  assign beats_left = {1'b0, order_length} - {1'b0, fetch_beat} + 4'd1;
   assign order_pop = fetch_go && fetch_last;
 
   always_comb begin
@@ -150,37 +155,48 @@ module bgs_top_axi_wr (
     if (fetch_go) begin
       read_lane <= order_lane;
       read_last <= fetch_last;
+      read_lead <= (beats_left > 4'd4) ? 3'd4 : beats_left[2:0];
     end
   end
 
   // Staging queue
   logic         stage_pop;
-  logic [256:0] stage_head;
+  logic [259:0] stage_head;
   logic         w_advance;
+  logic         stage_ready;
+  logic         in_burst;
 
   bgs_top_queue #(
-    .WIDTH (257),
+    .WIDTH (260),
     .DEPTH (STAGE_DEPTH)
   ) u_stage (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .push      (read_pending),
-    .push_data ({read_last, fetch_data[read_lane]}),
+    .push_data ({read_lead, read_last, fetch_data[read_lane]}),
     .pop       (stage_pop),
     .head      (stage_head),
     .count     (stage_count)
   );
 
   // W output
+  // The first beat of a burst carries how many of its beats must be staged before it
+  // leaves.
   assign w_advance = !axi_wvalid || axi_wready;
-  assign stage_pop = w_advance && (stage_count != 4'd0);
+  assign stage_ready = (stage_count != 4'd0) &&
+                       (in_burst || (stage_count >= {1'b0, stage_head[259:257]}));
+  assign stage_pop = w_advance && stage_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axi_wvalid <= 1'b0;
+      in_burst <= 1'b0;
     end else if (w_advance) begin
-      axi_wvalid <= stage_count != 4'd0;
+      axi_wvalid <= stage_ready;
+      if (stage_ready) begin
+        in_burst <= !stage_head[256];
+      end
     end
   end
 
