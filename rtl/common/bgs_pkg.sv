@@ -28,4 +28,16 @@ package bgs_pkg;
   localparam int MDL_WR_CREDITS = 4;
   localparam int RES_CREDITS = 2;
 
+  // lane schedule and line buffer
+  localparam int COLUMN_BITS = 11;
+  localparam int KERNEL_BITS = 8;
+  localparam int NEIGHBORS = 5;
+  localparam int LB_BANKS = 8;
+  localparam int LB_WORD_BITS = 64;
+  localparam int LB_WRITE_DEPTH = 4;
+  localparam int AR_CYCLE = 28 / N_EVAL;
+  localparam int LB_READ_CYCLE = AR_CYCLE - 1;
+  localparam int PENDING_DEPTH = (2 * SLOTS + 8) / SLOTS + 1;
+  localparam int PENDING_POINTER_BITS = (PENDING_DEPTH > 4) ? 3 : 2;
+
 endpackage
