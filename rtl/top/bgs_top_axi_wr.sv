@@ -1,9 +1,8 @@
 // AXI4 write master: AW arbiter, W fetch and staging, B input.
 // Every AW grant also queues the burst's lane and length, so the W fetch reads the
 // writeback buffers in AW order. It reads one beat per free buffer cycle into an
-// eight-entry staging queue. A burst starts on W only when four of its beats (or all,
-// if fewer) are staged, which is enough for the rest to follow back to back while the
-// lane takes at most one buffer cycle in three.
+// eight-entry staging queue. A burst starts on W only when all of its beats are staged,
+// because the lane's writes win the buffer port and can come in runs of four or five.
 module bgs_top_axi_wr (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -123,7 +122,7 @@ module bgs_top_axi_wr (
   logic       read_pending;
   logic [1:0] read_lane;
   logic       read_last;
-  logic [2:0] read_lead;
+  logic [3:0] read_lead;
   logic [3:0] beats_left;
 
   assign fetch_go = (order_count != 3'd0) && port_free[order_lane] &&
@@ -155,19 +154,19 @@ module bgs_top_axi_wr (
     if (fetch_go) begin
       read_lane <= order_lane;
       read_last <= fetch_last;
-      read_lead <= (beats_left > 4'd4) ? 3'd4 : beats_left[2:0];
+      read_lead <= beats_left;
     end
   end
 
   // Staging queue
   logic         stage_pop;
-  logic [259:0] stage_head;
+  logic [260:0] stage_head;
   logic         w_advance;
   logic         stage_ready;
   logic         in_burst;
 
   bgs_top_queue #(
-    .WIDTH (260),
+    .WIDTH (261),
     .DEPTH (STAGE_DEPTH)
   ) u_stage (
     .clk       (clk),
@@ -181,11 +180,11 @@ module bgs_top_axi_wr (
   );
 
   // W output
-  // The first beat of a burst carries how many of its beats must be staged before it
-  // leaves.
+  // Every beat carries the number of beats from it to the end of its burst, which the
+  // first beat of a burst compares with the staged count.
   assign w_advance = !axi_wvalid || axi_wready;
   assign stage_ready = (stage_count != 4'd0) &&
-                       (in_burst || (stage_count >= {1'b0, stage_head[259:257]}));
+                       (in_burst || (stage_count >= stage_head[260:257]));
   assign stage_pop = w_advance && stage_ready;
 
   always_ff @(posedge clk) begin
