@@ -18,9 +18,10 @@ LANE_MACROS := fakeram_256x64
 TOP_MACROS := fakeram_256x128 fakeram7_64x256
 
 # sources
-COMMON_RTL := rtl/common/bgs_pkg.sv $(filter-out rtl/common/bgs_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
-LANE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv))
-TOP_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv))
+COMMON_RTL := $(sort $(wildcard rtl/common/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+LANE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/lane/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/lane/*.sv)))
+TOP_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/top/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/top/*.sv)))
+LANE_BOX_RTL := $(sort $(wildcard rtl/lane/*_pkg.sv)) rtl/lane/bgs_lane.sv
 FLOW_LIB := flow/lib/flow.tcl flow/lib/scan_swap.tcl
 
 LANE := build/bgs_lane
@@ -59,7 +60,7 @@ $(LANE)/pdn.stamp: $(LANE)/floorplan.odb FORCE
 	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_lane/setup.tcl flow/bgs_lane/pdn.tcl)
 
 $(LANE)/place.stamp: $(LANE)/pdn.odb FORCE
-	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_lane/setup.tcl flow/bgs_lane/place.tcl constraints/bgs_lane.func.sdc)
+	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_lane/setup.tcl flow/bgs_lane/place.tcl constraints/bgs_lane.func.sdc $(HOOKS))
 
 $(LANE)/abstract.stamp: $(LANE)/place.odb FORCE
 	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_lane/setup.tcl flow/bgs_lane/abstract.tcl constraints/bgs_lane.func.sdc)
@@ -91,10 +92,10 @@ top-place: $(TOP)/place.odb $(TOP)/place.png
 
 # The lane is a black box in the top's synthesis; its ports come from its RTL.
 $(TOP)/synth.stamp: FORCE
-	@$(call stamp,$@,$(TOP_RTL) rtl/lane/bgs_lane.sv tools/synth.tcl constraints/bgs_top.func.sdc,$(STD_LIBS) $(TOOL_VERSIONS))
+	@$(call stamp,$@,$(TOP_RTL) $(LANE_BOX_RTL) tools/synth.tcl constraints/bgs_top.func.sdc,$(STD_LIBS) $(TOOL_VERSIONS))
 
 $(TOP)/synth.v: $(TOP)/synth.stamp
-	$(call synthesize,bgs_top,constraints/bgs_top.func.sdc,$(TOP_RTL) rtl/lane/bgs_lane.sv,\
+	$(call synthesize,bgs_top,constraints/bgs_top.func.sdc,$(TOP_RTL) $(LANE_BOX_RTL),\
 	  $(STD_LIBS) $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib),bgs_lane,$(TOP))
 	@grep -E '^(cells|registers|area|worst slack)' $(TOP)/synth.results.rpt
 
@@ -105,7 +106,7 @@ $(TOP)/pdn.stamp: $(TOP)/floorplan.odb FORCE
 	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_top/setup.tcl flow/bgs_top/pdn.tcl)
 
 $(TOP)/place.stamp: $(TOP)/pdn.odb FORCE
-	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_top/setup.tcl flow/bgs_top/place.tcl constraints/bgs_top.func.sdc)
+	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_top/setup.tcl flow/bgs_top/place.tcl constraints/bgs_top.func.sdc $(HOOKS))
 
 $(TOP)/%.odb: $(TOP)/%.stamp
 	$(call layout,bgs_top,$*,constraints/bgs_top.func.sdc,$(abspath $(TOP)/synth.v),$(TOP))

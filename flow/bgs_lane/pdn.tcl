@@ -24,7 +24,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # line-buffer macros
 # Their supply pins are M4 bars across the macro. M5 straps over each macro pick them up.
-define_pdn_grid -name sram -macro -cells fakeram_256x64 -halo {2 2 2 2} -voltage_domains CORE
+define_pdn_grid -name sram -macro -cells fakeram_256x64 -halo {1 1 1 1} -voltage_domains CORE
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -74,6 +74,9 @@ proc save_stage {stage} {
 
 proc open_stage {stage} {
   global out_dir
+  if {[file exists $out_dir/outline.tcl]} {
+    uplevel #0 [list source $out_dir/outline.tcl]
+  }
   read_db $out_dir/$stage.odb
   read_constraints
   dont_use_cells
@@ -102,12 +105,15 @@ proc check_constraints {stage} {
   set lines [split [string trim [read $handle]] \n]
   close $handle
 
-  # Until the chains are stitched, the scan inputs of the swapped flops are open and are
-  # the only endpoints left out of the check.
+  # Until the chains are stitched, the scan inputs of the swapped flops are open, and the
+  # scan outputs that a lane's abstract drives have no arc because the lane ties them low.
+  # These are the only endpoints left out of the check.
   set open_scan_inputs 0
   set gaps {}
   foreach line $lines {
     if {[regexp {^\s*(\S+)/SI$} $line -> flop] && [is_open_scan_input $flop]} {
+      incr open_scan_inputs
+    } elseif {[regexp {^\s*(scan_out\[\d+\])$} $line -> port] && [is_block_scan_output $port]} {
       incr open_scan_inputs
     } elseif {![regexp {^Warning: There are \d+ unconstrained endpoints\.$} $line] && $line ne ""} {
       lappend gaps $line
@@ -115,12 +121,32 @@ proc check_constraints {stage} {
   }
   set unconstrained [regexp -all -line {^\s+\S+$} [join $gaps \n]]
   if {$open_scan_inputs} {
-    puts "$stage: $open_scan_inputs scan inputs are open until the chains are stitched"
+    puts "$stage: $open_scan_inputs scan inputs and outputs are open until the chains are stitched"
   }
   if {[llength $gaps]} {
     puts [join $gaps \n]
     fail "$stage: constraints leave gaps ($unconstrained pins listed), see $report"
   }
+}
+
+# Follows the port's net back through repair buffers to its driver.
+proc is_block_scan_output {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL"} { return 0 }
+  set net [$bterm getNet]
+  for {set hop 0} {$hop < 20 && $net ne "NULL"} {incr hop} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return 0 }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} { return 1 }
+    set inputs [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $inputs] != 1} { return 0 }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return 0
 }
 
 proc is_open_scan_input {flop} {
