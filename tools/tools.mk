@@ -4,6 +4,7 @@ GATESYN  ?= gatesyn
 LAYPNR   ?= laypnr
 OPENROAD ?= openroad
 
+HOOKS := $(wildcard tools/hooks/*.tcl)
 TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1 | head -1; $(LAYPNR) --version 2>&1 | head -1; $(OPENROAD) -version 2>&1 | head -1)
 
 # Runs a command into a log and shows the log's end when it fails.
@@ -17,7 +18,7 @@ synthesize = $(call logged,$(6)/synth.log,\
 
 # $(call layout,LEVEL,STAGE,SDC,NETLIST,OUT_DIR)
 layout = $(call logged,$(5)/$(2).log,\
-  FLOW_HOOKS=tools/hooks FLOW_LEVEL=$(1) FLOW_SDC='$(3)' FLOW_NETLIST='$(4)' FLOW_OUT='$(5)' FLOW_THREADS=$(THREADS) \
+  FLOW_HOOKS=tools/hooks FLOW_LEVEL=$(1) FLOW_SDC='$(3)' FLOW_NETLIST='$(4)' FLOW_OUT='$(5)' FLOW_LANE='$(abspath $(LANE))' FLOW_THREADS=$(THREADS) \
   $(LAYPNR) -exit flow/$(1)/$(2).tcl)
 
 # $(call picture,DEF,LEFS,PNG,MICRONS_PER_PIXEL)
