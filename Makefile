@@ -60,7 +60,7 @@ $(LANE)/pdn.stamp: $(LANE)/floorplan.odb FORCE
 	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_lane/setup.tcl flow/bgs_lane/pdn.tcl)
 
 $(LANE)/place.stamp: $(LANE)/pdn.odb FORCE
-	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_lane/setup.tcl flow/bgs_lane/place.tcl constraints/bgs_lane.func.sdc $(HOOKS))
+	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_lane/setup.tcl flow/bgs_lane/eco.tcl flow/bgs_lane/place.tcl constraints/bgs_lane.func.sdc $(HOOKS))
 
 $(LANE)/abstract.stamp: $(LANE)/place.odb FORCE
 	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_lane/setup.tcl flow/bgs_lane/abstract.tcl constraints/bgs_lane.func.sdc)

@@ -19,6 +19,8 @@ set_io_pin_constraint -pin_names $signal_pins -region top:*
 set_io_pin_constraint -pin_names clk -region top:[expr {$middle - 2}]-[expr {$middle + 2}]
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 1 -min_distance_in_tracks
 
+source flow/$level/eco.tcl
+
 # global placement
 global_placement -timing_driven -density 0.65
 

@@ -190,7 +190,40 @@ proc check_macros {allowed} {
     }
     lappend boxes $name $corners
   }
+  foreach {name corners} $boxes {
+    check_pin_edge $name $corners $boxes
+  }
   puts "macros: [expr {[llength $boxes] / 2}] checked"
+}
+
+# The SRAM macros have every pin on their west edge in R0 (east edge in MY). That edge must
+# face at least 4 um of free core, not the die edge or the back of another macro.
+proc check_pin_edge {name corners boxes} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {![string match fakeram* [[$inst getMaster] getName]]} return
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set clearance [expr {4 * $dbu}]
+  lassign $corners x0 y0 x1 y1
+  set die [$block getDieArea]
+  if {[$inst getOrient] eq "MY"} {
+    set reach [list $x1 [expr {$x1 + $clearance}]]
+    set open [expr {[$die xMax] - $x1 >= $clearance}]
+  } else {
+    set reach [list [expr {$x0 - $clearance}] $x0]
+    set open [expr {$x0 - [$die xMin] >= $clearance}]
+  }
+  if {!$open} {
+    fail "macro $name has its pins against the die edge"
+  }
+  lassign $reach reach0 reach1
+  foreach {other other_box} $boxes {
+    if {$other eq $name} continue
+    lassign $other_box ox0 oy0 ox1 oy1
+    if {$oy0 < $y1 && $oy1 > $y0 && $ox0 < $reach1 && $ox1 > $reach0} {
+      fail "macro $name has its pins within 4 um of $other"
+    }
+  }
 }
 
 # A box lies inside the die polygon when its four corners do (the outlines here are
