@@ -104,7 +104,7 @@ module bgs_lane
   logic above_enable;
   logic above_right_enable;
 
-  logic line_read;
+  logic line_read_next;
   logic [COLUMN_BITS-1:0] line_read_column;
   logic [LB_WORD_BITS-1:0] line_read_data;
   logic line_write;
@@ -219,7 +219,7 @@ module bgs_lane
     .above_left_enable  (above_left_enable),
     .above_enable       (above_enable),
     .above_right_enable (above_right_enable),
-    .line_read          (line_read),
+    .line_read_next     (line_read_next),
     .line_read_column   (line_read_column),
     .frame_open         (frame_open),
     .sts_idle           (sts_idle),
@@ -258,7 +258,7 @@ module bgs_lane
   bgs_lane_linebuf u_linebuf (
     .clk          (clk),
     .rst_n        (rst_n),
-    .read         (line_read),
+    .read_next    (line_read_next),
     .read_column  (line_read_column),
     .read_data    (line_read_data),
     .write        (line_write),

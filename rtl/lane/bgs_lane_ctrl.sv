@@ -69,7 +69,7 @@ module bgs_lane_ctrl
   output logic                   above_left_enable,
   output logic                   above_enable,
   output logic                   above_right_enable,
-  output logic                   line_read,
+  output logic                   line_read_next,
   output logic [COLUMN_BITS-1:0] line_read_column,
 
   // status
@@ -101,6 +101,7 @@ module bgs_lane_ctrl
   logic [3:0] allocated;
 
   logic token_read;
+  logic [COLUMN_BITS-1:0] read_column;
   logic token_left;
   logic token_right;
   logic token_above_left;
@@ -313,7 +314,6 @@ module bgs_lane_ctrl
       token_above_left <= start_scored && !init && row != '0 && column != '0 && {1'b0, column} <= previous_scored;
       token_above <= start_scored && !init && row != '0 && {1'b0, column} < previous_scored;
       token_above_right <= start_scored && !init && row != '0 && column_next < previous_scored;
-      line_read_column <= column_last ? '0 : column_next[COLUMN_BITS-1:0];
     end
   end
 
@@ -323,7 +323,25 @@ module bgs_lane_ctrl
   assign above_left_enable = token_above_left;
   assign above_enable = token_above;
   assign above_right_enable = token_above_right;
-  assign line_read = token_read && issue_onehot[LB_READ_CYCLE];
+  assign read_column = column_last ? '0 : column_next[COLUMN_BITS-1:0];
+
+  // line-buffer read, set up one cycle ahead
+  if (LB_READ_CYCLE == 0) begin : g_read_at_start
+    assign line_read_next = start_model;
+    assign line_read_column = read_column;
+  end else begin : g_read_in_issue
+    logic [COLUMN_BITS-1:0] token_read_column;
+
+    always_ff @(posedge clk) begin
+      if (start_column) begin
+        token_read_column <= read_column;
+      end
+    end
+
+    assign line_read_next = token_read && issue_onehot[LB_READ_CYCLE - 1];
+    assign line_read_column = token_read_column;
+  end
+
   assign above_shift = token_read && issue_onehot[AR_CYCLE];
 
   // status

@@ -1,8 +1,9 @@
 // Kernel evaluator: one sample against the pixel, one result per cycle.
-// The operand register is loaded only for a used slot, and every later stage is
-// clocked only when the stage before it holds a valid operand, so idle slots cost no
-// clock power. The pixel and the scales are shared registers that travel beside the
-// evaluators and meet the stage that needs them.
+// The stages are the square of the distance, the scale products, the saturated terms
+// and the Gaussian lookup. The operand register is loaded only for a used slot, and
+// every later stage is clocked only when the stage before it holds a valid operand, so
+// idle slots cost no clock power. The pixel and the scales are shared registers that
+// travel beside the evaluators and meet the stage that needs them.
 module bgs_lane_eval
   import bgs_pkg::*;
   import bgs_tables_pkg::*;
@@ -21,14 +22,14 @@ module bgs_lane_eval
 );
 
   logic operand_clk;
-  logic diff_clk;
   logic square_clk;
+  logic partial_clk;
   logic term_clk;
   logic kernel_clk;
 
   logic operand_valid;
-  logic diff_valid;
   logic square_valid;
+  logic partial_valid;
   logic term_valid;
 
   logic [15:0] sample;
@@ -38,13 +39,19 @@ module bgs_lane_eval
   logic [15:0] square_y;
   logic [7:0] square_cb;
   logic [7:0] square_cr;
+  logic [21:0] product_high;
+  logic [21:0] product_low;
+  logic [21:0] product_cb;
+  logic [21:0] product_cr;
+  logic over_y;
+  logic [9:0] high_y;
+  logic [9:0] low_y;
+  logic [5:0] partial_cb;
+  logic [5:0] partial_cr;
+  logic [10:0] sum_y;
   logic [5:0] term_y;
   logic [5:0] term_cb;
   logic [5:0] term_cr;
-
-  logic [29:0] product_y;
-  logic [21:0] product_cb;
-  logic [21:0] product_cr;
   logic [7:0] exponent_sum;
   logic [5:0] exponent;
 
@@ -52,15 +59,15 @@ module bgs_lane_eval
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       operand_valid <= 1'b0;
-      diff_valid <= 1'b0;
       square_valid <= 1'b0;
+      partial_valid <= 1'b0;
       term_valid <= 1'b0;
       kernel_valid <= 1'b0;
     end else begin
       operand_valid <= load;
-      diff_valid <= operand_valid;
-      square_valid <= diff_valid;
-      term_valid <= square_valid;
+      square_valid <= operand_valid;
+      partial_valid <= square_valid;
+      term_valid <= partial_valid;
       kernel_valid <= term_valid;
     end
   end
@@ -73,23 +80,23 @@ module bgs_lane_eval
     .gated_clk (operand_clk)
   );
 
-  bgs_clock_gate u_diff_gate (
-    .clk       (clk),
-    .enable    (operand_valid),
-    .scan_en   (scan_en),
-    .gated_clk (diff_clk)
-  );
-
   bgs_clock_gate u_square_gate (
     .clk       (clk),
-    .enable    (diff_valid),
+    .enable    (operand_valid),
     .scan_en   (scan_en),
     .gated_clk (square_clk)
   );
 
-  bgs_clock_gate u_term_gate (
+  bgs_clock_gate u_partial_gate (
     .clk       (clk),
     .enable    (square_valid),
+    .scan_en   (scan_en),
+    .gated_clk (partial_clk)
+  );
+
+  bgs_clock_gate u_term_gate (
+    .clk       (clk),
+    .enable    (partial_valid),
     .scan_en   (scan_en),
     .gated_clk (term_clk)
   );
@@ -106,29 +113,41 @@ module bgs_lane_eval
     sample <= operand;
   end
 
-  // absolute differences
-  always_ff @(posedge diff_clk) begin
-    diff_y <= (pixel[15:8] >= sample[15:8]) ? pixel[15:8] - sample[15:8] : sample[15:8] - pixel[15:8];
-    diff_cb <= (pixel[7:4] >= sample[7:4]) ? pixel[7:4] - sample[7:4] : sample[7:4] - pixel[7:4];
-    diff_cr <= (pixel[3:0] >= sample[3:0]) ? pixel[3:0] - sample[3:0] : sample[3:0] - pixel[3:0];
-  end
+  // absolute differences and squares
+  assign diff_y = (pixel[15:8] >= sample[15:8]) ? pixel[15:8] - sample[15:8] : sample[15:8] - pixel[15:8];
+  assign diff_cb = (pixel[7:4] >= sample[7:4]) ? pixel[7:4] - sample[7:4] : sample[7:4] - pixel[7:4];
+  assign diff_cr = (pixel[3:0] >= sample[3:0]) ? pixel[3:0] - sample[3:0] : sample[3:0] - pixel[3:0];
 
-  // squares
   always_ff @(posedge square_clk) begin
     square_y <= diff_y * diff_y;
     square_cb <= diff_cb * diff_cb;
     square_cr <= diff_cr * diff_cr;
   end
 
-  // scaled terms, saturated at 63
-  assign product_y = square_y * scale_y;
+  // scale products
+  // The luma product is split at bit 8 of the square to halve the multiplier depth.
+  // Only bits 8 and up of the low half can reach bit 12 of the sum, and anything at
+  // bit 18 or above saturates, so each half keeps ten bits and an overflow.
+  assign product_high = square_y[15:8] * scale_y;
+  assign product_low = square_y[7:0] * scale_y;
   assign product_cb = square_cb * scale_cb;
   assign product_cr = square_cr * scale_cr;
 
+  always_ff @(posedge partial_clk) begin
+    over_y <= product_high[21:10] != '0 || product_low[21:18] != '0;
+    high_y <= product_high[9:0];
+    low_y <= product_low[17:8];
+    partial_cb <= (product_cb[21:18] != '0) ? 6'd63 : product_cb[17:12];
+    partial_cr <= (product_cr[21:18] != '0) ? 6'd63 : product_cr[17:12];
+  end
+
+  // terms, saturated at 63
+  assign sum_y = {1'b0, high_y} + {1'b0, low_y};
+
   always_ff @(posedge term_clk) begin
-    term_y <= (product_y[29:18] != '0) ? 6'd63 : product_y[17:12];
-    term_cb <= (product_cb[21:18] != '0) ? 6'd63 : product_cb[17:12];
-    term_cr <= (product_cr[21:18] != '0) ? 6'd63 : product_cr[17:12];
+    term_y <= (over_y || sum_y[10]) ? 6'd63 : sum_y[9:4];
+    term_cb <= partial_cb;
+    term_cr <= partial_cr;
   end
 
   // exponent and Gaussian lookup

@@ -61,7 +61,14 @@ module bgs_lane_fifo #(
   assign next_pointer = advance(read_pointer);
   assign head_valid = count != '0;
   assign next_valid = count > (POINTER_BITS + 1)'(1);
-  assign head_data = entry[read_pointer];
-  assign next_data = entry[next_pointer];
+  // one-hot reads, because DEPTH need not be a power of two
+  always_comb begin
+    head_data = '0;
+    next_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_data = head_data | ({WIDTH{read_pointer == POINTER_BITS'(i)}} & entry[i]);
+      next_data = next_data | ({WIDTH{next_pointer == POINTER_BITS'(i)}} & entry[i]);
+    end
+  end
 
 endmodule

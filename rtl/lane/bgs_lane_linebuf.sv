@@ -7,7 +7,7 @@ module bgs_lane_linebuf
 (
   input  logic                    clk,
   input  logic                    rst_n,
-  input  logic                    read,
+  input  logic                    read_next,
   input  logic [COLUMN_BITS-1:0]  read_column,
   output logic [LB_WORD_BITS-1:0] read_data,
   input  logic                    write,
@@ -22,9 +22,13 @@ module bgs_lane_linebuf
   logic queue_pop;
   logic [COLUMN_BITS-1:0] queue_column;
   logic [LB_WORD_BITS-1:0] queue_word;
+  logic [LB_BANKS-1:0] port_enable;
+  logic port_write;
+  logic [7:0] port_address;
+  logic [LB_WORD_BITS-1:0] port_data;
+  logic [2:0] port_bank;
   logic [2:0] read_bank;
   logic [LB_WORD_BITS-1:0] bank_data [LB_BANKS];
-  logic [7:0] port_address;
 
   // write queue
   bgs_lane_fifo #(
@@ -46,31 +50,48 @@ module bgs_lane_linebuf
 
   assign queue_column = queue_head[ENTRY_BITS-1 -: COLUMN_BITS];
   assign queue_word = queue_head[LB_WORD_BITS-1:0];
-  assign queue_pop = queue_valid && !read;
-  assign port_address = read ? read_column[7:0] : queue_column[7:0];
+  assign queue_pop = queue_valid && !read_next;
+
+  // Macro inputs leave flops, because the address and data nets reach both macro
+  // columns. A read is therefore set up in the cycle before its port cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_enable <= '0;
+      port_write <= 1'b0;
+    end else begin
+      for (int b = 0; b < LB_BANKS; b++) begin
+        port_enable[b] <= read_next ? read_column[10:8] == 3'(b) : queue_pop && queue_column[10:8] == 3'(b);
+      end
+      port_write <= queue_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_next) begin
+      port_address <= read_column[7:0];
+      port_bank <= read_column[10:8];
+    end else if (queue_pop) begin
+      port_address <= queue_column[7:0];
+      port_data <= queue_word;
+    end
+  end
 
   // macros
   for (genvar b = 0; b < LB_BANKS; b++) begin : g_bank
-    logic bank_read;
-    logic bank_write;
-
-    assign bank_read = read && read_column[10:8] == 3'(b);
-    assign bank_write = queue_pop && queue_column[10:8] == 3'(b);
-
     bgs_sram_256x64 u_sram (
       .clk   (clk),
-      .ce    (bank_read || bank_write),
-      .we    (bank_write),
+      .ce    (port_enable[b]),
+      .we    (port_write),
       .addr  (port_address),
-      .wdata (queue_word),
+      .wdata (port_data),
       .rdata (bank_data[b])
     );
   end
 
   // bank select
   always_ff @(posedge clk) begin
-    if (read) begin
-      read_bank <= read_column[10:8];
+    if (port_enable != '0 && !port_write) begin
+      read_bank <= port_bank;
     end
   end
 

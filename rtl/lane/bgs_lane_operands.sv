@@ -61,12 +61,8 @@ module bgs_lane_operands
   logic [13:0] operand_scale_y;
   logic [13:0] operand_scale_cb;
   logic [13:0] operand_scale_cr;
-  logic [13:0] diff_scale_y;
-  logic [13:0] diff_scale_cb;
-  logic [13:0] diff_scale_cr;
   logic issue_valid;
   logic operand_stage_valid;
-  logic diff_stage_valid;
 
   // slot sources
   for (genvar e = 0; e < N_EVAL; e++) begin : g_eval
@@ -133,10 +129,8 @@ module bgs_lane_operands
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       operand_stage_valid <= 1'b0;
-      diff_stage_valid <= 1'b0;
     end else begin
       operand_stage_valid <= issue_valid;
-      diff_stage_valid <= operand_stage_valid;
     end
   end
 
@@ -149,14 +143,9 @@ module bgs_lane_operands
       operand_scale_cr <= issue_scale_cr;
     end
     if (operand_stage_valid) begin
-      diff_scale_y <= operand_scale_y;
-      diff_scale_cb <= operand_scale_cb;
-      diff_scale_cr <= operand_scale_cr;
-    end
-    if (diff_stage_valid) begin
-      scale_y <= diff_scale_y;
-      scale_cb <= diff_scale_cb;
-      scale_cr <= diff_scale_cr;
+      scale_y <= operand_scale_y;
+      scale_cb <= operand_scale_cb;
+      scale_cr <= operand_scale_cr;
     end
   end
 
