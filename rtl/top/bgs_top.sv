@@ -209,6 +209,7 @@ module bgs_top
   logic [3:0][2:0]    wr_length;
   logic [3:0]         wr_grant;
   logic [3:0]         wr_port_free;
+  logic [3:0]         wr_fetch_owner;
   logic [3:0]         wr_fetch;
   logic [3:0][255:0]  wr_fetch_data;
   logic [3:0]         wr_response;
@@ -305,6 +306,7 @@ module bgs_top
       .request_length  (wr_length[n]),
       .grant           (wr_grant[n]),
       .port_free       (wr_port_free[n]),
+      .fetch_owner     (wr_fetch_owner[n]),
       .fetch           (wr_fetch[n]),
       .fetch_data      (wr_fetch_data[n]),
       .response        (wr_response[n])
@@ -344,6 +346,7 @@ module bgs_top
     .request_length  (wr_length),
     .grant           (wr_grant),
     .port_free       (wr_port_free),
+    .fetch_owner     (wr_fetch_owner),
     .fetch           (wr_fetch),
     .fetch_data      (wr_fetch_data),
     .response        (wr_response),

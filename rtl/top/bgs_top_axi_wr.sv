@@ -1,8 +1,10 @@
 // AXI4 write master: AW arbiter, W fetch and staging, B input.
 // Every AW grant also queues the burst's lane and length, so the W fetch reads the
 // writeback buffers in AW order. It reads one beat per free buffer cycle into an
-// eight-entry staging queue. A burst starts on W only when all of its beats are staged,
-// because the lane's writes win the buffer port and can come in runs of four or five.
+// eight-entry staging queue. A burst starts on W once seven of its beats (or all, if
+// fewer) are staged. Its lane gets no write credit back while its buffer is being read,
+// so the lane can take at most five of the next six buffer cycles and the eighth beat
+// is always fetched in time.
 module bgs_top_axi_wr (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -14,6 +16,7 @@ module bgs_top_axi_wr (
   output logic [3:0]           grant,
 
   input  logic [3:0]           port_free,
+  output logic [3:0]           fetch_owner,
   output logic [3:0]           fetch,
   input  logic [3:0][255:0]    fetch_data,
 
@@ -37,6 +40,7 @@ module bgs_top_axi_wr (
 
   localparam int ORDER_DEPTH = 4;
   localparam int STAGE_DEPTH = 8;
+  localparam int STAGE_LEAD = 7;
 
   logic [1:0] last_lane;
   logic [1:0] pick;
@@ -133,8 +137,12 @@ module bgs_top_axi_wr (
 
   always_comb begin
     fetch = 4'd0;
+    fetch_owner = 4'd0;
     if (fetch_go) begin
       fetch[order_lane] = 1'b1;
+    end
+    if (order_count != 3'd0) begin
+      fetch_owner[order_lane] = 1'b1;
     end
   end
 
@@ -154,7 +162,7 @@ module bgs_top_axi_wr (
     if (fetch_go) begin
       read_lane <= order_lane;
       read_last <= fetch_last;
-      read_lead <= beats_left;
+      read_lead <= (beats_left > 4'(STAGE_LEAD)) ? 4'(STAGE_LEAD) : beats_left;
     end
   end
 

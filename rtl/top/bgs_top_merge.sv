@@ -1,8 +1,12 @@
-// Result merge: per-lane result queues, row-wise round robin and the output slice.
-// Each lane's beats wait in a two-entry queue that backs its two credits. The grant moves
-// round-robin between rows and is held until a beat with last has gone. The output slice
-// has a skid register, so res_tready only reaches the slice and never the queues.
-module bgs_top_merge (
+// Result merge: per-lane row queues, row-wise round robin and the output slice.
+// Each lane's beats collect in a queue that holds a whole row (64 beats at WIDTH 2048), and
+// the lane's two credits come back as beats enter it. A lane is granted only once a
+// complete row is queued, and keeps the grant until that row's last beat, so a row goes
+// out back to back and never holds off the other lanes while it is being computed. The
+// output slice has a skid register, so res_tready only reaches the slice.
+module bgs_top_merge
+  import bgs_pkg::*;
+(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
@@ -21,11 +25,15 @@ module bgs_top_merge (
   output logic             res_tlast
 );
 
+  localparam int ROW_BEATS = MAX_WIDTH / 32;
+  localparam int COUNT_BITS = $clog2(ROW_BEATS + 1);
+
   // Lane queues
-  logic [3:0]        pop;
-  logic [3:0][33:0]  head;
-  logic [3:0][1:0]   count;
-  logic [3:0]        ready;
+  logic [3:0]                  pop;
+  logic [3:0][33:0]            head;
+  logic [3:0][COUNT_BITS-1:0]  count;
+  logic [3:0]                  ready;
+  logic [3:0]                  give_credit;
 
   for (genvar n = 0; n < 4; n++) begin : g_lane
     logic        valid_q;
@@ -45,7 +53,7 @@ module bgs_top_merge (
 
     bgs_top_queue #(
       .WIDTH (34),
-      .DEPTH (2)
+      .DEPTH (ROW_BEATS)
     ) u_queue (
       .clk       (clk),
       .rst_n     (rst_n),
@@ -57,14 +65,45 @@ module bgs_top_merge (
       .count     (count[n])
     );
 
-    assign ready[n] = count[n] != 2'd0;
+    // Credits
+    // allowance counts the beats the lane may still send, including those in flight, and
+    // a credit goes back while the queue has room for all of them.
+    logic [1:0]            allowance;
+    logic [1:0]            allowance_taken;
+    logic [COUNT_BITS-1:0] count_next;
+
+    assign allowance_taken = allowance - 2'(lane_res_valid[n]);
+    assign count_next = count[n] + COUNT_BITS'(valid_q) - COUNT_BITS'(pop[n]);
+    assign give_credit[n] = (allowance_taken != 2'(RES_CREDITS)) &&
+                            ((count_next + COUNT_BITS'(allowance_taken)) < COUNT_BITS'(ROW_BEATS));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        allowance <= 2'(RES_CREDITS);
+      end else begin
+        allowance <= allowance_taken + 2'(give_credit[n]);
+      end
+    end
+
+    // Complete rows
+    logic [COUNT_BITS-1:0] rows;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        rows <= '0;
+      end else begin
+        rows <= rows + COUNT_BITS'(valid_q && beat_q[32]) - COUNT_BITS'(pop[n] && head[n][32]);
+      end
+    end
+
+    assign ready[n] = rows != '0;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_res_credit <= 4'd0;
     end else begin
-      lane_res_credit <= pop;
+      lane_res_credit <= give_credit;
     end
   end
 
