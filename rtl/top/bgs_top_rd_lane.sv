@@ -92,9 +92,11 @@ module bgs_top_rd_lane
           end
         end
         ST_COUNT: begin
+          // A cut while counting ends the count and takes one more cycle here, so that
+          // limit_reached is formed from the new limit before reads start.
           if (frame_cut) begin
-            state <= ST_READ;
             limit <= cut_models;
+            count_steps <= 4'd12;
           end else if (count_steps == 4'd12) begin
             state <= ST_READ;
           end else begin
