@@ -121,6 +121,8 @@ module bgs_axi_mem
       write_burst[lane] = 0;
       models_written[lane] = 0;
       models_acked[lane] = 0;
+      read_errors[lane] = 0;
+      write_errors[lane] = 0;
     end
     write_pending.delete();
   endfunction

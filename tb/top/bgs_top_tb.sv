@@ -502,8 +502,6 @@ module bgs_top_tb;
     for (int lane = 0; lane < 4; lane++) begin
       stopped[lane] = committed[lane].stop;
       init_request[lane] = committed[lane].init;
-      u_mem.read_errors[lane] = 0;
-      u_mem.write_errors[lane] = 0;
       model_reset(lane);
     end
   endfunction
@@ -620,7 +618,7 @@ module bgs_top_tb;
     repeat (140)
       @(posedge hclk);
     reg_read(REG_STATE, data);
-    check_equal($sformatf("%s: STATE idle flags", when), data[3:0], idle);
+    check_equal($sformatf("%s: STATE with no commit busy", when), data, {23'd0, 1'b0, 4'd0, idle});
   endtask
 
   //--------------------------------------------------------------------------------------
