@@ -75,7 +75,8 @@ module bgs_top_merge
     assign allowance_taken = allowance - 2'(lane_res_valid[n]);
     assign count_next = count[n] + COUNT_BITS'(valid_q) - COUNT_BITS'(pop[n]);
     assign give_credit[n] = (allowance_taken != 2'(RES_CREDITS)) &&
-                            ((count_next + COUNT_BITS'(allowance_taken)) < COUNT_BITS'(ROW_BEATS));
+                            ((count_next + COUNT_BITS'(lane_res_valid[n]) + COUNT_BITS'(allowance_taken)) <
+                             COUNT_BITS'(ROW_BEATS));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

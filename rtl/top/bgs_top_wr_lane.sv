@@ -64,9 +64,9 @@ module bgs_top_wr_lane
 
   // Buffer occupancy and credits
   // allowance counts the models the lane may still send, including those in flight, and
-  // a credit goes back only while the buffer has room for all of them. No credit goes
-  // back while the W fetch reads this buffer, which bounds the cycles the lane can take
-  // from a burst that is already leaving on W.
+  // a credit goes back only while the buffer has room for all of them and for the model
+  // on its way into the capture register. No credit goes back while the W fetch reads
+  // this buffer, which bounds the cycles the lane can take from a burst already on W.
   logic [5:0] write_ptr;
   logic [5:0] read_ptr;
   logic [6:0] held;
@@ -82,7 +82,7 @@ module bgs_top_wr_lane
   assign held_next = held + 7'(model_valid) - 7'(fetch);
   assign allowance_taken = allowance - 3'(lane_mdl_valid);
   assign give_credit = !fetch_owner && (allowance_taken != 3'(MDL_WR_CREDITS)) &&
-                       ((held_next + 7'(allowance_taken)) < 7'(BUFFER_MODELS));
+                       ((held_next + 7'(lane_mdl_valid) + 7'(allowance_taken)) < 7'(BUFFER_MODELS));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
