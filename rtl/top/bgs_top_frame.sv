@@ -229,14 +229,26 @@ module bgs_top_frame
   end
 
   // Init request
-  // A group with INIT = 1 arriving in the cycle an init frame completes still counts.
+  // A group with INIT = 1 that arrives after a frame has started asks for the next frame,
+  // so it keeps the request set when the current init frame completes.
+  logic init_renewed;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       init_request <= 1'b0;
-    end else if (cfg_new && cfg.init) begin
-      init_request <= 1'b1;
-    end else if (finish && frame_cfg.init && !frame_was_cut) begin
-      init_request <= 1'b0;
+      init_renewed <= 1'b0;
+    end else begin
+      if (start) begin
+        init_renewed <= 1'b0;
+      end else if (cfg_new && cfg.init) begin
+        init_renewed <= 1'b1;
+      end
+
+      if (cfg_new && cfg.init) begin
+        init_request <= 1'b1;
+      end else if (finish && frame_cfg.init && !frame_was_cut && !init_renewed) begin
+        init_request <= 1'b0;
+      end
     end
   end
 
