@@ -100,9 +100,10 @@ set_input_delay {*}$fabric -max 5000 [get_ports hresetn]
 set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 
 # clock domain crossings
-# The handshakes keep the same bound as in functional mode. No chain crosses between the
-# clocks, so the crossing paths carry no shift data.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 943 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# In shift both clocks come from the tester and no chain crosses between them. The handshake
+# paths keep a bound of one shift period, which also covers a reset that enters the other
+# domain's synchronizer half a period late.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -29,6 +29,15 @@ global_placement -timing_driven -density 0.65
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
+
+# setup repair
+# repair_design sizes the buffers on long wires for slew alone, which left the top's strip
+# wires at about 1.3 ps/um where sized repeaters give 0.4. One setup repair on the placed
+# wires, with ideal clocks, brings them to what the path itself needs.
+estimate_parasitics -placement
+report_stage_timing design
+repair_timing -setup
+detailed_placement
 check_placement -verbose
 
 # checks and reports
