@@ -7,9 +7,10 @@ OPENROAD ?= openroad
 HOOKS := $(wildcard tools/hooks/*.tcl)
 TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1 | head -1; $(LAYPNR) --version 2>&1 | head -1; $(OPENROAD) -version 2>&1 | head -1)
 
-# Runs a command into a log and shows the log's end when it fails.
+# Runs a command into a log, shows the log's end when it fails and keeps the wall time.
 # $(call logged,LOG,COMMAND)
-logged = { $(2); } > $(1) 2>&1 || { tail -40 $(1); echo "failed, see $(1)"; exit 1; }
+logged = start=$$(date +%s); { $(2); } > $(1) 2>&1 || { tail -40 $(1); echo "failed, see $(1)"; exit 1; }; \
+  echo $$(( $$(date +%s) - start )) > $(basename $(1)).seconds
 
 # $(call synthesize,TOP,SDC,RTL,LIBS,BLACKBOXES,OUT_DIR)
 synthesize = $(call logged,$(6)/synth.log,\
