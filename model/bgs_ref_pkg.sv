@@ -11,7 +11,7 @@
 //   lane.reset()             rst_n: frame state, counters and queues cleared, mem kept
 //   lane.read_model(i)       the model the lane must receive as model i of the open frame,
 //                            that is mem[i] as it was at the frame start
-//   lane.models_to_read()    models the open frame reads (0 in an initialization frame)
+//   lane.models_to_read()    models the latest frame reads (0 in an initialization frame)
 //   lane.writes              expected mdl_wr stream, bgs_write_t: {is_end, index, data}
 //                            (is_end marks mdl_wr_end after the frame's last model)
 //   lane.results             expected res stream, bgs_result_t: {data, user, last}
@@ -20,8 +20,10 @@
 //   lane.idle()              sts_idle once the lane has caught up with its input
 //   lane.frame_open, row, column, frame_models
 //                            progress of the open frame
-// Outputs are pushed when the input that completes them is given, so a bench pops
-// writes and results in order as the design produces them.
+// Outputs are pushed as soon as the input that completes them is given (a result beat
+// after its 32nd pixel), so a bench pops writes and results in order as the design
+// produces them. A cut ends the open row with the beat that holds its first missing pixel,
+// with zero flags from that pixel on and tlast.
 //
 // Package functions for single checks: pixel_sample, kernel, own_score,
 // neighbor_score_model, neighbor_score_line, usable, newest_background, update_model,
@@ -243,6 +245,7 @@ package bgs_ref_pkg;
     protected bit         long_tail;
     protected bit         long_counted;
     protected bit         first_beat;
+    protected int         beats_sent;
     protected bit         row_flags[2048];
     protected bit         scored_prev[2048];
     protected bit         scored_this[2048];
@@ -279,7 +282,7 @@ package bgs_ref_pkg;
     endfunction
 
     function int unsigned models_to_read();
-      if (!frame_open || cfg.init)
+      if (cfg.init)
         return 0;
       return frame_models;
     endfunction
@@ -314,6 +317,8 @@ package bgs_ref_pkg;
       end
 
       take_pixel(pixel_sample(data));
+      if (column % 32 == 31)
+        emit_beats(column / 32 + 1, 1'b0);
       if (column == cfg.width - 1) begin
         finish_row();
         if (!last && frame_open) begin
@@ -334,7 +339,7 @@ package bgs_ref_pkg;
       if (!frame_open)
         return;
       if (column > 0)
-        emit_row();
+        emit_beats(column / 32 + 1, 1'b1);
       cut_frames++;
       close_frame();
     endfunction
@@ -350,6 +355,7 @@ package bgs_ref_pkg;
       column = 0;
       long_tail = 0;
       first_beat = 1;
+      beats_sent = 0;
       frame_models = cfg.width * cfg.height;
       as_read.delete();
       foreach (row_flags[x]) begin
@@ -443,22 +449,26 @@ package bgs_ref_pkg;
       scored_this[x] = 0;
     endfunction
 
-    protected function void emit_row();
+    // result beats of the row up to beat count - 1, each once
+    protected function void emit_beats(int count, bit ends_row);
       bgs_result_t beat;
       int beats;
       beats = (cfg.width + 31) / 32;
-      for (int k = 0; k < beats; k++) begin
+      for (int k = beats_sent; k < count; k++) begin
         for (int b = 0; b < 32; b++)
           beat.data[b] = (32 * k + b < cfg.width) ? row_flags[32 * k + b] : 1'b0;
         beat.user = first_beat;
-        beat.last = (k == beats - 1);
+        beat.last = (k == beats - 1) || (ends_row && k == count - 1);
         first_beat = 0;
         results.push_back(beat);
       end
+      if (count > beats_sent)
+        beats_sent = count;
     endfunction
 
     protected function void finish_row();
-      emit_row();
+      emit_beats((cfg.width + 31) / 32, 1'b1);
+      beats_sent = 0;
       for (int x = 0; x < 2048; x++) begin
         scored_prev[x] = scored_this[x];
         line_prev[x] = line_this[x];
@@ -482,6 +492,7 @@ package bgs_ref_pkg;
       frame_open = 0;
       long_tail = 0;
       column = 0;
+      beats_sent = 0;
     endfunction
 
   endclass

@@ -150,18 +150,30 @@ module bgs_ref_check;
     expect_int("pass-through kept", lane.writes[73].data == lane.read_model(73), 1);
     expect_int("pass-through reserved", lane.writes[73].data[255:215], 41'h1_2345_6789);
 
-    // cut after six pixels of row 2: whole row sent, remaining bits zero
+    // cut after six pixels of row 2: the row ends with its partly filled beat
     for (int x = 0; x < 6; x++)
       lane.pixel(24'h102030, 0, 0);
     lane.cut();
-    expect_int("cut beats", lane.results.size(), 6);
+    expect_int("cut beats", lane.results.size(), 5);
     expect_int("cut beat 0", lane.results[4].data, 32'h0000_0002);
-    expect_int("cut beat 1 last", lane.results[5].last, 1);
+    expect_int("cut beat 0 last", lane.results[4].last, 1);
     expect_int("cut writes", lane.writes.size(), 40 + 40 + 6 + 1);
     expect_int("cut end marker", lane.writes[86].is_end, 1);
     expect_int("cut frames", lane.cut_frames, 1);
     expect_int("frames", lane.frames, 0);
     expect_int("idle", lane.idle(), 1);
+
+    // cut after 32 pixels: the full first beat, then an empty beat with tlast
+    lane.set_config(cfg);
+    lane.results.delete();
+    for (int x = 0; x < 32; x++)
+      lane.pixel(24'h102030, x == 0, 0);
+    lane.cut();
+    expect_int("cut at 32 beats", lane.results.size(), 2);
+    expect_int("cut at 32 beat 0 last", lane.results[0].last, 0);
+    expect_int("cut at 32 beat 1", lane.results[1].data, 0);
+    expect_int("cut at 32 beat 1 last", lane.results[1].last, 1);
+    expect_int("cut frames", lane.cut_frames, 2);
 
     // pixels outside a frame, then an initialization frame with a short row
     lane.pixel(24'h0, 0, 0);

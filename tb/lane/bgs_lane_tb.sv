@@ -1,0 +1,843 @@
+// Lane testbench: plays the top at the lane ports and checks against the reference model
+module bgs_lane_tb;
+  import bgs_ref_pkg::*;
+  import bgs_lane_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // clock and reset
+  logic clk;
+  logic rst_n;
+  real  period_ns;
+
+  // lane ports
+  logic         pix_valid;
+  logic [23:0]  pix_data;
+  logic         pix_user;
+  logic         pix_last;
+  logic         pix_cut;
+  logic         pix_credit;
+  logic         mdl_rd_valid;
+  logic [255:0] mdl_rd_data;
+  logic         mdl_rd_credit;
+  logic         mdl_wr_valid;
+  logic [255:0] mdl_wr_data;
+  logic         mdl_wr_end;
+  logic         mdl_wr_credit;
+  logic         res_valid;
+  logic [31:0]  res_data;
+  logic         res_user;
+  logic         res_last;
+  logic         res_credit;
+  logic [11:0]  cfg_width;
+  logic [11:0]  cfg_height;
+  logic [11:0]  cfg_t_own;
+  logic [9:0]   cfg_t_nb;
+  logic         cfg_init;
+  logic [7:0]   cfg_bw_init_y;
+  logic [3:0]   cfg_bw_init_c;
+  logic [3:0]   cfg_bw_floor;
+  logic         sts_idle;
+  logic [15:0]  sts_frames;
+  logic [7:0]   sts_short_rows;
+  logic [7:0]   sts_long_rows;
+  logic [7:0]   sts_cut_frames;
+  logic [7:0]   sts_dropped;
+  logic         scan_en;
+  logic         test_mode;
+  logic [3:0]   scan_in;
+  logic [3:0]   scan_out;
+
+  bgs_lane dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .pix_valid      (pix_valid),
+    .pix_data       (pix_data),
+    .pix_user       (pix_user),
+    .pix_last       (pix_last),
+    .pix_cut        (pix_cut),
+    .pix_credit     (pix_credit),
+    .mdl_rd_valid   (mdl_rd_valid),
+    .mdl_rd_data    (mdl_rd_data),
+    .mdl_rd_credit  (mdl_rd_credit),
+    .mdl_wr_valid   (mdl_wr_valid),
+    .mdl_wr_data    (mdl_wr_data),
+    .mdl_wr_end     (mdl_wr_end),
+    .mdl_wr_credit  (mdl_wr_credit),
+    .res_valid      (res_valid),
+    .res_data       (res_data),
+    .res_user       (res_user),
+    .res_last       (res_last),
+    .res_credit     (res_credit),
+    .cfg_width      (cfg_width),
+    .cfg_height     (cfg_height),
+    .cfg_t_own      (cfg_t_own),
+    .cfg_t_nb       (cfg_t_nb),
+    .cfg_init       (cfg_init),
+    .cfg_bw_init_y  (cfg_bw_init_y),
+    .cfg_bw_init_c  (cfg_bw_init_c),
+    .cfg_bw_floor   (cfg_bw_floor),
+    .sts_idle       (sts_idle),
+    .sts_frames     (sts_frames),
+    .sts_short_rows (sts_short_rows),
+    .sts_long_rows  (sts_long_rows),
+    .sts_cut_frames (sts_cut_frames),
+    .sts_dropped    (sts_dropped),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // run settings
+  string       test_name;
+  int unsigned seed;
+  int          pix_latency;
+  int          rd_latency;
+  int          pix_stall_pct;
+  int          rd_stall_pct;
+  int          rd_start_max;
+  int          wr_credit_min;
+  int          wr_credit_max;
+  int          res_credit_min;
+  int          res_credit_max;
+  int          gap_max;
+  bit          junk_cfg;
+  longint      max_cycles;
+
+  // credits held by the top after reset
+  localparam int PIX_CREDITS_TB = 4;
+  localparam int MDL_CREDITS_TB = 4;
+  localparam int WR_CREDITS_TB = 4;
+  localparam int RES_CREDITS_TB = 2;
+
+  localparam int RESET_LENGTH = 16;
+  localparam int RESET_SETTLE = 6;
+
+  // bench state
+  bgs_lane_stimulus stim;
+  bgs_lane_ref ref_lane;
+  bit [255:0]  dram[int unsigned];
+  longint      cycle;
+  bit          checking;
+  longint      last_progress;
+  string       phase;
+
+  int          pix_credits;
+  longint      pix_credit_due[$];
+  int          rd_credits;
+  longint      rd_credit_due[$];
+  int          wr_credits_held;
+  longint      wr_credit_due[$];
+  int          res_credits_held;
+  longint      res_credit_due[$];
+
+  bit          supply_active;
+  longint      supply_start;
+  int unsigned supply_next;
+  int unsigned supply_total;
+
+  int unsigned writes_seen;
+  int unsigned results_seen;
+  int unsigned frame_writes;
+  logic [15:0] last_frames;
+  logic [7:0]  last_short;
+  logic [7:0]  last_long;
+  logic [7:0]  last_cut;
+  logic [7:0]  last_dropped;
+  bit          counters_known;
+  bit          expect_idle;
+
+  // workload figure
+  longint      pixels_sent;
+  longint      measure_start_cycle;
+  longint      measure_start_pixels;
+
+  // failure
+  task automatic fail(string message);
+    $display("[%0d] BENCH FAIL: %s", cycle, message);
+    $display("  test %s seed %0d phase %s", test_name, seed, phase);
+    $display("  expected writes pending %0d, results pending %0d, writes seen %0d, results seen %0d",
+             ref_lane.writes.size(), ref_lane.results.size(), writes_seen, results_seen);
+    $error("lane bench failed");
+    $finish;
+  endtask
+
+  // clock
+  initial begin
+    real high_ns;
+    period_ns = 0.943;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    clk = 1'b0;
+    forever begin
+      #(period_ns - high_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // DRAM image laid out for one frame size
+  task automatic fill_dram(int width, int height, int invalid_pct);
+    for (int y = 0; y < height; y++) begin
+      for (int x = 0; x < width; x++) begin
+        dram[y * width + x] = stim.chance(invalid_pct) ? stim.invalid_model(x, y) : stim.scene_model(x, y);
+        ref_lane.mem[y * width + x] = dram[y * width + x];
+      end
+    end
+  endtask
+
+
+  // default stimulus on every input
+  initial begin
+    rst_n = 1'b0;
+    pix_valid = 1'b0;
+    pix_data = '0;
+    pix_user = 1'b0;
+    pix_last = 1'b0;
+    pix_cut = 1'b0;
+    mdl_rd_valid = 1'b0;
+    mdl_rd_data = '0;
+    mdl_wr_credit = 1'b0;
+    res_credit = 1'b0;
+    cfg_width = 12'd64;
+    cfg_height = 12'd4;
+    cfg_t_own = 12'd384;
+    cfg_t_nb = 10'd128;
+    cfg_init = 1'b1;
+    cfg_bw_init_y = 8'd16;
+    cfg_bw_init_c = 4'd2;
+    cfg_bw_floor = 4'd0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    cycle = 0;
+    checking = 1'b0;
+    counters_known = 1'b0;
+    expect_idle = 1'b0;
+    supply_active = 1'b0;
+    supply_next = 0;
+    supply_total = 0;
+    writes_seen = 0;
+    results_seen = 0;
+    pixels_sent = 0;
+    last_progress = 0;
+    phase = "reset";
+  end
+
+  // peers back to their reset state
+  task automatic reset_peers();
+    pix_credits = PIX_CREDITS_TB;
+    rd_credits = MDL_CREDITS_TB;
+    wr_credits_held = 0;
+    res_credits_held = 0;
+    pix_credit_due.delete();
+    rd_credit_due.delete();
+    wr_credit_due.delete();
+    res_credit_due.delete();
+    supply_active = 1'b0;
+    supply_next = 0;
+    supply_total = 0;
+  endtask
+
+  // Outputs are judged only from RESET_SETTLE cycles into the reset, so that a netlist
+  // started from random state has had its reset applied.
+  task automatic apply_reset();
+    phase = "reset";
+    checking = 1'b0;
+    expect_idle = 1'b0;
+    rst_n <= 1'b0;
+    for (int i = 0; i < RESET_LENGTH; i++) begin
+      tick();
+      if (i >= RESET_SETTLE &&
+          (pix_credit !== 1'b0 || mdl_rd_credit !== 1'b0 || mdl_wr_valid !== 1'b0 ||
+           mdl_wr_end !== 1'b0 || res_valid !== 1'b0))
+        fail($sformatf("output active in reset: pix_credit %b mdl_rd_credit %b mdl_wr_valid %b mdl_wr_end %b res_valid %b",
+                       pix_credit, mdl_rd_credit, mdl_wr_valid, mdl_wr_end, res_valid));
+    end
+    reset_peers();
+    ref_lane.reset();
+    ref_lane.mem.delete();
+    foreach (dram[i])
+      ref_lane.mem[i] = dram[i];
+    rst_n <= 1'b1;
+    checking = 1'b1;
+    last_progress = cycle;
+  endtask
+
+  // The bench samples and drives on the falling edge. Flops behind the lane's clock gates
+  // see a derived clock, and driving on the rising edge would race them.
+
+  // +trace prints the ports every cycle
+  bit trace;
+
+  always @(negedge clk) begin
+    if (trace && checking)
+      $display("[%0d] pix %b%b%b%b %06h credit %b | rd %b credit %b | wr %b end %b credit %b | res %b %08h %b%b credit %b | idle %b",
+               cycle, pix_valid, pix_cut, pix_user, pix_last, pix_data, pix_credit,
+               mdl_rd_valid, mdl_rd_credit, mdl_wr_valid, mdl_wr_end, mdl_wr_credit,
+               res_valid, res_data, res_user, res_last, res_credit, sts_idle);
+  end
+
+  // cycle count and watchdogs
+  always @(negedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle > max_cycles)
+      fail($sformatf("watchdog: %0d cycles", cycle));
+    if (checking && cycle - last_progress > 4000)
+      fail("no progress for 4000 cycles");
+  end
+
+  // credits returned by the lane
+  always @(negedge clk) begin
+    if (checking) begin
+      if (pix_credit === 1'b1) begin
+        pix_credit_due.push_back(cycle + pix_latency);
+        last_progress = cycle;
+      end else if (pix_credit !== 1'b0) begin
+        fail("pix_credit unknown");
+      end
+      if (mdl_rd_credit === 1'b1) begin
+        rd_credit_due.push_back(cycle + rd_latency);
+        last_progress = cycle;
+      end else if (mdl_rd_credit !== 1'b0) begin
+        fail("mdl_rd_credit unknown");
+      end
+      if (pix_credits + pix_credit_due.size() > PIX_CREDITS_TB)
+        fail("pix_credit returned more credits than pixels sent");
+      if (rd_credits + rd_credit_due.size() > MDL_CREDITS_TB)
+        fail("mdl_rd_credit returned more credits than models sent");
+    end
+  end
+
+  // model supplier: frame order, at the top's latency
+  always @(negedge clk) begin
+    mdl_rd_valid <= 1'b0;
+    mdl_rd_data <= {stim.rand32(), stim.rand32(), stim.rand32(), stim.rand32(), stim.rand32(), stim.rand32(), stim.rand32(), stim.rand32()};
+    if (checking) begin
+      while (rd_credit_due.size() > 0 && rd_credit_due[0] <= cycle) begin
+        void'(rd_credit_due.pop_front());
+        rd_credits++;
+      end
+      if (supply_active && supply_next < supply_total && rd_credits > 0 && cycle >= supply_start &&
+          !stim.chance(rd_stall_pct)) begin
+        mdl_rd_valid <= 1'b1;
+        mdl_rd_data <= ref_lane.read_model(supply_next);
+        supply_next++;
+        rd_credits--;
+      end
+    end
+  end
+
+  // model sink and result sink
+  always @(negedge clk) begin
+    bgs_write_t  expected_write;
+    bgs_result_t expected_beat;
+
+    mdl_wr_credit <= 1'b0;
+    res_credit <= 1'b0;
+    if (checking) begin
+      if (mdl_wr_valid !== 1'b0 && mdl_wr_valid !== 1'b1)
+        fail("mdl_wr_valid unknown");
+      if (mdl_wr_end !== 1'b0 && mdl_wr_end !== 1'b1)
+        fail("mdl_wr_end unknown");
+      if (res_valid !== 1'b0 && res_valid !== 1'b1)
+        fail("res_valid unknown");
+
+      // written models
+      if (mdl_wr_valid && mdl_wr_end)
+        fail("mdl_wr_end in the same cycle as mdl_wr_valid");
+      if (mdl_wr_valid) begin
+        last_progress = cycle;
+        if (wr_credits_held >= WR_CREDITS_TB)
+          fail("mdl_wr_valid without a write credit");
+        wr_credits_held++;
+        wr_credit_due.push_back(cycle + stim.range(wr_credit_min, wr_credit_max));
+        if (ref_lane.writes.size() == 0)
+          fail("model written, none expected");
+        expected_write = ref_lane.writes.pop_front();
+        if (expected_write.is_end)
+          fail($sformatf("model written where mdl_wr_end was expected, after %0d models of the frame", frame_writes));
+        if (mdl_wr_data !== expected_write.data)
+          fail($sformatf("model %0d written as\n    %064h\n  expected\n    %064h",
+                         expected_write.index, mdl_wr_data, expected_write.data));
+        dram[expected_write.index] = mdl_wr_data;
+        writes_seen++;
+        frame_writes++;
+        if (ref_lane.frame_open && frame_writes > 1 && sts_idle !== 1'b0)
+          fail("sts_idle high while the frame is open");
+      end
+      if (mdl_wr_end) begin
+        last_progress = cycle;
+        if (ref_lane.writes.size() == 0)
+          fail("mdl_wr_end, none expected");
+        expected_write = ref_lane.writes.pop_front();
+        if (!expected_write.is_end)
+          fail($sformatf("mdl_wr_end where model %0d was expected", expected_write.index));
+        frame_writes = 0;
+      end
+
+      // result beats
+      if (res_valid) begin
+        last_progress = cycle;
+        if (res_credits_held >= RES_CREDITS_TB)
+          fail("res_valid without a result credit");
+        res_credits_held++;
+        res_credit_due.push_back(cycle + stim.range(res_credit_min, res_credit_max));
+        if (ref_lane.results.size() == 0)
+          fail($sformatf("result beat %08h user %b last %b, none expected", res_data, res_user, res_last));
+        expected_beat = ref_lane.results.pop_front();
+        if (res_data !== expected_beat.data || res_user !== expected_beat.user || res_last !== expected_beat.last)
+          fail($sformatf("result beat %0d: data %08h user %b last %b, expected %08h user %b last %b",
+                         results_seen, res_data, res_user, res_last,
+                         expected_beat.data, expected_beat.user, expected_beat.last));
+        results_seen++;
+      end
+
+      // credits back to the lane, one pulse a cycle
+      if (wr_credit_due.size() > 0 && wr_credit_due[0] <= cycle) begin
+        void'(wr_credit_due.pop_front());
+        wr_credits_held--;
+        mdl_wr_credit <= 1'b1;
+      end
+      if (res_credit_due.size() > 0 && res_credit_due[0] <= cycle) begin
+        void'(res_credit_due.pop_front());
+        res_credits_held--;
+        res_credit <= 1'b1;
+      end
+    end
+  end
+
+  // status counters step by at most one and never run ahead of the model
+  function automatic bit counter_ok(int width, longint dut_now, longint dut_before, longint expected, int slack);
+    longint modulus;
+    longint step;
+    longint behind;
+    modulus = longint'(1) << width;
+    step = (dut_now - dut_before + modulus) % modulus;
+    behind = (expected - dut_now + modulus) % modulus;
+    return step <= 1 && behind <= slack;
+  endfunction
+
+  always @(negedge clk) begin
+    if (checking) begin
+      if ($isunknown({sts_idle, sts_frames, sts_short_rows, sts_long_rows, sts_cut_frames, sts_dropped}))
+        fail("status output unknown");
+      if (counters_known) begin
+        if (!counter_ok(16, sts_frames, last_frames, ref_lane.frames, 1))
+          fail($sformatf("sts_frames %0d after %0d, model %0d", sts_frames, last_frames, ref_lane.frames));
+        if (!counter_ok(8, sts_short_rows, last_short, ref_lane.short_rows, 2))
+          fail($sformatf("sts_short_rows %0d after %0d, model %0d", sts_short_rows, last_short, ref_lane.short_rows));
+        if (!counter_ok(8, sts_long_rows, last_long, ref_lane.long_rows, 2))
+          fail($sformatf("sts_long_rows %0d after %0d, model %0d", sts_long_rows, last_long, ref_lane.long_rows));
+        if (!counter_ok(8, sts_cut_frames, last_cut, ref_lane.cut_frames, 1))
+          fail($sformatf("sts_cut_frames %0d after %0d, model %0d", sts_cut_frames, last_cut, ref_lane.cut_frames));
+        if (!counter_ok(8, sts_dropped, last_dropped, ref_lane.dropped, 16))
+          fail($sformatf("sts_dropped %0d after %0d, model %0d", sts_dropped, last_dropped, ref_lane.dropped));
+      end
+      if (expect_idle && sts_idle !== 1'b1)
+        fail("sts_idle low with no frame open");
+      last_frames <= sts_frames;
+      last_short <= sts_short_rows;
+      last_long <= sts_long_rows;
+      last_cut <= sts_cut_frames;
+      last_dropped <= sts_dropped;
+      counters_known <= 1'b1;
+    end else begin
+      counters_known <= 1'b0;
+    end
+  end
+
+  // exact status once the lane has caught up
+  task automatic wait_quiet();
+    phase = "waiting for the lane to drain";
+    while (ref_lane.writes.size() > 0 || ref_lane.results.size() > 0 ||
+           pix_credits + pix_credit_due.size() < PIX_CREDITS_TB ||
+           rd_credits + rd_credit_due.size() < MDL_CREDITS_TB)
+      tick();
+    repeat (8) tick();
+    check_status();
+    expect_idle = 1'b1;
+  endtask
+
+  task automatic check_status();
+    if (sts_frames !== ref_lane.frames || sts_short_rows !== ref_lane.short_rows ||
+        sts_long_rows !== ref_lane.long_rows || sts_cut_frames !== ref_lane.cut_frames ||
+        sts_dropped !== ref_lane.dropped)
+      fail($sformatf("status frames %0d short %0d long %0d cut %0d dropped %0d, expected %0d %0d %0d %0d %0d",
+                     sts_frames, sts_short_rows, sts_long_rows, sts_cut_frames, sts_dropped,
+                     ref_lane.frames, ref_lane.short_rows, ref_lane.long_rows, ref_lane.cut_frames,
+                     ref_lane.dropped));
+    if (sts_idle !== 1'b1)
+      fail("sts_idle low after the frame");
+  endtask
+
+  // Every wait of the pixel source goes through tick, which ends the beat of the cycle
+  // before and takes the credits that have come back.
+  task automatic tick();
+    @(negedge clk);
+    pix_valid <= 1'b0;
+    pix_cut <= 1'b0;
+    pix_data <= 24'(stim.rand32());
+    pix_user <= 1'(stim.rand32());
+    pix_last <= 1'(stim.rand32());
+    while (pix_credit_due.size() > 0 && pix_credit_due[0] <= cycle) begin
+      void'(pix_credit_due.pop_front());
+      pix_credits++;
+    end
+  endtask
+
+  // pixel source
+  task automatic send_beat(bit [23:0] data, bit user, bit last, bit cut);
+    forever begin
+      tick();
+      if (pix_credits > 0 && !stim.chance(pix_stall_pct))
+        break;
+    end
+    pix_credits--;
+    pix_valid <= 1'b1;
+    pix_cut <= cut;
+    pix_data <= data;
+    pix_user <= cut ? 1'b0 : user;
+    pix_last <= cut ? 1'b0 : last;
+    if (cut) begin
+      ref_lane.cut();
+      supply_active = 1'b0;
+    end else begin
+      ref_lane.pixel(data, user, last);
+      pixels_sent++;
+    end
+    expect_idle = expect_idle && !ref_lane.frame_open;
+  endtask
+
+  // frame start as the top makes it: previous frame drained, configuration latched
+  task automatic start_frame(bgs_cfg_t cfg, bit [23:0] data, bit last);
+    wait_quiet();
+    if (junk_cfg) begin
+      cfg_width <= 12'(stim.rand32());
+      cfg_height <= 12'(stim.rand32());
+      cfg_t_own <= 12'(stim.rand32());
+      cfg_t_nb <= 10'(stim.rand32());
+      cfg_init <= 1'(stim.rand32());
+      cfg_bw_init_y <= 8'(stim.rand32());
+      cfg_bw_init_c <= 4'(stim.rand32());
+      repeat (stim.range(1, 4)) tick();
+    end
+    cfg_width <= cfg.width;
+    cfg_height <= cfg.height;
+    cfg_t_own <= cfg.t_own;
+    cfg_t_nb <= cfg.t_nb;
+    cfg_init <= cfg.init;
+    cfg_bw_init_y <= cfg.bw_init_y;
+    cfg_bw_init_c <= cfg.bw_init_c;
+    cfg_bw_floor <= cfg.bw_floor;
+    ref_lane.set_config(cfg);
+    repeat (stim.range(1, gap_max)) tick();
+    send_beat(data, 1'b1, last, 1'b0);
+    supply_total = ref_lane.models_to_read();
+    supply_next = 0;
+    supply_start = cycle + stim.range(0, rd_start_max);
+    supply_active = 1'b1;
+    frame_writes = 0;
+  endtask
+
+  // The cut marker goes out only once the models up to the right neighbor of the last pixel
+  // have been supplied. What a lane does with a cut that overtakes that model is not
+  // specified, so the bench does not create the case.
+  task automatic cut_after_models(int unsigned needed);
+    phase = "cut";
+    if (needed > supply_total)
+      needed = supply_total;
+    while (supply_active && supply_next < needed)
+      tick();
+    send_beat(24'(stim.rand32()), 1'b0, 1'b0, 1'b1);
+  endtask
+
+  // one frame: row lengths, an optional cut after cut_pixels of row cut_row, extra rows
+  task automatic send_frame(bgs_cfg_t cfg, int row_length[$], int cut_row, int cut_pixels,
+                            int extra_rows, int fg_pct);
+    int rows;
+    rows = row_length.size();
+    phase = $sformatf("frame %0dx%0d init %0d", cfg.width, cfg.height, cfg.init);
+    for (int y = 0; y < rows; y++) begin
+      for (int x = 0; x < row_length[y]; x++) begin
+        if (y == cut_row && x == cut_pixels)
+          break;
+        if (y == 0 && x == 0)
+          start_frame(cfg, stim.scene_pixel(x, y, fg_pct), row_length[y] == 1);
+        else
+          send_beat(stim.scene_pixel(x, y, fg_pct), 1'b0, x == row_length[y] - 1, 1'b0);
+      end
+      if (y == cut_row) begin
+        cut_after_models(cut_pixels > 0 ? y * cfg.width + cut_pixels + 1 : y * cfg.width);
+        return;
+      end
+    end
+    for (int y = 0; y < extra_rows; y++)
+      for (int x = 0; x < cfg.width; x++)
+        send_beat(stim.scene_pixel(x, y, fg_pct), 1'b0, x == cfg.width - 1, 1'b0);
+  endtask
+
+  task automatic plain_frame(bgs_cfg_t cfg, int fg_pct);
+    int row_length[$];
+    for (int y = 0; y < cfg.height; y++)
+      row_length.push_back(cfg.width);
+    send_frame(cfg, row_length, -1, 0, 0, fg_pct);
+  endtask
+
+  task automatic drop_pixels(int count);
+    phase = "pixels outside a frame";
+    for (int i = 0; i < count; i++)
+      send_beat(24'(stim.rand32()), 1'b0, stim.chance(30), 1'b0);
+  endtask
+
+  // random frame with every malformation
+  task automatic random_frame();
+    int       width;
+    int       height;
+    int       row_length[$];
+    int       cut_row;
+    int       cut_pixels;
+    int       extra_rows;
+    bgs_cfg_t cfg;
+    int       widths[8] = '{16, 17, 31, 32, 33, 40, 64, 100};
+
+    width = widths[stim.range(0, 7)];
+    height = stim.range(1, 5);
+    cfg = stim.make_cfg(width, height, stim.chance(15));
+    if (stim.chance(50))
+      fill_dram(width, height, stim.range(0, 30));
+    for (int y = 0; y < height; y++) begin
+      if (stim.chance(15))
+        row_length.push_back(stim.range(1, width - 1));
+      else if (stim.chance(15) && y < height - 1)
+        row_length.push_back(stim.range(width + 1, width + 9));
+      else
+        row_length.push_back(width);
+    end
+    cut_row = -1;
+    cut_pixels = 0;
+    extra_rows = 0;
+    if (stim.chance(25)) begin
+      cut_row = stim.range(0, height - 1);
+      cut_pixels = (row_length[cut_row] < width ? row_length[cut_row] : width) - 1;
+      cut_pixels = (cut_row == 0) ? stim.range(1, cut_pixels > 1 ? cut_pixels : 1) : stim.range(0, cut_pixels);
+      if (cut_pixels >= row_length[cut_row] && cut_row == height - 1)
+        cut_row = -1;
+    end else if (stim.chance(20)) begin
+      extra_rows = stim.range(1, 2);
+    end
+    send_frame(cfg, row_length, cut_row, cut_pixels, extra_rows, stim.range(0, 40));
+    if (stim.chance(15))
+      drop_pixels(stim.range(1, 5));
+  endtask
+
+  // runs
+  task automatic run_workload();
+    bgs_cfg_t cfg;
+    longint   cycles;
+    longint   pixels;
+    real      figure;
+    cfg = stim.make_cfg(256, 7, 1'b0);
+    cfg.t_own = 384;
+    cfg.t_nb = 128;
+    fill_dram(256, 7, 0);
+
+    // steady state: rows 1 to 5, after the frame-start stall
+    fork
+      plain_frame(cfg, 15);
+      begin
+        while (pixels_sent < 256)
+          @(negedge clk);
+        measure_start_cycle = cycle;
+        measure_start_pixels = pixels_sent;
+        while (pixels_sent < 6 * 256)
+          @(negedge clk);
+        cycles = cycle - measure_start_cycle;
+        pixels = pixels_sent - measure_start_pixels;
+      end
+    join
+    figure = real'(cycles) / real'(pixels);
+    $display("FIGURE cycles_per_pixel %0.3f", figure);
+    wait_quiet();
+  endtask
+
+  task automatic run_frames();
+    bgs_cfg_t cfg;
+    fill_dram(48, 3, 5);
+    plain_frame(stim.make_cfg(48, 3, 1'b0), 20);
+    cfg = stim.make_cfg(40, 1, 1'b0);
+    fill_dram(40, 1, 5);
+    plain_frame(cfg, 20);
+    fill_dram(16, 6, 5);
+    plain_frame(stim.make_cfg(16, 6, 1'b0), 20);
+    plain_frame(stim.make_cfg(16, 6, 1'b0), 30);
+    fill_dram(33, 4, 5);
+    plain_frame(stim.make_cfg(33, 4, 1'b0), 20);
+    plain_frame(stim.make_cfg(16, 1, 1'b0), 20);
+  endtask
+
+  task automatic run_rows();
+    fill_dram(40, 6, 3);
+    send_frame(stim.make_cfg(40, 6, 1'b0), '{40, 17, 55, 1, 39, 40}, -1, 0, 0, 20);
+    plain_frame(stim.make_cfg(40, 3, 1'b0), 20);
+    fill_dram(16, 4, 3);
+    send_frame(stim.make_cfg(16, 4, 1'b0), '{25, 16, 15, 16}, -1, 0, 0, 20);
+    send_frame(stim.make_cfg(16, 3, 1'b0), '{16, 16, 9}, -1, 0, 0, 20);
+    plain_frame(stim.make_cfg(16, 4, 1'b0), 20);
+  endtask
+
+  task automatic run_extra();
+    drop_pixels(5);
+    fill_dram(32, 3, 3);
+    send_frame(stim.make_cfg(32, 3, 1'b0), '{32, 32, 32}, -1, 0, 2, 20);
+    drop_pixels(3);
+    send_frame(stim.make_cfg(32, 3, 1'b0), '{32, 32, 32}, -1, 0, 1, 20);
+    plain_frame(stim.make_cfg(32, 3, 1'b0), 20);
+  endtask
+
+  task automatic run_cut();
+    fill_dram(48, 6, 3);
+    send_frame(stim.make_cfg(48, 6, 1'b0), '{48, 48, 48, 48, 48, 48}, 2, 13, 0, 20);
+    plain_frame(stim.make_cfg(48, 6, 1'b0), 20);
+    send_frame(stim.make_cfg(48, 6, 1'b0), '{48, 48, 48, 48, 48, 48}, 3, 0, 0, 20);
+    plain_frame(stim.make_cfg(48, 6, 1'b0), 20);
+    send_frame(stim.make_cfg(48, 6, 1'b0), '{48, 48, 48, 48, 48, 48}, 0, 1, 0, 20);
+    send_frame(stim.make_cfg(48, 6, 1'b0), '{48, 30, 48, 48, 48, 48}, 2, 40, 0, 20);
+    send_frame(stim.make_cfg(48, 6, 1'b0), '{48, 48, 48, 48, 48, 48}, 1, 32, 0, 20);
+    plain_frame(stim.make_cfg(48, 6, 1'b0), 20);
+  endtask
+
+  task automatic run_init();
+    bgs_cfg_t cfg;
+    cfg = stim.make_cfg(40, 4, 1'b1);
+    send_frame(cfg, '{40, 23, 40, 40}, -1, 0, 0, 20);
+    plain_frame(stim.make_cfg(40, 4, 1'b0), 20);
+    send_frame(stim.make_cfg(40, 4, 1'b1), '{40, 40, 40, 40}, 1, 20, 0, 20);
+    plain_frame(stim.make_cfg(40, 4, 1'b1), 20);
+    send_frame(stim.make_cfg(40, 4, 1'b0), '{40, 40, 12, 40}, -1, 0, 0, 20);
+    plain_frame(stim.make_cfg(40, 4, 1'b0), 20);
+  endtask
+
+  task automatic run_invalid();
+    fill_dram(40, 5, 35);
+    plain_frame(stim.make_cfg(40, 5, 1'b0), 20);
+    fill_dram(40, 5, 60);
+    send_frame(stim.make_cfg(40, 5, 1'b0), '{40, 10, 40, 40, 40}, -1, 0, 0, 20);
+    plain_frame(stim.make_cfg(40, 5, 1'b0), 20);
+  endtask
+
+  task automatic run_reset();
+    bgs_cfg_t cfg;
+    fill_dram(40, 4, 5);
+    plain_frame(stim.make_cfg(40, 4, 1'b0), 20);
+    cfg = stim.make_cfg(40, 4, 1'b0);
+    fork
+      send_frame(cfg, '{40, 40, 40, 40}, -1, 0, 0, 20);
+      while (ref_lane.row < 2)
+        @(negedge clk);
+    join_any
+    disable fork;
+    tick();
+    apply_reset();
+    drop_pixels(4);
+    plain_frame(stim.make_cfg(40, 4, 1'b0), 20);
+    send_frame(stim.make_cfg(40, 4, 1'b0), '{40, 40, 40, 40}, 1, 7, 0, 20);
+    apply_reset();
+    plain_frame(stim.make_cfg(40, 4, 1'b0), 20);
+  endtask
+
+  task automatic run_random(int frames);
+    fill_dram(100, 5, 5);
+    for (int f = 0; f < frames; f++)
+      random_frame();
+    plain_frame(stim.make_cfg(40, 3, 1'b0), 20);
+  endtask
+
+  // main
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    stim = new(seed);
+
+    pix_latency = 1;
+    rd_latency = 3;
+    pix_stall_pct = 0;
+    rd_stall_pct = 0;
+    rd_start_max = 0;
+    wr_credit_min = 1;
+    wr_credit_max = 6;
+    res_credit_min = 1;
+    res_credit_max = 6;
+    gap_max = 4;
+    junk_cfg = 1'b0;
+    max_cycles = 200000;
+
+    case (test_name)
+      "workload": begin
+        wr_credit_max = 2;
+        res_credit_max = 2;
+      end
+      "frames":
+        junk_cfg = 1'b1;
+      "stalls", "random": begin
+        pix_latency = 2;
+        rd_latency = stim.range(3, 6);
+        pix_stall_pct = 30;
+        rd_stall_pct = 30;
+        rd_start_max = 20;
+        wr_credit_max = 12;
+        res_credit_max = 12;
+        gap_max = 12;
+        junk_cfg = 1'b1;
+      end
+      "cut", "init", "rows", "extra", "invalid", "reset": begin
+        if (seed > 1) begin
+          pix_stall_pct = 20;
+          rd_stall_pct = 20;
+          rd_start_max = 10;
+          wr_credit_max = 10;
+          res_credit_max = 10;
+        end
+      end
+      default: begin
+        $display("BENCH FAIL: unknown test %s", test_name);
+        $error("unknown test");
+        $finish;
+      end
+    endcase
+
+    ref_lane = new();
+    reset_peers();
+    $display("lane bench: test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    apply_reset();
+    wait_quiet();
+
+    case (test_name)
+      "workload": run_workload();
+      "frames":   run_frames();
+      "rows":     run_rows();
+      "extra":    run_extra();
+      "cut":      run_cut();
+      "init":     run_init();
+      "invalid":  run_invalid();
+      "reset":    run_reset();
+      "stalls":   run_random(12);
+      "random":   run_random(16);
+      default: ;
+    endcase
+
+    wait_quiet();
+    repeat (20) tick();
+    check_status();
+    $display("lane bench: %0d models and %0d result beats checked in %0d cycles",
+             writes_seen, results_seen, cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

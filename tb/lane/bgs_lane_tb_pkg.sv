@@ -1,0 +1,96 @@
+// Stimulus for the lane testbench
+package bgs_lane_tb_pkg;
+  import bgs_ref_pkg::*;
+
+  // One xorshift generator for every process of the bench, so a seed gives the same
+  // stimulus in every simulator and no state is left uninitialised.
+  class bgs_lane_stimulus;
+
+    longint unsigned rng_state;
+
+    function new(int unsigned seed);
+      rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) << 20) ^ longint'(seed);
+    endfunction
+
+    function int unsigned rand32();
+      rng_state ^= rng_state << 13;
+      rng_state ^= rng_state >> 7;
+      rng_state ^= rng_state << 17;
+      return rng_state[47:16];
+    endfunction
+
+    function int range(int low, int high);
+      return low + int'(rand32() % (high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return int'(rand32() % 100) < percent;
+    endfunction
+
+    // scene: smooth background with noise and foreground blobs
+    function bit [23:0] background_at(int x, int y);
+      bit [7:0] luma;
+      bit [7:0] cb;
+      bit [7:0] cr;
+      luma = 8'((x * 5 + y * 3 + 40) % 230);
+      cb = 8'((x * 2 + y * 7 + 90) % 256);
+      cr = 8'((200 - x - y * 2) % 256);
+      return {cr, cb, luma};
+    endfunction
+
+    function bit [23:0] scene_pixel(int x, int y, int fg_pct);
+      bit [23:0] value;
+      if (chance(fg_pct))
+        return 24'(rand32());
+      value = background_at(x, y);
+      value[7:0] = 8'(int'(value[7:0]) + range(0, 6));
+      value[15:8] = value[15:8] ^ 8'(rand32() % 16);
+      value[23:16] = value[23:16] ^ 8'(rand32() % 16);
+      return value;
+    endfunction
+
+    function bit [255:0] scene_model(int x, int y);
+      bit [255:0] m;
+      m = {rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32()};
+      for (int i = 0; i < 12; i++)
+        m[16 * i +: 16] = chance(20) ? 16'(rand32()) : pixel_sample(scene_pixel(x, y, 0));
+      m[199:192] = 8'(range(0, 40));
+      m[203:200] = 4'(range(0, 6));
+      m[207:204] = 4'(range(0, 6));
+      m[210:208] = 3'(range(0, 5));
+      m[213:211] = 3'(range(0, 5));
+      m[214] = 1'b1;
+      return m;
+    endfunction
+
+    function bit [255:0] invalid_model(int x, int y);
+      bit [255:0] m;
+      m = scene_model(x, y);
+      case (range(0, 3))
+        0: m[214] = 1'b0;
+        1: m[210:208] = 3'(range(6, 7));
+        2: m[213:211] = 3'(range(6, 7));
+        default: begin
+          m[214] = 1'b0;
+          m[210:208] = 3'd7;
+        end
+      endcase
+      return m;
+    endfunction
+
+    function bgs_cfg_t make_cfg(int width, int height, bit init);
+      bgs_cfg_t c;
+      c.width = 12'(width);
+      c.height = 12'(height);
+      c.t_own = 12'(range(200, 900));
+      c.t_nb = 10'(range(60, 400));
+      c.init = init;
+      c.bw_init_y = 8'(range(1, 255));
+      c.bw_init_c = 4'(range(1, 15));
+      c.bw_floor = 4'(rand32());
+      return c;
+    endfunction
+
+  endclass
+
+endpackage
