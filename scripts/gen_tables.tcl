@@ -22,9 +22,22 @@ for {set i 0} {$i < 64} {incr i} {
   lappend gauss [expr {int(floor(255.0 * exp(-$i / 8.0) + 0.5))}]
 }
 
+# Chroma term T[b][d] = min(63, (d^2 * S[b]) >> 12) for 4-bit bandwidth and distance,
+# indexed by {b, d}
+set chroma {}
+for {set b 0} {$b < 16} {incr b} {
+  for {set d 0} {$d < 16} {incr d} {
+    set term [expr {($d * $d * [lindex $scale $b]) >> 12}]
+    lappend chroma [expr {$term > 63 ? 63 : $term}]
+  }
+}
+
 # Sanity points from the specification
 if {[lindex $scale 8] != 237 || [lindex $scale 2] != 3788} {
   error "scale table does not match the worked example"
+}
+if {[lindex $chroma [expr {2 * 16 + 1}]] != 0 || [lindex $chroma [expr {1 * 16 + 15}]] != 63} {
+  error "chroma term table does not match the worked example"
 }
 if {[lindex $gauss 0] != 255 || [lindex $gauss 2] != 199 || [lindex $gauss 63] != 0} {
   error "Gaussian table does not match the specification"
@@ -53,6 +66,9 @@ emit_case $channel scale_lookup 8 14 $scale
 puts $channel ""
 puts $channel "  // Gaussian kernel, round(255 * exp(-i / 8))"
 emit_case $channel gauss_lookup 6 8 $gauss
+puts $channel ""
+puts $channel "  // chroma term, min(63, (d^2 * S\[b\]) >> 12), index {b, d}"
+emit_case $channel chroma_term_lookup 8 6 $chroma
 puts $channel ""
 puts $channel "endpackage"
 close $channel
