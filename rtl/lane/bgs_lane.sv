@@ -115,8 +115,8 @@ module bgs_lane
   logic [15:0] operand [N_EVAL];
   logic [15:0] pixel_operand;
   logic [13:0] scale_y;
-  logic [13:0] scale_cb;
-  logic [13:0] scale_cr;
+  logic [5:0] term_cb [16];
+  logic [5:0] term_cr [16];
   logic [N_EVAL-1:0] kernel_valid;
   logic [KERNEL_BITS-1:0] kernel [N_EVAL];
 
@@ -139,6 +139,7 @@ module bgs_lane
   ) u_pixel_fifo (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (pix_valid),
     .push_data  ({pix_user, pix_last, pix_cut, pix_data[7:0], pix_data[15:12], pix_data[23:20]}),
     .pop        (pixel_pop),
@@ -156,6 +157,7 @@ module bgs_lane
   ) u_model_fifo (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (mdl_rd_valid),
     .push_data  (mdl_rd_data),
     .pop        (model_pop),
@@ -258,6 +260,7 @@ module bgs_lane
   bgs_lane_linebuf u_linebuf (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .read_next    (line_read_next),
     .read_column  (line_read_column),
     .read_data    (line_read_data),
@@ -292,8 +295,8 @@ module bgs_lane
     .operand            (operand),
     .pixel_operand      (pixel_operand),
     .scale_y            (scale_y),
-    .scale_cb           (scale_cb),
-    .scale_cr           (scale_cr)
+    .term_cb            (term_cb),
+    .term_cr            (term_cr)
   );
 
   for (genvar e = 0; e < N_EVAL; e++) begin : g_eval
@@ -305,8 +308,8 @@ module bgs_lane
       .operand      (operand[e]),
       .pixel        (pixel_operand),
       .scale_y      (scale_y),
-      .scale_cb     (scale_cb),
-      .scale_cr     (scale_cr),
+      .term_cb      (term_cb),
+      .term_cr      (term_cr),
       .kernel_valid (kernel_valid[e]),
       .kernel       (kernel[e])
     );
@@ -330,6 +333,7 @@ module bgs_lane
   bgs_lane_update u_update (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .issue_early         (issue_onehot[1:0]),
     .own_model           (own_model),
     .own_usable          (own_usable),

@@ -1,6 +1,6 @@
 // Kernel evaluator: one sample against the pixel, one result per cycle.
-// The stages are the square of the distance, the scale products, the saturated terms
-// and the Gaussian lookup. The operand register is loaded only for a used slot, and
+// The stages are the luma square with both chroma terms, the luma scale products, the
+// saturated terms and the Gaussian lookup. The operand register is loaded only for a used slot, and
 // every later stage is clocked only when the stage before it holds a valid operand, so
 // idle slots cost no clock power. The pixel and the scales are shared registers that
 // travel beside the evaluators and meet the stage that needs them.
@@ -15,8 +15,8 @@ module bgs_lane_eval
   input  logic [15:0]            operand,
   input  logic [15:0]            pixel,
   input  logic [13:0]            scale_y,
-  input  logic [13:0]            scale_cb,
-  input  logic [13:0]            scale_cr,
+  input  logic [5:0]             term_cb [16],
+  input  logic [5:0]             term_cr [16],
   output logic                   kernel_valid,
   output logic [KERNEL_BITS-1:0] kernel
 );
@@ -37,21 +37,17 @@ module bgs_lane_eval
   logic [3:0] diff_cb;
   logic [3:0] diff_cr;
   logic [15:0] square_y;
-  logic [7:0] square_cb;
-  logic [7:0] square_cr;
+  logic [5:0] chroma_term_cb;
+  logic [5:0] chroma_term_cr;
   logic [21:0] product_high;
   logic [21:0] product_low;
-  logic [21:0] product_cb;
-  logic [21:0] product_cr;
   logic over_y;
   logic [9:0] high_y;
   logic [9:0] low_y;
-  logic [5:0] partial_cb;
-  logic [5:0] partial_cr;
+  logic [6:0] partial_chroma;
   logic [10:0] sum_y;
   logic [5:0] term_y;
-  logic [5:0] term_cb;
-  logic [5:0] term_cr;
+  logic [6:0] term_chroma;
   logic [7:0] exponent_sum;
   logic [5:0] exponent;
 
@@ -113,15 +109,15 @@ module bgs_lane_eval
     sample <= operand;
   end
 
-  // absolute differences and squares
+  // distances, luma square and chroma terms
   assign diff_y = (pixel[15:8] >= sample[15:8]) ? pixel[15:8] - sample[15:8] : sample[15:8] - pixel[15:8];
   assign diff_cb = (pixel[7:4] >= sample[7:4]) ? pixel[7:4] - sample[7:4] : sample[7:4] - pixel[7:4];
   assign diff_cr = (pixel[3:0] >= sample[3:0]) ? pixel[3:0] - sample[3:0] : sample[3:0] - pixel[3:0];
 
   always_ff @(posedge square_clk) begin
     square_y <= diff_y * diff_y;
-    square_cb <= diff_cb * diff_cb;
-    square_cr <= diff_cr * diff_cr;
+    chroma_term_cb <= term_cb[diff_cb];
+    chroma_term_cr <= term_cr[diff_cr];
   end
 
   // scale products
@@ -130,15 +126,12 @@ module bgs_lane_eval
   // bit 18 or above saturates, so each half keeps ten bits and an overflow.
   assign product_high = square_y[15:8] * scale_y;
   assign product_low = square_y[7:0] * scale_y;
-  assign product_cb = square_cb * scale_cb;
-  assign product_cr = square_cr * scale_cr;
 
   always_ff @(posedge partial_clk) begin
     over_y <= product_high[21:10] != '0 || product_low[21:18] != '0;
     high_y <= product_high[9:0];
     low_y <= product_low[17:8];
-    partial_cb <= (product_cb[21:18] != '0) ? 6'd63 : product_cb[17:12];
-    partial_cr <= (product_cr[21:18] != '0) ? 6'd63 : product_cr[17:12];
+    partial_chroma <= {1'b0, chroma_term_cb} + {1'b0, chroma_term_cr};
   end
 
   // terms, saturated at 63
@@ -146,12 +139,11 @@ module bgs_lane_eval
 
   always_ff @(posedge term_clk) begin
     term_y <= (over_y || sum_y[10]) ? 6'd63 : sum_y[9:4];
-    term_cb <= partial_cb;
-    term_cr <= partial_cr;
+    term_chroma <= partial_chroma;
   end
 
   // exponent and Gaussian lookup
-  assign exponent_sum = {2'b00, term_y} + {2'b00, term_cb} + {2'b00, term_cr};
+  assign exponent_sum = {2'b00, term_y} + {1'b0, term_chroma};
   assign exponent = (exponent_sum > 8'd63) ? 6'd63 : exponent_sum[5:0];
 
   always_ff @(posedge kernel_clk) begin

@@ -1,4 +1,4 @@
-// Register FIFO with a credit pulse for every freed entry
+// Register FIFO with a credit pulse for every freed entry, one clock gate per entry
 module bgs_lane_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4,
@@ -6,6 +6,7 @@ module bgs_lane_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -31,12 +32,22 @@ module bgs_lane_fifo #(
   endfunction
 
   // storage
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (push && write_pointer == POINTER_BITS'(i)) begin
-        entry[i] <= push_data;
-      end
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+    logic [WIDTH-1:0] data;
+
+    bgs_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (push && write_pointer == POINTER_BITS'(i)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= push_data;
     end
+
+    assign entry[i] = data;
   end
 
   // pointers and count

@@ -7,6 +7,7 @@ module bgs_lane_linebuf
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    read_next,
   input  logic [COLUMN_BITS-1:0]  read_column,
   output logic [LB_WORD_BITS-1:0] read_data,
@@ -38,6 +39,7 @@ module bgs_lane_linebuf
   ) u_write_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (write),
     .push_data  ({write_column, write_data}),
     .pop        (queue_pop),

@@ -31,8 +31,8 @@ module bgs_lane_operands
   output logic [15:0]            operand [N_EVAL],
   output logic [15:0]            pixel_operand,
   output logic [13:0]            scale_y,
-  output logic [13:0]            scale_cb,
-  output logic [13:0]            scale_cr
+  output logic [5:0]             term_cb [16],
+  output logic [5:0]             term_cr [16]
 );
 
   localparam int GROUP_OWN = 0;
@@ -56,11 +56,7 @@ module bgs_lane_operands
   logic [7:0] luma_floor;
   logic [7:0] luma_index;
   logic [13:0] issue_scale_y;
-  logic [13:0] issue_scale_cb;
-  logic [13:0] issue_scale_cr;
   logic [13:0] operand_scale_y;
-  logic [13:0] operand_scale_cb;
-  logic [13:0] operand_scale_cr;
   logic issue_valid;
   logic operand_stage_valid;
 
@@ -122,8 +118,6 @@ module bgs_lane_operands
   assign luma_floor = 8'd0;
   assign luma_index = (own_bw_y > luma_floor) ? own_bw_y : luma_floor;
   assign issue_scale_y = scale_lookup(luma_index);
-  assign issue_scale_cb = scale_lookup({4'd0, own_bw_cb});
-  assign issue_scale_cr = scale_lookup({4'd0, own_bw_cr});
   assign issue_valid = |issue_onehot;
 
   always_ff @(posedge clk) begin
@@ -134,18 +128,20 @@ module bgs_lane_operands
     end
   end
 
-  // shared pixel and scales beside the evaluators
+  // shared pixel, scale and chroma terms beside the evaluators
+  // A chroma distance has only 16 values, so each pixel gets the 16 terms of its own
+  // chroma bandwidths and the evaluators look their term up instead of multiplying.
   always_ff @(posedge pipe_clk) begin
     if (issue_valid) begin
       pixel_operand <= pixel;
       operand_scale_y <= issue_scale_y;
-      operand_scale_cb <= issue_scale_cb;
-      operand_scale_cr <= issue_scale_cr;
+      for (int d = 0; d < 16; d++) begin
+        term_cb[d] <= chroma_term_lookup({own_bw_cb, 4'(d)});
+        term_cr[d] <= chroma_term_lookup({own_bw_cr, 4'(d)});
+      end
     end
     if (operand_stage_valid) begin
       scale_y <= operand_scale_y;
-      scale_cb <= operand_scale_cb;
-      scale_cr <= operand_scale_cr;
     end
   end
 

@@ -8,6 +8,7 @@ module bgs_lane_update
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // column in issue
   input  logic [1:0]              issue_early,
@@ -108,6 +109,7 @@ module bgs_lane_update
   logic writes_model;
   logic closes_beat;
   logic fire;
+  logic output_clk;
 
   // bandwidth step against the newest blind sample
   assign own_blind_pointer = own_model[BL_PTR_LSB +: 3];
@@ -175,6 +177,7 @@ module bgs_lane_update
   ) u_pending (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (issue_early[1]),
     .push_data  (push_entry),
     .pop        (fire),
@@ -207,6 +210,7 @@ module bgs_lane_update
   ) u_flags (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (flags_valid),
     .push_data  ({own_background, neighbor_background}),
     .pop        (fire),
@@ -319,17 +323,22 @@ module bgs_lane_update
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fire) begin
-      mdl_wr_data <= out_model;
-      line_write_column <= column;
-      line_write_data <= out_word;
-      result_flag <= scored && own_ok && !own_bg && !neighbor_bg;
-      result_bit <= column[4:0];
-      result_close <= beat_close;
-      result_last <= row_last;
-      result_first <= frame_first;
-    end
+  bgs_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (fire),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    mdl_wr_data <= out_model;
+    line_write_column <= column;
+    line_write_data <= out_word;
+    result_flag <= scored && own_ok && !own_bg && !neighbor_bg;
+    result_bit <= column[4:0];
+    result_close <= beat_close;
+    result_last <= row_last;
+    result_first <= frame_first;
   end
 
 endmodule
