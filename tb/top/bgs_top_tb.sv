@@ -657,8 +657,8 @@ module bgs_top_tb;
     int limit_us = 400;
     void'($value$plusargs("watchdog_us=%d", limit_us));
     #(limit_us * 1000.0);
-    $display("BENCH FAIL: watchdog after %0d us", limit_us);
     report_progress();
+    $display("BENCH FAIL: watchdog after %0d us", limit_us);
     $finish;
   end
 
