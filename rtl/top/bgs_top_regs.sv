@@ -1,12 +1,12 @@
 // AHB-Lite register block and the hclk ends of the configuration and status handshakes.
 // Every transfer takes one wait state: the address phase is registered at the pins, the
-// read data and response are decided in the first data-phase cycle, and writes land in the
-// second. Software writes a staged copy of the group, COMMIT copies it into the committed
+// read data are decided in the first data-phase cycle, and writes land in the second. Software writes a staged copy of the group, COMMIT copies it into the committed
 // copy, and a separate send copy is held stable while the clk side takes it.
 module bgs_top_regs
   import bgs_top_pkg::*;
 (
   input  logic              hclk,
+  input  logic              hresetn,
   input  logic              hrst_n,
   input  logic              clk_rst_n,
 
@@ -50,29 +50,31 @@ module bgs_top_regs
   end
 
   // Transfer phases
-  // A bad hsize gets its wait state first and then the two ERROR cycles, because the
-  // response flop may not see the hsize pin through logic.
+  // The response flops and the phase flops are reset by the hresetn pin itself, which is
+  // synchronous to hclk, because a transfer may start in the first cycle after its release
+  // while the synchronized reset is still low. Like hreadyout, hresp is decided from the
+  // address-phase pins so that the ERROR response takes exactly two cycles.
+  logic        new_transfer;
   logic        first_phase;
-  logic        size_error;
   logic        second_phase;
   logic        error_phase;
   logic        xfer_write;
   logic [11:2] xfer_addr;
 
-  assign first_phase = hsel_q && htrans_active_q && hready_q;
-  assign size_error = hsize_q != 3'd2;
+  assign new_transfer = ahb_hsel && ahb_htrans[1] && ahb_hready;
+  assign first_phase = hsel_q && htrans_active_q && hready_q && (hsize_q == 3'd2);
 
   always_ff @(posedge hclk) begin
-    if (!hrst_n) begin
+    if (!hresetn) begin
       second_phase <= 1'b0;
       error_phase <= 1'b0;
       ahb_hreadyout <= 1'b1;
       ahb_hresp <= 1'b0;
     end else begin
-      second_phase <= first_phase && !size_error;
-      error_phase <= first_phase && size_error;
-      ahb_hreadyout <= !((ahb_hsel && ahb_htrans[1] && ahb_hready) || (first_phase && size_error));
-      ahb_hresp <= (first_phase && size_error) || error_phase;
+      second_phase <= first_phase;
+      error_phase <= new_transfer && (ahb_hsize != 3'd2);
+      ahb_hreadyout <= !new_transfer;
+      ahb_hresp <= (new_transfer && (ahb_hsize != 3'd2)) || error_phase;
     end
   end
 
