@@ -140,6 +140,7 @@ module bgs_lane_tb;
 
   int unsigned writes_seen;
   int unsigned results_seen;
+  int unsigned open_flags;
   int unsigned frame_writes;
   logic [15:0] last_frames;
   logic [7:0]  last_short;
@@ -160,6 +161,9 @@ module bgs_lane_tb;
     $display("  test %s seed %0d phase %s", test_name, seed, phase);
     $display("  expected writes pending %0d, results pending %0d, writes seen %0d, results seen %0d",
              ref_lane.writes.size(), ref_lane.results.size(), writes_seen, results_seen);
+    $display("  frame open %0d row %0d column %0d, models supplied %0d of %0d, credits pix %0d model %0d",
+             ref_lane.frame_open, ref_lane.row, ref_lane.column, supply_next, supply_total,
+             pix_credits, rd_credits);
     $error("lane bench failed");
     $finish;
   endtask
@@ -220,6 +224,7 @@ module bgs_lane_tb;
     supply_total = 0;
     writes_seen = 0;
     results_seen = 0;
+    open_flags = 0;
     pixels_sent = 0;
     last_progress = 0;
     phase = "reset";
@@ -387,10 +392,13 @@ module bgs_lane_tb;
         if (ref_lane.results.size() == 0)
           fail($sformatf("result beat %08h user %b last %b, none expected", res_data, res_user, res_last));
         expected_beat = ref_lane.results.pop_front();
-        if (res_data !== expected_beat.data || res_user !== expected_beat.user || res_last !== expected_beat.last)
-          fail($sformatf("result beat %0d: data %08h user %b last %b, expected %08h user %b last %b",
-                         results_seen, res_data, res_user, res_last,
-                         expected_beat.data, expected_beat.user, expected_beat.last));
+        if ((res_data & ~expected_beat.open) !== (expected_beat.data & ~expected_beat.open) ||
+            $isunknown(res_data) || res_user !== expected_beat.user || res_last !== expected_beat.last)
+          fail($sformatf("result beat %0d: data %08h user %b last %b, expected %08h (open %08h) user %b last %b",
+                         results_seen, res_data, res_user, res_last, expected_beat.data,
+                         expected_beat.open, expected_beat.user, expected_beat.last));
+        if (expected_beat.open != 0)
+          open_flags++;
         results_seen++;
       end
 
@@ -541,14 +549,15 @@ module bgs_lane_tb;
     frame_writes = 0;
   endtask
 
-  // The cut marker goes out only once the models up to the right neighbor of the last pixel
-  // have been supplied. What a lane does with a cut that overtakes that model is not
-  // specified, so the bench does not create the case.
-  task automatic cut_after_models(int unsigned needed);
+
+  // The lane finishes every pixel that it has taken, so their own models must still come
+  // after a cut. The marker goes out once they have been supplied, and models beyond them
+  // are supplied or not as the stalls fall.
+  task automatic cut_frame(int unsigned taken);
     phase = "cut";
-    if (needed > supply_total)
-      needed = supply_total;
-    while (supply_active && supply_next < needed)
+    if (taken > supply_total)
+      taken = supply_total;
+    while (supply_active && supply_next < taken)
       tick();
     send_beat(24'(stim.rand32()), 1'b0, 1'b0, 1'b1);
   endtask
@@ -569,7 +578,7 @@ module bgs_lane_tb;
           send_beat(stim.scene_pixel(x, y, fg_pct), 1'b0, x == row_length[y] - 1, 1'b0);
       end
       if (y == cut_row) begin
-        cut_after_models(cut_pixels > 0 ? y * cfg.width + cut_pixels + 1 : y * cfg.width);
+        cut_frame(y * cfg.width + cut_pixels);
         return;
       end
     end
@@ -747,6 +756,20 @@ module bgs_lane_tb;
     plain_frame(stim.make_cfg(40, 4, 1'b0), 20);
   endtask
 
+  // every 8-bit event counter wraps
+  task automatic run_counters();
+    int row_length[$];
+    fill_dram(16, 520, 3);
+    for (int y = 0; y < 519; y++)
+      row_length.push_back(y % 2 == 0 ? stim.range(1, 15) : stim.range(17, 20));
+    row_length.push_back(16);
+    send_frame(stim.make_cfg(16, 520, 1'b0), row_length, -1, 0, 0, 20);
+    for (int f = 0; f < 260; f++)
+      send_frame(stim.make_cfg(16, 2, f % 2 == 1), '{16, 16}, 0, stim.range(1, 15), 0, 20);
+    drop_pixels(300);
+    plain_frame(stim.make_cfg(16, 3, 1'b0), 20);
+  endtask
+
   task automatic run_random(int frames);
     fill_dram(100, 5, 5);
     for (int f = 0; f < frames; f++)
@@ -794,7 +817,7 @@ module bgs_lane_tb;
         gap_max = 12;
         junk_cfg = 1'b1;
       end
-      "cut", "init", "rows", "extra", "invalid", "reset": begin
+      "cut", "init", "rows", "extra", "invalid", "reset", "counters": begin
         if (seed > 1) begin
           pix_stall_pct = 20;
           rd_stall_pct = 20;
@@ -826,6 +849,7 @@ module bgs_lane_tb;
       "init":     run_init();
       "invalid":  run_invalid();
       "reset":    run_reset();
+      "counters": run_counters();
       "stalls":   run_random(12);
       "random":   run_random(16);
       default: ;
@@ -834,8 +858,8 @@ module bgs_lane_tb;
     wait_quiet();
     repeat (20) tick();
     check_status();
-    $display("lane bench: %0d models and %0d result beats checked in %0d cycles",
-             writes_seen, results_seen, cycle);
+    $display("lane bench: %0d models and %0d result beats checked in %0d cycles, %0d beats with an open flag",
+             writes_seen, results_seen, cycle, open_flags);
     $display("BENCH PASS");
     $finish;
   end

@@ -175,6 +175,27 @@ module bgs_ref_check;
     expect_int("cut at 32 beat 1 last", lane.results[1].last, 1);
     expect_int("cut frames", lane.cut_frames, 2);
 
+
+    // the last pixel before a cut, with and without its right neighbor
+    cfg.height = 2;
+    cfg.t_nb = 1000;
+    lane.set_config(cfg);
+    lane.results.delete();
+    lane.mem[0] = model_of('{default: 16'h1234}, 16, 2, 2, 0, 0, 1);
+    lane.mem[1] = lane.mem[0];
+    lane.mem[2] = '0;
+    lane.pixel(24'h40_30_12, 1, 0);
+    lane.cut();
+    expect_int("cut, right neighbor open", lane.results[0].open, 32'h0000_0001);
+    expect_int("cut, right neighbor open flag", lane.results[0].data, 32'h0000_0000);
+    lane.results.delete();
+    lane.pixel(24'h40_30_12, 1, 0);
+    lane.pixel(24'h40_30_12, 0, 0);
+    lane.cut();
+    expect_int("cut, right neighbor kept", lane.results[0].data, 32'h0000_0000);
+    expect_int("cut, same either way", lane.results[0].open, 32'h0000_0000);
+    cfg.t_nb = 1023;
+
     // pixels outside a frame, then an initialization frame with a short row
     lane.pixel(24'h0, 0, 0);
     lane.pixel(24'h0, 0, 1);
