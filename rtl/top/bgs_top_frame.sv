@@ -145,18 +145,28 @@ module bgs_top_frame
   // A cut frame still needs the models of every pixel already passed: WIDTH for each
   // finished row, since short rows are completed and long rows trimmed, and one for each
   // pixel of the open row up to WIDTH. The sum takes two register stages, so the cut
-  // reaches the read side one cycle after the marker leaves.
+  // reaches the read side one cycle after the marker leaves. Each finished row is added
+  // one cycle late, which the same delay covers.
   logic [23:0] row_base;
   logic [11:0] row_pixels;
   logic [11:0] row_models;
+  logic        row_done_q;
   logic        cut_marker;
+
+  always_ff @(posedge clk) begin
+    row_done_q <= row_done;
+  end
 
   always_ff @(posedge clk) begin
     if (start) begin
       row_base <= 24'd0;
-      row_pixels <= 12'd0;
-    end else if (row_done) begin
+    end else if (row_done_q) begin
       row_base <= row_base + 24'(frame_cfg.width);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start || row_done) begin
       row_pixels <= 12'd0;
     end else if (pass && !row_pixels[11]) begin
       row_pixels <= row_pixels + 12'd1;
