@@ -120,6 +120,7 @@ module bgs_top_frame
   logic        row_done;
   logic        frame_full;
   logic        last_row;
+  logic        width_next;
   logic        finish;
 
   assign stop = cfg_valid && cfg.stop;
@@ -133,7 +134,11 @@ module bgs_top_frame
                 ((state == ST_FIRST) || ((state == ST_RUN) && !stop && !head_user));
   assign send_cut = (state == ST_CUT) && (credits != 3'd0);
   assign row_done = pass && head_last;
-  assign frame_full = row_done && last_row;
+
+  // The last row ends at its tlast or at its WIDTH-th pixel, whichever comes first, so
+  // the rest of an overlong last row is dropped here as pixels outside the frame.
+  assign frame_full = pass && last_row && (head_last || width_next);
+
   assign finish = (state == ST_WAIT) && read_idle && write_idle;
   assign pop = pass || drop;
 
@@ -168,8 +173,10 @@ module bgs_top_frame
   always_ff @(posedge clk) begin
     if (start || row_done) begin
       row_pixels <= 12'd0;
+      width_next <= 1'b0;
     end else if (pass && !row_pixels[11]) begin
       row_pixels <= row_pixels + 12'd1;
+      width_next <= row_pixels + 12'd2 == frame_cfg.width;
     end
   end
 
