@@ -1,9 +1,8 @@
 // Lane control: frame and row state, pixel issue and the model window commands.
 // A column starts when its pixel (or, for the tail of a short row, nothing), its own
-// model and the knowledge of its right neighbor are at hand, and then occupies the
-// evaluators for SLOTS cycles. A pixel whose right
-// neighbor lies inside the row waits until the entry behind it is known, so a cut
-// marker there makes the right neighbor absent whatever the timing of the models.
+// model and the model of its right neighbor are at hand, and then occupies the
+// evaluators for SLOTS cycles. The last column never waits for a right model, and
+// neither does a pixel with a cut marker behind it, because the top stops reading then.
 // A column also needs a free entry in the update stage, which waits for the output
 // credits, so the evaluator pipeline itself never stalls.
 // A cut issues a token that flushes the result row and closes the model stream.
@@ -113,7 +112,6 @@ module bgs_lane_ctrl
   logic beat_close;
   logic room;
   logic right_needed;
-  logic right_after_cut;
   logic right_known;
   logic right_present;
   logic scored_ready;
@@ -135,11 +133,9 @@ module bgs_lane_ctrl
   assign beat_close = column[4:0] == 5'd31 || column_last;
   assign room = allocated < 4'(PENDING_DEPTH);
 
-  // The last row cannot be cut, so its short-row pixel needs only the model.
   assign right_needed = !column_last;
-  assign right_after_cut = next_cut && !(pixel_last && row_last);
-  assign right_known = !right_needed || (pixel_last && row_last ? model_valid : next_valid && (next_cut || model_valid));
-  assign right_present = right_needed && !right_after_cut && model_valid && model_usable;
+  assign right_known = !right_needed || model_valid || (next_valid && next_cut);
+  assign right_present = right_needed && model_valid && model_usable;
 
   assign scored_ready = frame_active && !pass_mode && !skip_row && pixel_valid && !pixel_cut && (init || (right_valid && right_known)) && room;
   assign pass_ready = frame_active && pass_mode && (init || right_valid) && room;
