@@ -43,7 +43,7 @@ lane-synth: $(LANE)/synth.v
 lane-floorplan: $(LANE)/floorplan.odb
 lane-pdn: $(LANE)/pdn.odb
 lane-place: $(LANE)/place.odb $(LANE)/place.png
-lane-abstract: $(LANE)/bgs_lane.lef $(LANE)/bgs_lane.lib
+lane-abstract: $(LANE)/bgs_lane.lef $(LANE)/bgs_lane.lib $(LANE)/bgs_lane_tt.lib $(LANE)/bgs_lane_ff.lib
 
 $(LANE)/synth.stamp: FORCE
 	@$(call stamp,$@,$(LANE_RTL) tools/synth.tcl constraints/bgs_lane.func.sdc,$(STD_LIBS) $(TOOL_VERSIONS))
@@ -78,6 +78,13 @@ $(LANE)/abstract.sdc: constraints/bgs_lane.func.sdc
 
 $(LANE)/bgs_lane.lef $(LANE)/bgs_lane.lib &: $(LANE)/abstract.stamp $(LANE)/abstract.sdc
 	$(call layout,bgs_lane,abstract,$(abspath $(LANE)/abstract.sdc),,$(LANE))
+
+# Typical and fast models for the top's sign-off, each from a session of its own
+$(LANE)/bgs_lane_tt.lib: $(LANE)/abstract.stamp $(LANE)/abstract.sdc
+	$(call layout,bgs_lane,abstract,$(abspath $(LANE)/abstract.sdc),,$(LANE),TT)
+
+$(LANE)/bgs_lane_ff.lib: $(LANE)/abstract.stamp $(LANE)/abstract.sdc
+	$(call layout,bgs_lane,abstract,$(abspath $(LANE)/abstract.sdc),,$(LANE),FF)
 
 $(LANE)/place.png: $(LANE)/place.def
 	$(call picture,$<,$(PLATFORM)/lef/fakeram_256x64.lef,$@,0.1)

@@ -1,4 +1,4 @@
-# bgs_lane abstract for the top: LEF and SS timing model from the placed lane
+# bgs_lane abstract for the top: LEF and a timing model at one corner from the placed lane
 
 source flow/lib/flow.tcl
 source flow/$level/setup.tcl
@@ -7,5 +7,12 @@ read_libraries $macro_lefs $macro_libs
 open_stage place
 estimate_parasitics -placement
 
-write_abstract_lef -bloat_occupied_layers $out_dir/bgs_lane.lef
-write_timing_model -library_name bgs_lane_ss -cell_name bgs_lane $out_dir/bgs_lane.lib
+# The SS session also writes the LEF. Other corners only add their timing model.
+set corner [flow_corner]
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $out_dir/bgs_lane.lef
+  write_timing_model -library_name bgs_lane_ss -cell_name bgs_lane $out_dir/bgs_lane.lib
+} else {
+  set name bgs_lane_[string tolower $corner]
+  write_timing_model -library_name $name -cell_name bgs_lane $out_dir/$name.lib
+}

@@ -40,17 +40,25 @@ proc read_libraries {macro_lefs macro_libs} {
   }
 }
 
-# SS corner, RVT and LVT
+# RVT and LVT at one corner, SS unless FLOW_CORNER names TT or FF
 proc standard_libraries {} {
   global platform
+  set corner [flow_corner]
   set found {}
   foreach vt {RVT LVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
-      lappend found {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2201*.lib* \
-                            $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2111*.lib*]
+      lappend found {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2201*.lib* \
+                            $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2111*.lib*]
     }
   }
   return [lsort -unique $found]
+}
+
+proc flow_corner {} {
+  if {[info exists ::env(FLOW_CORNER)] && $::env(FLOW_CORNER) ne ""} {
+    return $::env(FLOW_CORNER)
+  }
+  return SS
 }
 
 proc read_constraints {} {
