@@ -17,10 +17,10 @@ synthesize = $(call logged,$(6)/synth.log,\
   SYNTH_TOP='$(1)' SYNTH_SDC='$(2)' SYNTH_RTL='$(3)' SYNTH_LIBS='$(4)' SYNTH_BLACKBOX='$(5)' \
   SYNTH_OUT='$(6)' SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl)
 
-# $(call layout,LEVEL,STAGE,SDC,NETLIST,OUT_DIR)
-layout = $(call logged,$(5)/$(2).log,\
-  FLOW_HOOKS=tools/hooks FLOW_LEVEL=$(1) FLOW_SDC='$(3)' FLOW_NETLIST='$(4)' FLOW_OUT='$(5)' FLOW_LANE='$(abspath $(LANE))' FLOW_THREADS=$(THREADS) \
-  $(LAYPNR) -exit flow/$(1)/$(2).tcl)
+# $(call layout,LEVEL,STAGE,SDC,NETLIST,OUT_DIR[,CORNER])
+layout = $(call logged,$(5)/$(2)$(if $(6),_$(6)).log,\
+  FLOW_HOOKS=tools/hooks FLOW_LEVEL=$(1) FLOW_SDC='$(3)' FLOW_NETLIST='$(4)' FLOW_OUT='$(5)' FLOW_LANE='$(abspath $(LANE))' \
+  FLOW_CORNER='$(6)' FLOW_THREADS=$(THREADS) $(LAYPNR) -exit flow/$(1)/$(2).tcl)
 
 # $(call picture,DEF,LEFS,PNG,MICRONS_PER_PIXEL)
 picture = $(call logged,$(basename $(3)).picture.log,\
