@@ -1,7 +1,8 @@
 // AHB-Lite register block and the hclk ends of the configuration and status handshakes.
 // Every transfer takes one wait state: the address phase is registered at the pins, the
-// read data are decided in the first data-phase cycle, and writes land in the second. Software writes a staged copy of the group, COMMIT copies it into the committed
-// copy, and a separate send copy is held stable while the clk side takes it.
+// read data are decided in the first data-phase cycle, and writes land in the second.
+// Software writes a staged copy of the group, COMMIT copies it into the committed copy,
+// and a separate send copy is held stable while the clk side takes it.
 module bgs_top_regs
   import bgs_top_pkg::*;
 (
