@@ -1,11 +1,10 @@
 // Lane control: frame and row state, pixel issue and the model window commands.
-// A column starts when its pixel (or, for the tail of a short row, nothing), its own
-// model and the model of its right neighbor are at hand, and then occupies the
-// evaluators for SLOTS cycles. The last column never waits for a right model, and
-// neither does a pixel with a cut marker behind it, because the top stops reading then.
-// A column also needs a free entry in the update stage, which waits for the output
-// credits, so the evaluator pipeline itself never stalls.
-// A cut issues a token that flushes the result row and closes the model stream.
+// A column starts when its pixel (or nothing, for the tail of a short row), its own
+// model and the model of its right neighbor are at hand and the update stage has a
+// free entry, and then occupies the evaluators for SLOTS cycles. The last column never
+// waits for a right model, and neither does a pixel with a cut marker behind it,
+// because the top stops reading then. A cut issues a token that flushes the result row
+// and closes the model stream.
 module bgs_lane_ctrl
   import bgs_pkg::*;
 (

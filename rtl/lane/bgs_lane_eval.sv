@@ -1,9 +1,9 @@
 // Kernel evaluator: one sample against the pixel, one result per cycle.
 // The stages are the luma square with both chroma terms, the luma scale products, the
-// saturated terms and the Gaussian lookup. The operand register is loaded only for a used slot, and
-// every later stage is clocked only when the stage before it holds a valid operand, so
-// idle slots cost no clock power. The pixel and the scales are shared registers that
-// travel beside the evaluators and meet the stage that needs them.
+// saturated terms and the Gaussian lookup. The operand register is loaded only for a
+// used slot, and every later stage is clocked only when the stage before it holds a
+// valid operand, so idle slots cost no clock power. The pixel, the luma scale and the
+// chroma terms are shared registers beside the array.
 module bgs_lane_eval
   import bgs_pkg::*;
   import bgs_tables_pkg::*;

@@ -22,7 +22,7 @@ module bgs_lane_tree
   localparam int GROUPS = 1 + NEIGHBORS;
   localparam int KERNEL_DELAY = 5;
 
-  // slot k of issue cycle c lands in group slot_group(k); 6 is unused
+  // group of a slot, GROUPS for an unused one
   function automatic int slot_group(input int slot);
     if (slot < N_SAMPLES) begin
       slot_group = 0;
