@@ -59,9 +59,14 @@ Top ports
 ---------
 
 Every top port is registered at the pin: an input reaches a flop and an output leaves a
-flop, with no logic between two ports. The one exception is the decision of ``ahb_hreadyout``
-for the next cycle, which is taken from ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready``
-through one gate level before its flop.
+flop, with no logic between two ports. Some inputs pass through a little logic on the way to
+their flop. The next cycle's ``ahb_hreadyout`` and ``ahb_hresp`` are decided from the
+address-phase pins, so that the ERROR response takes exactly two cycles. ``axi_arready``,
+``axi_awready``, ``axi_wready`` and ``res_tready`` steer the hold logic of their output
+registers, because a sender whose ready is registered as well cannot meet the AXI rule that
+data holds until it is taken. An AR or AW request loads only into an empty output register,
+so each channel issues a request at most every other cycle. The scan ports are not
+registered, since a scan flop at the pin would corrupt shifting.
 
 AXI4 master (``clk``)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -78,7 +83,7 @@ port                dir  width  meaning
 ``axi_araddr``      out  40     byte address, 256-byte aligned
 ``axi_arlen``       out  8      beats minus one, 0 to 7
 ``axi_rvalid``      in   1
-``axi_rready``      out  1      high unless a lane's write queue is nearly full
+``axi_rready``      out  1      high unless the R write queue is nearly full
 ``axi_rid``         in   2
 ``axi_rdata``       in   256    one model
 ``axi_rresp``       in   2      SLVERR or DECERR marks the model invalid
@@ -120,10 +125,10 @@ Ordering and arbitration:
 - A read beat with RRESP of SLVERR or DECERR is stored with its valid bit (bit 214)
   cleared, so the lane initializes that model from its pixel. A write response with an error
   is counted and otherwise ignored. Both are counted in the lane's AXI_ERR register.
-- ``axi_rready`` falls when any lane's R write queue holds more than its depth minus four
-  entries (four beats can still land while the low level travels through the registers), and
-  rises again when every queue is below that level. The R channel is shared, so this stalls
-  the other lanes' data for those cycles.
+- R beats of all lanes enter one eight-entry write queue, which writes each beat into its
+  lane's read-ahead buffer in a cycle that the lane's own read leaves free. ``axi_rready``
+  falls when the queue holds more than four entries (four beats can still land while the low
+  level travels through the registers), and rises again when it holds four or fewer.
 
 Pixel inputs, AXI4-Stream (``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -164,9 +169,10 @@ leftmost pixel of the beat. A row has ``ceil(WIDTH / 32)`` beats and its last be
 a row of 40 pixels in which only pixels 1 and 33 are foreground gives two beats,
 ``0x00000002`` and then ``0x00000002`` with ``tlast``.
 
-Rows of different lanes never interleave: the merge arbitrates round-robin among the lanes
-at row boundaries and keeps the grant until ``tlast``. Within a lane, rows come out in
-order. A cut frame ends its result frame early (see "Lane frame rules").
+Beats of different lanes may interleave, as AXI4-Stream allows for streams of different
+``tid``: the merge arbitrates round-robin among the lanes beat by beat, and the consumer
+separates the rows by ``tid``. Within a lane, beats and rows come out in order. A cut frame
+ends its result frame early (see "Lane frame rules").
 
 AHB-Lite slave (``hclk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -251,7 +257,8 @@ performed when the first completes, so no commit is lost.
 In the clk domain each lane's configuration has one load point. The top latches the
 committed copy for lane ``n`` when it starts that lane's frame, which happens when a pixel
 with ``tuser`` is waiting at the lane's input, the lane's previous frame is complete and its
-write responses are in, and STOP is 0. The latch comes before the first model read and
+write responses are in, STOP is 0, and a group has arrived since the last reset of either
+domain. The latch comes before the first model read and
 before the ``tuser`` pixel is passed to the lane, and the lane loads its ``cfg_`` inputs when
 it takes that pixel. A write and commit made at any time before a frame's first pixel
 arrives at the top therefore applies to that frame, and one made after applies to the next.
@@ -263,7 +270,8 @@ initialization frame is therefore followed by another one.
 
 STOP takes effect as soon as the group arrives, not at a frame start. A lane with STOP = 1
 that is in a frame has that frame cut at once (as if a new ``tuser`` had arrived, without
-further pixels), and then starts no frame and drops every pixel at its input (``tready`` stays
+further pixels), unless every row of the frame has already passed to the lane, in which case
+the frame simply completes, and then starts no frame and drops every pixel at its input (``tready`` stays
 high) until a group with STOP = 0 arrives. The lane's idle flag in STATE then reads 1. After
 STOP returns to 0, the lane waits for the next pixel with ``tuser``.
 
@@ -287,8 +295,9 @@ are delimited by ``tlast`` and frames by ``tuser``.
   flags. In an initialization frame, where no models were read, each missing pixel's model is
   written as all zeros (valid = 0), so the next frame initializes it from its pixel. One
   short-row event is counted.
-- After HEIGHT rows the frame is complete. Further pixels are dropped until the next
-  ``tuser``, and each dropped pixel counts as a dropped pixel.
+- After HEIGHT rows the frame is complete. The last row ends at its ``tlast`` or at its
+  WIDTH-th pixel, whichever comes first. Further pixels are dropped until the next ``tuser``,
+  and each dropped pixel counts as a dropped pixel.
 - A ``tuser`` before HEIGHT rows are complete cuts the frame. The pixels that the lane has
   taken are finished and their models written. Models of the frame that were read but not yet
   used are discarded, no further models of that frame are read, and the models not yet read
@@ -304,12 +313,12 @@ Requests that meet on one resource
 ================================  ==============================================================
 where                             outcome
 ================================  ==============================================================
-read-ahead buffer port            the lane's read wins; an R beat waits in the write queue
+read-ahead buffer port            the lane's read wins; the R beat waits in the write queue
 writeback buffer port             the lane's write wins; the W staging FIFO reads in free cycles
 line-buffer port                  one read and one write per pixel, in different cycles of the
                                   pixel's slots, so they never meet
 AXI4 AR and AW                    round-robin among the lanes, one burst per grant
-result merge                      round-robin among the lanes at row boundaries
+result merge                      round-robin among the lanes, beat by beat
 register write against commit     a write after the COMMIT transfer goes to the next commit
 register write against frame      the frame takes the group committed before its start
 COMMIT during a commit            kept and performed next (one deep)
@@ -373,10 +382,12 @@ port                  dir  width  meaning
 The top decides frame starts and cuts, because it alone sees the next ``tuser`` pixel while
 the lane is still busy. It counts the rows (``tlast``) that it has passed to the lane in the
 open frame. A ``tuser`` pixel that reaches the head of its input while fewer than HEIGHT
-rows have passed makes the top send a ``pix_cut`` marker, stop the frame's reads, wait for
-its outstanding read beats and drop them and every buffered model of that frame, and wait
-until all model credits of the lane have come back, which shows that the lane has discarded
-every model that was sent. The top passes the ``tuser`` pixel on only after the cut frame's
+rows have passed makes the top send a ``pix_cut`` marker and stop the frame's reads. The
+lane still needs the models of the pixels that were passed to it before the marker, so the
+top goes on delivering models up to the end of the open row (``rows * WIDTH + WIDTH``
+models in all, or the frame's end) and drops every model beyond that, in its buffer or
+still arriving. It then waits until all model credits of the lane have come back, which
+shows that the lane has used or discarded every model that was sent. The top passes the ``tuser`` pixel on only after the cut frame's
 ``mdl_wr_end`` and its write responses, and after it has latched the next frame's
 configuration. The lane therefore sees at most one open frame at a time, and no model of an
 old frame arrives after a new frame's ``tuser`` pixel.
