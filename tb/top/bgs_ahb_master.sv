@@ -103,6 +103,53 @@ module bgs_ahb_master (
     in_data = 0;
   endtask
 
+  // Two transfers with the second address phase under the first data phase, so the
+  // second address is held through the wait state and taken with hready high.
+  task automatic transfer_pair(input logic [11:0] addr1, input bit write1,
+                               input logic [31:0] wdata1, output logic [31:0] rdata1,
+                               input logic [11:0] addr2, input bit write2,
+                               input logic [31:0] wdata2, output logic [31:0] rdata2);
+    #(SKEW);
+    hsel = 1;
+    htrans = 2'b10;
+    haddr = addr1;
+    hwrite = write1;
+    hsize = 3'd2;
+    @(posedge hclk);
+    #(SKEW);
+    in_data = 1;
+    haddr = addr2;
+    hwrite = write2;
+    hwdata = wdata1;
+    @(negedge hclk);
+    if (hreadyout !== 1'b0 || hresp !== 1'b0)
+      fail($sformatf("first data cycle to 0x%03h with the next address pending: hreadyout %b hresp %b",
+                     addr1, hreadyout, hresp));
+    @(negedge hclk);
+    if (hreadyout !== 1'b1 || hresp !== 1'b0)
+      fail($sformatf("second data cycle to 0x%03h with the next address pending: hreadyout %b hresp %b",
+                     addr1, hreadyout, hresp));
+    rdata1 = hrdata;
+    @(posedge hclk);
+    #(SKEW);
+    hsel = 1'($urandom);
+    htrans = 2'b00;
+    haddr = 12'($urandom);
+    hwrite = 1'($urandom);
+    hwdata = wdata2;
+    @(negedge hclk);
+    if (hreadyout !== 1'b0 || hresp !== 1'b0)
+      fail($sformatf("first data cycle of the pipelined transfer to 0x%03h: hreadyout %b hresp %b",
+                     addr2, hreadyout, hresp));
+    @(negedge hclk);
+    if (hreadyout !== 1'b1 || hresp !== 1'b0)
+      fail($sformatf("second data cycle of the pipelined transfer to 0x%03h: hreadyout %b hresp %b",
+                     addr2, hreadyout, hresp));
+    rdata2 = hrdata;
+    @(posedge hclk);
+    in_data = 0;
+  endtask
+
   // random inputs before the first reset
   task automatic scramble_cycles(input int cycles);
     scramble = 1;

@@ -216,12 +216,13 @@ module bgs_axi_mem
     write_burst[lane] = burst + 1;
   endfunction
 
-  // rready may be low only after a run of one lane's beats fills a write queue
+  // The shared R write queue drains at least two beats in three cycles, so it can hold
+  // more than four entries only after five or more beats in the last 32 cycles.
   function automatic bit rready_low_allowed();
+    int beats = 0;
     for (int lane = 0; lane < 4; lane++)
-      if (read_history[lane].size() >= 5)
-        return 1;
-    return 0;
+      beats += read_history[lane].size();
+    return beats >= 5;
   endfunction
 
   always @(posedge clk) begin

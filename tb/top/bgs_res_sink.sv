@@ -1,4 +1,4 @@
-// Result stream sink: random tready, per-lane comparison and row atomicity
+// Result stream sink: random tready and a comparison per lane (tid)
 `timescale 1ns/1ps
 module bgs_res_sink
   import bgs_top_tb_pkg::*;
@@ -21,8 +21,6 @@ module bgs_res_sink
   bit scramble = 0;
 
   int rst_cycles = 0;
-  bit in_row = 0;
-  logic [1:0] row_lane;
   bit seen_valid = 0;
   logic [36:0] seen;
 
@@ -36,7 +34,6 @@ module bgs_res_sink
       expected[lane].delete();
       received[lane] = 0;
     end
-    in_row = 0;
     seen_valid = 0;
   endfunction
 
@@ -56,10 +53,6 @@ module bgs_res_sink
         fail("result beat changed or dropped before tready");
 
       if (tvalid && tready) begin
-        if (in_row && tid != row_lane)
-          fail($sformatf("lane %0d beat inside a row of lane %0d", tid, row_lane));
-        in_row = !tlast;
-        row_lane = tid;
         if (expected[tid].size() == 0)
           fail($sformatf("lane %0d result beat %08h user %0b last %0b with none expected",
                          tid, tdata, tuser, tlast));

@@ -228,6 +228,15 @@
     u_ahb.transfer(lane_reg(2, LANE_BASE_HI) | 12'h2, 1, 3'd2, 32'h0000_0042, rdata, error);
     reg_expect(lane_reg(2, LANE_BASE_HI) | 12'h1, 32'h0000_0042, "BASE_HI at haddr[1:0] = 1");
 
+    // pipelined transfers: write then read back, read then write
+    u_ahb.transfer_pair(lane_reg(0, LANE_THRESH), 1, 32'h0155_0AAA, rdata,
+                        lane_reg(0, LANE_THRESH), 0, 32'h0, data);
+    check_equal("THRESH read right behind its write", data, 32'h0155_0AAA);
+    u_ahb.transfer_pair(REG_ID, 0, 32'h0, rdata, lane_reg(3, LANE_BASE_LO), 1, 32'h1234_5600,
+                        data);
+    check_equal("ID read ahead of a pipelined write", rdata, 32'h5A42_0001);
+    reg_expect(lane_reg(3, LANE_BASE_LO), 32'h1234_5600, "BASE_LO written behind a read");
+
     // COMMIT reads 1 at once, and a second COMMIT while busy is kept
     for (int lane = 0; lane < 4; lane++)
       write_lane(lane, small_cfg(lane, 16, 2, 1));
