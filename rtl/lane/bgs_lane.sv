@@ -113,7 +113,6 @@ module bgs_lane
 
   logic [N_EVAL-1:0] load;
   logic [15:0] operand [N_EVAL];
-  logic [15:0] pixel_operand;
   logic [13:0] scale_y;
   logic [5:0] term_cb [16];
   logic [5:0] term_cr [16];
@@ -271,15 +270,12 @@ module bgs_lane
 
   // evaluator array
   bgs_lane_operands u_operands (
-    .clk                (clk),
-    .rst_n              (rst_n),
     .pipe_clk           (pipe_clk),
     .issue_onehot       (issue_onehot),
     .own_samples        (own_model[191:0]),
     .own_bw_y           (own_model[BW_Y_LSB +: 8]),
     .own_bw_cb          (own_model[BW_CB_LSB +: 4]),
     .own_bw_cr          (own_model[BW_CR_LSB +: 4]),
-    .pixel              (token_pixel),
     .left_samples       (left_samples),
     .right_samples      (right_samples),
     .above_left_samples (above_left_samples),
@@ -293,7 +289,6 @@ module bgs_lane
     .above_right_enable (above_right_enable),
     .load               (load),
     .operand            (operand),
-    .pixel_operand      (pixel_operand),
     .scale_y            (scale_y),
     .term_cb            (term_cb),
     .term_cr            (term_cr)
@@ -306,7 +301,7 @@ module bgs_lane
       .scan_en      (scan_en),
       .load         (load[e]),
       .operand      (operand[e]),
-      .pixel        (pixel_operand),
+      .pixel        (token_pixel),
       .scale_y      (scale_y),
       .term_cb      (term_cb),
       .term_cr      (term_cr),

@@ -2,8 +2,8 @@
 // The stages are the luma square with both chroma terms, the luma scale products, the
 // saturated terms and the Gaussian lookup. The operand register is loaded only for a
 // used slot, and every later stage is clocked only when the stage before it holds a
-// valid operand, so idle slots cost no clock power. The pixel, the luma scale and the
-// chroma terms are shared registers beside the array.
+// valid operand, so idle slots cost no clock power. The chroma terms come from shared
+// registers beside the array.
 module bgs_lane_eval
   import bgs_pkg::*;
   import bgs_tables_pkg::*;
@@ -33,6 +33,8 @@ module bgs_lane_eval
   logic term_valid;
 
   logic [15:0] sample;
+  logic [15:0] pixel_copy;
+  logic [13:0] scale_copy;
   logic [7:0] diff_y;
   logic [3:0] diff_cb;
   logic [3:0] diff_cr;
@@ -105,16 +107,20 @@ module bgs_lane_eval
   );
 
   // operand
+  // Every evaluator keeps its own copy of the pixel and the luma scale, so the shared
+  // registers drive one load per evaluator instead of the whole arithmetic.
   always_ff @(posedge operand_clk) begin
     sample <= operand;
+    pixel_copy <= pixel;
   end
 
   // distances, luma square and chroma terms
-  assign diff_y = (pixel[15:8] >= sample[15:8]) ? pixel[15:8] - sample[15:8] : sample[15:8] - pixel[15:8];
-  assign diff_cb = (pixel[7:4] >= sample[7:4]) ? pixel[7:4] - sample[7:4] : sample[7:4] - pixel[7:4];
-  assign diff_cr = (pixel[3:0] >= sample[3:0]) ? pixel[3:0] - sample[3:0] : sample[3:0] - pixel[3:0];
+  assign diff_y = (pixel_copy[15:8] >= sample[15:8]) ? pixel_copy[15:8] - sample[15:8] : sample[15:8] - pixel_copy[15:8];
+  assign diff_cb = (pixel_copy[7:4] >= sample[7:4]) ? pixel_copy[7:4] - sample[7:4] : sample[7:4] - pixel_copy[7:4];
+  assign diff_cr = (pixel_copy[3:0] >= sample[3:0]) ? pixel_copy[3:0] - sample[3:0] : sample[3:0] - pixel_copy[3:0];
 
   always_ff @(posedge square_clk) begin
+    scale_copy <= scale_y;
     square_y <= diff_y * diff_y;
     chroma_term_cb <= term_cb[diff_cb];
     chroma_term_cr <= term_cr[diff_cr];
@@ -124,8 +130,8 @@ module bgs_lane_eval
   // The luma product is split at bit 8 of the square to halve the multiplier depth.
   // Only bits 8 and up of the low half can reach bit 12 of the sum, and anything at
   // bit 18 or above saturates, so each half keeps ten bits and an overflow.
-  assign product_high = square_y[15:8] * scale_y;
-  assign product_low = square_y[7:0] * scale_y;
+  assign product_high = square_y[15:8] * scale_copy;
+  assign product_low = square_y[7:0] * scale_copy;
 
   always_ff @(posedge partial_clk) begin
     over_y <= product_high[21:10] != '0 || product_low[21:18] != '0;

@@ -7,15 +7,12 @@ module bgs_lane_operands
   import bgs_pkg::*;
   import bgs_tables_pkg::*;
 (
-  input  logic                   clk,
-  input  logic                   rst_n,
   input  logic                   pipe_clk,
   input  logic [SLOTS-1:0]       issue_onehot,
   input  logic [191:0]           own_samples,
   input  logic [7:0]             own_bw_y,
   input  logic [3:0]             own_bw_cb,
   input  logic [3:0]             own_bw_cr,
-  input  logic [15:0]            pixel,
   input  logic [63:0]            left_samples,
   input  logic [63:0]            right_samples,
   input  logic [63:0]            above_left_samples,
@@ -29,7 +26,6 @@ module bgs_lane_operands
   input  logic                   above_right_enable,
   output logic [N_EVAL-1:0]      load,
   output logic [15:0]            operand [N_EVAL],
-  output logic [15:0]            pixel_operand,
   output logic [13:0]            scale_y,
   output logic [5:0]             term_cb [16],
   output logic [5:0]             term_cr [16]
@@ -56,9 +52,7 @@ module bgs_lane_operands
   logic [7:0] luma_floor;
   logic [7:0] luma_index;
   logic [13:0] issue_scale_y;
-  logic [13:0] operand_scale_y;
   logic issue_valid;
-  logic operand_stage_valid;
 
   // slot sources
   for (genvar e = 0; e < N_EVAL; e++) begin : g_eval
@@ -120,28 +114,16 @@ module bgs_lane_operands
   assign issue_scale_y = scale_lookup(luma_index);
   assign issue_valid = |issue_onehot;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      operand_stage_valid <= 1'b0;
-    end else begin
-      operand_stage_valid <= issue_valid;
-    end
-  end
-
-  // shared pixel, scale and chroma terms beside the evaluators
+  // shared scale and chroma terms beside the evaluators
   // A chroma distance has only 16 values, so each pixel gets the 16 terms of its own
   // chroma bandwidths and the evaluators look their term up instead of multiplying.
   always_ff @(posedge pipe_clk) begin
     if (issue_valid) begin
-      pixel_operand <= pixel;
-      operand_scale_y <= issue_scale_y;
+      scale_y <= issue_scale_y;
       for (int d = 0; d < 16; d++) begin
         term_cb[d] <= chroma_term_lookup({own_bw_cb, 4'(d)});
         term_cr[d] <= chroma_term_lookup({own_bw_cr, 4'(d)});
       end
-    end
-    if (operand_stage_valid) begin
-      scale_y <= operand_scale_y;
     end
   end
 
