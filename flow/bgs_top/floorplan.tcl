@@ -66,12 +66,13 @@ set west_channel 5.4
 set margin 1.08
 
 # The short arm (0.4 W) must take four buffer groups of two read-ahead macros and a channel
-# of at least 6 um, with 2 um to the notch and the die edge. Where it needs more than the
-# lanes give, the east strip takes the extra width so that the notch stays at 0.6 W.
+# of at least 6 um, with 2 um to the notch and to the die edge and 6 um for the margin and
+# the 0.432 um steps. Where it needs more than the lanes give, the east strip takes the extra
+# width so that the notch stays at 0.6 W.
 set read_master [$db findMaster fakeram_256x128]
 set read_width [microns [$read_master getWidth]]
 set read_height [microns [$read_master getHeight]]
-set short_arm [expr {4 * (2 * $read_width + 6.0) + 4.0}]
+set short_arm [expr {4 * (2 * $read_width + 6.0) + 10.0}]
 set lane_arm [expr {$west_channel + 2 * $lane_width + $channel + $east_strip}]
 set width [snap [expr {max($lane_arm / 0.6, $short_arm / 0.4)}] 0.432]
 set arm_width [snap [expr {0.6 * $width}] 0.432]
@@ -136,7 +137,7 @@ set arm_x0 [snap [expr {$notch_x + 2.0}] 0.432]
 set arm_x1 [expr {$die_width - $margin - 2.0}]
 set group_width [snap_down [expr {($arm_x1 - $arm_x0) / 4.0}] 0.432]
 set buffer_channel [expr {$group_width - 2 * $read_width}]
-if {$buffer_channel < 5.0} {
+if {$buffer_channel < 6.0} {
   fail [format "short arm too narrow: %.2f um between read-ahead macros" $buffer_channel]
 }
 puts [format "top: buffer groups %.2f um wide, lane channels %.2f um" $group_width $buffer_channel]
