@@ -1,0 +1,33 @@
+# Zebulon-BGS lane partition: implementation settings
+include = "signoff/bgs_lane.limits.toml"
+design = "designs/bgs_lane.json"
+
+[files]
+synth = "build/bgs_lane/synth.v"
+def = "build/bgs_lane/final.def"
+gds = "build/bgs_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bgs_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bgs_lane.shift.sdc"]
+
+# line buffer
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# scan chains are stitched in layout; functional mode holds the enable low
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_bw_floor", "scan_in", "test_mode"]
+reason = "cfg_bw_floor is the ECO 2 bandwidth floor, present and unread in the base; scan_in and test_mode are read only once the chains are stitched"
