@@ -68,14 +68,38 @@ module bgs_ahb_master (
   // edge and returns just after the edge that ends its data phase.
   localparam real SKEW = 0.2;
 
-  task automatic transfer(input logic [11:0] addr, input bit write, input logic [2:0] size,
-                          input logic [31:0] wdata, output logic [31:0] rdata,
-                          output bit error);
+  // One process runs every transfer and the callers only post a request and wait. This
+  // keeps a single copy of the protocol code, because Verilator inlines each task call
+  // into its caller.
+  logic [11:0] request_addr [2];
+  bit          request_write [2];
+  logic [2:0]  request_size;
+  logic [31:0] request_wdata [2];
+  bit          request_pair;
+  logic [31:0] response_rdata [2];
+  bit          response_error;
+  int          issued = 0;
+  int          served = 0;
+
+  initial begin
+    forever begin
+      wait (issued != served);
+      if (request_pair)
+        run_pair();
+      else
+        run_single();
+      served++;
+    end
+  end
+
+  task automatic run_single();
+    logic [11:0] addr = request_addr[0];
+    logic [2:0] size = request_size;
     #(SKEW);
     hsel = 1;
     htrans = 2'b10;
     haddr = addr;
-    hwrite = write;
+    hwrite = request_write[0];
     hsize = size;
     @(posedge hclk);
     #(SKEW);
@@ -84,7 +108,7 @@ module bgs_ahb_master (
     htrans = 2'b00;
     haddr = 12'($urandom);
     hwrite = 1'($urandom);
-    hwdata = wdata;
+    hwdata = request_wdata[0];
     @(negedge hclk);
     if (hreadyout !== 1'b0)
       fail($sformatf("no wait state on the transfer to 0x%03h", addr));
@@ -97,57 +121,77 @@ module bgs_ahb_master (
     if (hresp !== (size != 3'd2))
       fail($sformatf("hresp %b in the second data cycle of a size-%0d transfer to 0x%03h",
                      hresp, size, addr));
-    rdata = hrdata;
-    error = hresp;
+    response_rdata[0] = hrdata;
+    response_error = hresp;
     @(posedge hclk);
     in_data = 0;
   endtask
 
-  // Two transfers with the second address phase under the first data phase, so the
-  // second address is held through the wait state and taken with hready high.
-  task automatic transfer_pair(input logic [11:0] addr1, input bit write1,
-                               input logic [31:0] wdata1, output logic [31:0] rdata1,
-                               input logic [11:0] addr2, input bit write2,
-                               input logic [31:0] wdata2, output logic [31:0] rdata2);
+  // The second address phase lies under the first data phase, so the second address is
+  // held through the wait state and taken with hready high.
+  task automatic run_pair();
     #(SKEW);
     hsel = 1;
     htrans = 2'b10;
-    haddr = addr1;
-    hwrite = write1;
+    haddr = request_addr[0];
+    hwrite = request_write[0];
     hsize = 3'd2;
     @(posedge hclk);
     #(SKEW);
     in_data = 1;
-    haddr = addr2;
-    hwrite = write2;
-    hwdata = wdata1;
-    @(negedge hclk);
-    if (hreadyout !== 1'b0 || hresp !== 1'b0)
-      fail($sformatf("first data cycle to 0x%03h with the next address pending: hreadyout %b hresp %b",
-                     addr1, hreadyout, hresp));
-    @(negedge hclk);
-    if (hreadyout !== 1'b1 || hresp !== 1'b0)
-      fail($sformatf("second data cycle to 0x%03h with the next address pending: hreadyout %b hresp %b",
-                     addr1, hreadyout, hresp));
-    rdata1 = hrdata;
-    @(posedge hclk);
-    #(SKEW);
-    hsel = 1'($urandom);
-    htrans = 2'b00;
-    haddr = 12'($urandom);
-    hwrite = 1'($urandom);
-    hwdata = wdata2;
-    @(negedge hclk);
-    if (hreadyout !== 1'b0 || hresp !== 1'b0)
-      fail($sformatf("first data cycle of the pipelined transfer to 0x%03h: hreadyout %b hresp %b",
-                     addr2, hreadyout, hresp));
-    @(negedge hclk);
-    if (hreadyout !== 1'b1 || hresp !== 1'b0)
-      fail($sformatf("second data cycle of the pipelined transfer to 0x%03h: hreadyout %b hresp %b",
-                     addr2, hreadyout, hresp));
-    rdata2 = hrdata;
+    haddr = request_addr[1];
+    hwrite = request_write[1];
+    hwdata = request_wdata[0];
+    for (int i = 0; i < 2; i++) begin
+      if (i == 1) begin
+        @(posedge hclk);
+        #(SKEW);
+        hsel = 1'($urandom);
+        htrans = 2'b00;
+        haddr = 12'($urandom);
+        hwrite = 1'($urandom);
+        hwdata = request_wdata[1];
+      end
+      @(negedge hclk);
+      if (hreadyout !== 1'b0 || hresp !== 1'b0)
+        fail($sformatf("first data cycle of pipelined transfer %0d to 0x%03h: hreadyout %b hresp %b",
+                       i, request_addr[i], hreadyout, hresp));
+      @(negedge hclk);
+      if (hreadyout !== 1'b1 || hresp !== 1'b0)
+        fail($sformatf("second data cycle of pipelined transfer %0d to 0x%03h: hreadyout %b hresp %b",
+                       i, request_addr[i], hreadyout, hresp));
+      response_rdata[i] = hrdata;
+    end
     @(posedge hclk);
     in_data = 0;
+  endtask
+
+  task automatic transfer(input logic [11:0] addr, input bit write, input logic [2:0] size,
+                          input logic [31:0] wdata, output logic [31:0] rdata,
+                          output bit error);
+    request_addr[0] = addr;
+    request_write[0] = write;
+    request_size = size;
+    request_wdata[0] = wdata;
+    request_pair = 0;
+    issued++;
+    wait (served == issued);
+    rdata = response_rdata[0];
+    error = response_error;
+  endtask
+
+  task automatic transfer_pair(input logic [11:0] addr1, input bit write1,
+                               input logic [31:0] wdata1, output logic [31:0] rdata1,
+                               input logic [11:0] addr2, input bit write2,
+                               input logic [31:0] wdata2, output logic [31:0] rdata2);
+    request_addr = '{addr1, addr2};
+    request_write = '{write1, write2};
+    request_wdata = '{wdata1, wdata2};
+    request_pair = 1;
+    issued++;
+    wait (served == issued);
+    rdata1 = response_rdata[0];
+    rdata2 = response_rdata[1];
   endtask
 
   // random inputs before the first reset

@@ -381,7 +381,7 @@ module bgs_top_tb;
 
   // One frame's stimulus: each entry of rows is a row's pixel count, negative for a row
   // that ends without tlast. The first pixel carries tuser unless no_user is set.
-  task automatic queue_frame(int lane, int rows[$], int number, bit no_user = 0);
+  function automatic void build_frame(int lane, int rows[$], int number, bit no_user);
     int y = 0;
     foreach (rows[r]) begin
       int count = rows[r] < 0 ? -rows[r] : rows[r];
@@ -395,6 +395,32 @@ module bgs_top_tb;
       end
       y++;
     end
+  endfunction
+
+  // Frames are built by one process and callers only post a request, as for the AHB-Lite
+  // transfers, to keep the simulator's C++ small.
+  int request_lane;
+  int request_rows [$];
+  int request_number;
+  bit request_no_user;
+  int frames_issued = 0;
+  int frames_built = 0;
+
+  initial begin
+    forever begin
+      wait (frames_issued != frames_built);
+      build_frame(request_lane, request_rows, request_number, request_no_user);
+      frames_built++;
+    end
+  end
+
+  task automatic queue_frame(int lane, int rows[$], int number, bit no_user = 0);
+    request_lane = lane;
+    request_rows = rows;
+    request_number = number;
+    request_no_user = no_user;
+    frames_issued++;
+    wait (frames_built == frames_issued);
   endtask
 
   function automatic void plain_rows(ref int rows[$], input int width, input int height);
@@ -439,7 +465,7 @@ module bgs_top_tb;
     return {12'd0, cfg.bw_init_c, cfg.bw_init_y, 6'd0, cfg.stop, cfg.init};
   endfunction
 
-  task automatic write_lane(int lane, lane_cfg_t cfg);
+  task automatic write_lane_body(int lane, lane_cfg_t cfg);
     @(posedge hclk);
     reg_write(lane_reg(lane, LANE_BASE_LO), {cfg.base[31:8], 8'd0});
     reg_write(lane_reg(lane, LANE_BASE_HI), {24'd0, cfg.base[39:32]});
@@ -449,7 +475,7 @@ module bgs_top_tb;
     staged[lane] = cfg;
   endtask
 
-  task automatic check_lane_regs(int lane, lane_cfg_t cfg);
+  task automatic check_lane_body(int lane, lane_cfg_t cfg);
     @(posedge hclk);
     reg_expect(lane_reg(lane, LANE_BASE_LO), {cfg.base[31:8], 8'd0}, "BASE_LO");
     reg_expect(lane_reg(lane, LANE_BASE_HI), {24'd0, cfg.base[39:32]}, "BASE_HI");
@@ -459,7 +485,7 @@ module bgs_top_tb;
   endtask
 
   // COMMIT and wait until the clk side has taken the group
-  task automatic commit();
+  task automatic commit_body();
     logic [31:0] data;
     int polls = 0;
     @(posedge hclk);
@@ -579,7 +605,7 @@ module bgs_top_tb;
     return 1;
   endfunction
 
-  task automatic wait_drained(int limit_cycles = 40000);
+  task automatic drain_body(int limit_cycles);
     int cycles = 0;
     while (!lanes_drained()) begin
       @(posedge clk);
@@ -603,7 +629,7 @@ module bgs_top_tb;
   endfunction
 
   // Status snapshots are at most 64 hclk cycles old, so reads wait out two of them.
-  task automatic check_status(string when);
+  task automatic status_body(string when);
     repeat (140)
       @(posedge hclk);
     model_check_counters(when);
@@ -613,12 +639,89 @@ module bgs_top_tb;
                  $sformatf("%s: lane %0d AXI_ERR", when, lane));
   endtask
 
-  task automatic check_idle(logic [3:0] idle, string when);
+  task automatic idle_body(logic [3:0] idle, string when);
     logic [31:0] data;
     repeat (140)
       @(posedge hclk);
     reg_read(REG_STATE, data);
     check_equal($sformatf("%s: STATE with no commit busy", when), data, {23'd0, 1'b0, 4'd0, idle});
+  endtask
+
+  //--------------------------------------------------------------------------------------
+  // command process
+  //--------------------------------------------------------------------------------------
+
+  // The register sequences and waits also run in one process that the tests post to,
+  // again to keep a single copy of their code. A command body never posts a command.
+  typedef enum {
+    DO_WRITE_LANE,
+    DO_CHECK_LANE,
+    DO_COMMIT,
+    DO_DRAIN,
+    DO_STATUS,
+    DO_IDLE
+  } command_t;
+
+  command_t command;
+  int command_lane;
+  lane_cfg_t command_cfg;
+  string command_text;
+  logic [3:0] command_idle;
+  int command_limit;
+  int commands_issued = 0;
+  int commands_done = 0;
+
+  initial begin
+    forever begin
+      wait (commands_issued != commands_done);
+      case (command)
+        DO_WRITE_LANE: write_lane_body(command_lane, command_cfg);
+        DO_CHECK_LANE: check_lane_body(command_lane, command_cfg);
+        DO_COMMIT: commit_body();
+        DO_DRAIN: drain_body(command_limit);
+        DO_STATUS: status_body(command_text);
+        default: idle_body(command_idle, command_text);
+      endcase
+      commands_done++;
+    end
+  end
+
+  task automatic run_command(command_t kind);
+    command = kind;
+    commands_issued++;
+    wait (commands_done == commands_issued);
+  endtask
+
+  task automatic write_lane(int lane, lane_cfg_t cfg);
+    command_lane = lane;
+    command_cfg = cfg;
+    run_command(DO_WRITE_LANE);
+  endtask
+
+  task automatic check_lane_regs(int lane, lane_cfg_t cfg);
+    command_lane = lane;
+    command_cfg = cfg;
+    run_command(DO_CHECK_LANE);
+  endtask
+
+  task automatic commit();
+    run_command(DO_COMMIT);
+  endtask
+
+  task automatic wait_drained(int limit_cycles = 40000);
+    command_limit = limit_cycles;
+    run_command(DO_DRAIN);
+  endtask
+
+  task automatic check_status(string when);
+    command_text = when;
+    run_command(DO_STATUS);
+  endtask
+
+  task automatic check_idle(logic [3:0] idle, string when);
+    command_idle = idle;
+    command_text = when;
+    run_command(DO_IDLE);
   endtask
 
   //--------------------------------------------------------------------------------------
