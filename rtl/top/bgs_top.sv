@@ -202,7 +202,7 @@ module bgs_top
   logic [3:0]         rd_grant;
   logic [3:0]         rd_beat_valid;
   logic [255:0]       rd_beat_data;
-  logic [3:0][3:0]    rd_queue_count;
+  logic [3:0]         rd_beat_taken;
   logic [3:0]         read_error;
 
   logic [3:0]         wr_request;
@@ -285,7 +285,7 @@ module bgs_top
       .grant           (rd_grant[n]),
       .beat_valid      (rd_beat_valid[n]),
       .beat_data       (rd_beat_data),
-      .queue_count     (rd_queue_count[n]),
+      .beat_taken      (rd_beat_taken[n]),
       .lane_mdl_valid  (lane_rd_valid[n]),
       .lane_mdl_data   (lane_rd_data[n]),
       .lane_mdl_credit (lane_rd_credit[n])
@@ -318,6 +318,7 @@ module bgs_top
   bgs_top_axi_rd u_axi_rd (
     .clk             (clk),
     .rst_n           (rst_sync_n),
+    .scan_en         (scan_en),
     .request         (rd_request),
     .request_address (rd_address),
     .request_length  (rd_length),
@@ -334,7 +335,7 @@ module bgs_top
     .axi_rresp       (axi_rresp),
     .beat_valid      (rd_beat_valid),
     .beat_data       (rd_beat_data),
-    .queue_count     (rd_queue_count),
+    .beat_taken      (rd_beat_taken),
     .read_error      (read_error)
   );
 

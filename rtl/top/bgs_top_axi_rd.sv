@@ -1,9 +1,10 @@
-// AXI4 read address arbiter and R channel input
+// AXI4 read address arbiter, R channel input and the shared R write queue
 module bgs_top_axi_rd
   import bgs_pkg::*;
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic [3:0]           request,
   input  logic [3:0][31:0]     request_address,
@@ -24,7 +25,7 @@ module bgs_top_axi_rd
 
   output logic [3:0]           beat_valid,
   output logic [255:0]         beat_data,
-  input  logic [3:0][3:0]      queue_count,
+  input  logic [3:0]           beat_taken,
   output logic [3:0]           read_error
 );
 
@@ -92,15 +93,11 @@ module bgs_top_axi_rd
   assign beat = rvalid_q && rready_taken;
 
   // A beat with SLVERR or DECERR is stored with its valid bit cleared.
-  always_comb begin
-    beat_data = rdata_q;
-    beat_data[VALID_BIT] = rdata_q[VALID_BIT] && !rresp_q[1];
-  end
+  logic [255:0] checked_data;
 
   always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      beat_valid[n] = beat && (rid_q == 2'(n));
-    end
+    checked_data = rdata_q;
+    checked_data[VALID_BIT] = rdata_q[VALID_BIT] && !rresp_q[1];
   end
 
   always_ff @(posedge clk) begin
@@ -113,24 +110,41 @@ module bgs_top_axi_rd
     end
   end
 
-  // rready falls when a queue holds more than four of its eight entries. Three more beats
-  // can land after that (the R register, the pins and the cycle the low level takes).
-  logic queues_low;
+  // R write queue
+  // Only the head moves on. Its lane writes it into the read-ahead buffer when its own
+  // read leaves the port free, or drops it outside a read phase.
+  logic [257:0] queue_head;
+  logic [3:0]   queue_count;
+
+  bgs_top_queue #(
+    .WIDTH (258),
+    .DEPTH (8)
+  ) u_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .push      (beat),
+    .push_data ({rid_q, checked_data}),
+    .pop       (beat_taken != 4'd0),
+    .head      (queue_head),
+    .count     (queue_count)
+  );
+
+  assign beat_data = queue_head[255:0];
 
   always_comb begin
-    queues_low = 1'b1;
     for (int n = 0; n < 4; n++) begin
-      if (queue_count[n] > 4'd4) begin
-        queues_low = 1'b0;
-      end
+      beat_valid[n] = (queue_count != 4'd0) && (queue_head[257:256] == 2'(n));
     end
   end
 
+  // rready falls when the queue holds more than four entries. Four more beats can still
+  // land: the rready flop, the pins, the R register and the queue write.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axi_rready <= 1'b0;
     end else begin
-      axi_rready <= queues_low;
+      axi_rready <= queue_count <= 4'd4;
     end
   end
 

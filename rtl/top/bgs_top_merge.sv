@@ -1,9 +1,8 @@
-// Result merge: per-lane row queues, row-wise round robin and the output slice.
-// Each lane's beats collect in a queue that holds a whole row (64 beats at WIDTH 2048), and
-// the lane's two credits come back as beats enter it. A lane is granted only once a
-// complete row is queued, and keeps the grant until that row's last beat, so a row goes
-// out back to back and never holds off the other lanes while it is being computed. The
-// output slice has a skid register, so res_tready only reaches the slice.
+// Result merge: small per-lane queues, beat-wise round robin and the output slice.
+// Each lane's beats wait in a two-entry queue, and a credit goes back to the lane when a
+// beat leaves it, so the queue can always hold every beat the lane may send. Lanes are
+// granted round robin one beat at a time and the consumer sorts rows by tid. The output
+// slice has a skid register, so res_tready only reaches the slice.
 module bgs_top_merge
   import bgs_pkg::*;
 (
@@ -25,19 +24,20 @@ module bgs_top_merge
   output logic             res_tlast
 );
 
-  localparam int ROW_BEATS = MAX_WIDTH / 32;
-  localparam int COUNT_BITS = $clog2(ROW_BEATS + 1);
+  // One entry per credit is enough because a credit only returns once its beat has left.
+  // The credit loop through the lane takes seven cycles, so a lane can still send two beats
+  // every seven cycles, far more than its one beat per 32 pixels.
+  localparam int QUEUE_DEPTH = RES_CREDITS;
 
   // Lane queues
-  logic [3:0]                  pop;
-  logic [3:0][33:0]            head;
-  logic [3:0][COUNT_BITS-1:0]  count;
-  logic [3:0]                  ready;
-  logic [3:0]                  give_credit;
+  logic [3:0]       pop;
+  logic [3:0][33:0] head;
+  logic [3:0]       ready;
 
   for (genvar n = 0; n < 4; n++) begin : g_lane
-    logic        valid_q;
-    logic [33:0] beat_q;
+    logic                             valid_q;
+    logic [33:0]                      beat_q;
+    logic [$clog2(QUEUE_DEPTH+1)-1:0] count;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -53,7 +53,7 @@ module bgs_top_merge
 
     bgs_top_queue #(
       .WIDTH (34),
-      .DEPTH (ROW_BEATS)
+      .DEPTH (QUEUE_DEPTH)
     ) u_queue (
       .clk       (clk),
       .rst_n     (rst_n),
@@ -62,72 +62,40 @@ module bgs_top_merge
       .push_data (beat_q),
       .pop       (pop[n]),
       .head      (head[n]),
-      .count     (count[n])
+      .count     (count)
     );
 
-    // Credits
-    // allowance counts the beats the lane may still send, including those in flight, and
-    // a credit goes back while the queue has room for all of them.
-    logic [1:0]            allowance;
-    logic [1:0]            allowance_taken;
-    logic [COUNT_BITS-1:0] count_next;
-
-    assign allowance_taken = allowance - 2'(lane_res_valid[n]);
-    assign count_next = count[n] + COUNT_BITS'(valid_q) - COUNT_BITS'(pop[n]);
-    assign give_credit[n] = (allowance_taken != 2'(RES_CREDITS)) &&
-                            ((count_next + COUNT_BITS'(lane_res_valid[n]) + COUNT_BITS'(allowance_taken)) <
-                             COUNT_BITS'(ROW_BEATS));
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        allowance <= 2'(RES_CREDITS);
-      end else begin
-        allowance <= allowance_taken + 2'(give_credit[n]);
-      end
-    end
-
-    // Complete rows
-    logic [COUNT_BITS-1:0] rows;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        rows <= '0;
-      end else begin
-        rows <= rows + COUNT_BITS'(valid_q && beat_q[32]) - COUNT_BITS'(pop[n] && head[n][32]);
-      end
-    end
-
-    assign ready[n] = rows != '0;
+    assign ready[n] = count != '0;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_res_credit <= 4'd0;
     end else begin
-      lane_res_credit <= give_credit;
+      lane_res_credit <= pop;
     end
   end
 
-  // Row arbitration
-  logic [1:0]  owner;
-  logic        locked;
+  // Beat arbitration
+  logic [1:0]  last_lane;
   logic [1:0]  pick;
+  logic        any_ready;
   logic        take;
   logic [33:0] beat;
   logic        skid_valid;
 
   always_comb begin
-    pick = owner;
-    if (!locked) begin
-      for (int step = 4; step >= 1; step--) begin
-        if (ready[2'(owner + 2'(step))]) begin
-          pick = 2'(owner + 2'(step));
-        end
+    pick = last_lane;
+    any_ready = 1'b0;
+    for (int step = 4; step >= 1; step--) begin
+      if (ready[2'(last_lane + 2'(step))]) begin
+        pick = 2'(last_lane + 2'(step));
+        any_ready = 1'b1;
       end
     end
   end
 
-  assign take = !skid_valid && ready[pick];
+  assign take = !skid_valid && any_ready;
   assign beat = head[pick];
 
   always_comb begin
@@ -139,11 +107,9 @@ module bgs_top_merge
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      owner <= 2'd3;
-      locked <= 1'b0;
+      last_lane <= 2'd3;
     end else if (take) begin
-      owner <= pick;
-      locked <= !beat[32];
+      last_lane <= pick;
     end
   end
 

@@ -1,8 +1,8 @@
-// Read side of one lane: burst planning, R write queue, read-ahead buffer and model port.
+// Read side of one lane: burst planning, read-ahead buffer and model port.
 // At a frame start we count the frame's models (WIDTH x HEIGHT, shift-and-add over twelve
 // cycles) and then ask for 8-beat bursts while the buffer can hold every outstanding beat.
-// R beats wait in an eight-entry queue and enter the buffer in cycles that the lane's
-// reads leave free. A cut lowers the frame's model limit to the models of the pixels
+// The lane's beats are written from the head of the shared R write queue in cycles that
+// its reads leave free. A cut lowers the frame's model limit to the models of the pixels
 // already passed. Once the limit has been delivered we drop every later beat and buffered
 // model, and the lane is drained when the last beat has landed and every credit is back.
 module bgs_top_rd_lane
@@ -28,7 +28,7 @@ module bgs_top_rd_lane
 
   input  logic           beat_valid,
   input  logic [255:0]   beat_data,
-  output logic [3:0]     queue_count,
+  output logic           beat_taken,
 
   output logic           lane_mdl_valid,
   output logic [255:0]   lane_mdl_data,
@@ -65,15 +65,13 @@ module bgs_top_rd_lane
   logic [7:0]  read_ptr;
   logic        lane_read;
   logic        buffer_write;
-  logic        queue_pop;
   logic        drained;
 
   always_ff @(posedge clk) begin
     credit_q <= lane_mdl_credit;
   end
 
-  assign drained = (outstanding == 9'd0) && (queue_count == 4'd0) &&
-                   (credits == 3'(MDL_RD_CREDITS));
+  assign drained = (outstanding == 9'd0) && (credits == 3'(MDL_RD_CREDITS));
 
   // Frame state
   // The model count accumulates in limit. A cut replaces the limit.
@@ -187,40 +185,33 @@ module bgs_top_rd_lane
   end
 
   // Beat accounting
+  // A beat stays outstanding until it leaves the shared queue, written or dropped. The
+  // queue head decides beat_taken late in the cycle, so both sums are formed ahead and
+  // beat_taken only selects one.
+  logic [8:0] outstanding_added;
+  logic [8:0] outstanding_taken;
+
+  assign outstanding_added = outstanding + (granted ? 9'(granted_models) : 9'd0);
+  assign outstanding_taken = outstanding_added - 9'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n || frame_start) begin
       reserved <= 9'd0;
       outstanding <= 9'd0;
     end else begin
       reserved <= reserved + (granted ? 9'(granted_models) : 9'd0) - 9'(lane_read);
-      outstanding <= outstanding + (granted ? 9'(granted_models) : 9'd0) - 9'(beat_valid);
+      outstanding <= beat_taken ? outstanding_taken : outstanding_added;
     end
   end
 
-  // R write queue
-  logic [255:0] queue_head;
-
-  bgs_top_queue #(
-    .WIDTH (256),
-    .DEPTH (8)
-  ) u_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (beat_valid),
-    .push_data (beat_data),
-    .pop       (queue_pop),
-    .head      (queue_head),
-    .count     (queue_count)
-  );
-
   // Buffer port
-  // The lane's read wins the port. In a drain the queue empties without writing.
+  // The lane's read wins the port. Outside a read phase our beats leave the queue unwritten.
   assign lane_read = (state == ST_READ) && !limit_reached && (buffer_count != 9'd0) &&
                      (credits != 3'd0);
-  assign buffer_write = (state == ST_READ) && (queue_count != 4'd0) && !lane_read;
-  assign queue_pop = buffer_write || ((state != ST_READ) && (queue_count != 4'd0));
+  assign buffer_write = (state == ST_READ) && beat_valid && !lane_read;
+  assign beat_taken = buffer_write || ((state != ST_READ) && beat_valid);
 
+  // The read and the write never share a cycle, so the count steps by one at most.
   always_ff @(posedge clk) begin
     if (!rst_n || frame_start) begin
       write_ptr <= 8'd0;
@@ -231,11 +222,12 @@ module bgs_top_rd_lane
     end else begin
       if (buffer_write) begin
         write_ptr <= write_ptr + 8'd1;
+        buffer_count <= buffer_count + 9'd1;
       end
       if (lane_read) begin
         read_ptr <= read_ptr + 8'd1;
+        buffer_count <= buffer_count - 9'd1;
       end
-      buffer_count <= buffer_count + 9'(buffer_write) - 9'(lane_read);
     end
   end
 
@@ -260,7 +252,7 @@ module bgs_top_rd_lane
     .ce    (buffer_enable),
     .we    (buffer_write),
     .addr  (buffer_address),
-    .wdata (queue_head[127:0]),
+    .wdata (beat_data[127:0]),
     .rdata (buffer_rdata[127:0])
   );
 
@@ -269,7 +261,7 @@ module bgs_top_rd_lane
     .ce    (buffer_enable),
     .we    (buffer_write),
     .addr  (buffer_address),
-    .wdata (queue_head[255:128]),
+    .wdata (beat_data[255:128]),
     .rdata (buffer_rdata[255:128])
   );
 
