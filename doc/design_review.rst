@@ -44,8 +44,8 @@ path (about 645 of 913 ps), the lane area at 46%, the lane's share of the IR dro
      - Model queues too shallow. A four-entry lane FIFO with a five to eight cycle credit
        loop and R beats given priority gave 3.4 to 3.6 cycles per pixel instead of 3.
      - serious
-     - R write queue in front of each read-ahead buffer with lane reads first, W staging
-       FIFO, lane FIFOs of at least round trip / ``SLOTS`` + 1 entries.
+     - An R write queue in front of the read-ahead buffers with lane reads first, a W
+       staging FIFO, and lane FIFOs of at least round trip / ``SLOTS`` + 1 entries.
      - Lane bench ``cycles_per_pixel`` at most 3.0 with the top's latency; top bench
        ``pixels_per_cycle`` with four busy lanes.
    * - 4
@@ -108,8 +108,8 @@ path (about 645 of 913 ps), the lane area at 46%, the lane's share of the IR dro
        while its reads take every third buffer cycle, so a four-entry queue overflows in
        the second burst with ``rready`` held high.
      - serious
-     - Eight-entry queues, and ``rready`` falls while any queue holds more than four
-       entries, which covers the four cycles of register latency.
+     - One shared eight-entry R write queue, and ``rready`` falls while it holds more than
+       four entries, which covers the four cycles of register latency.
      - Top bench run with a memory stall followed by back-to-back bursts of one lane.
    * - 12
      - Configuration and STOP too late. The next frame started, and latched the old
