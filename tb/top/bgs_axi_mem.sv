@@ -89,8 +89,8 @@ module bgs_axi_mem
   logic [43:0]  aw_seen;
   logic         w_seen_valid;
   logic [256:0] w_seen;
-  int           rst_cycles;
-  int           run_cycles;
+  int           rst_cycles = 0;
+  int           run_cycles = 0;
 
   function automatic void fail(string text);
     errors++;
@@ -126,6 +126,8 @@ module bgs_axi_mem
     end
     write_pending.delete();
   endfunction
+
+  initial clear_all();
 
   // frame scheduling from the test
   function automatic void add_frame(bgs_frame frame);
