@@ -7,7 +7,7 @@ module bgs_lane_tb;
   timeprecision 1ps;
 
   // clock and reset
-  logic clk;
+  logic clk = 1'b0;
   logic rst_n;
   real  period_ns;
 
@@ -117,6 +117,8 @@ module bgs_lane_tb;
 
   // bench state
   bgs_lane_stimulus stim;
+  bgs_lane_stimulus supply_random;
+  bgs_lane_stimulus sink_random;
   bgs_lane_ref ref_lane;
   bit [255:0]  dram[int unsigned];
   longint      cycle;
@@ -174,7 +176,6 @@ module bgs_lane_tb;
     period_ns = 0.943;
     void'($value$plusargs("period_ns=%f", period_ns));
     high_ns = $floor(period_ns * 500.0) / 1000.0;
-    clk = 1'b0;
     forever begin
       #(period_ns - high_ns) clk = 1'b1;
       #(high_ns) clk = 1'b0;
@@ -285,8 +286,10 @@ module bgs_lane_tb;
   end
 
   // cycle count and watchdogs
-  always @(negedge clk) begin
+  always @(posedge clk)
     cycle <= cycle + 1;
+
+  always @(negedge clk) begin
     if (cycle > max_cycles)
       fail($sformatf("watchdog: %0d cycles", cycle));
     if (checking && cycle - last_progress > 4000)
@@ -318,14 +321,14 @@ module bgs_lane_tb;
   // model supplier: frame order, at the top's latency
   always @(negedge clk) begin
     mdl_rd_valid <= 1'b0;
-    mdl_rd_data <= {stim.rand32(), stim.rand32(), stim.rand32(), stim.rand32(), stim.rand32(), stim.rand32(), stim.rand32(), stim.rand32()};
     if (checking) begin
+      mdl_rd_data <= supply_random.random_word();
       while (rd_credit_due.size() > 0 && rd_credit_due[0] <= cycle) begin
         void'(rd_credit_due.pop_front());
         rd_credits++;
       end
       if (supply_active && supply_next < supply_total && rd_credits > 0 && cycle >= supply_start &&
-          !stim.chance(rd_stall_pct)) begin
+          !supply_random.chance(rd_stall_pct)) begin
         mdl_rd_valid <= 1'b1;
         mdl_rd_data <= ref_lane.read_model(supply_next);
         supply_next++;
@@ -357,7 +360,7 @@ module bgs_lane_tb;
         if (wr_credits_held >= WR_CREDITS_TB)
           fail("mdl_wr_valid without a write credit");
         wr_credits_held++;
-        wr_credit_due.push_back(cycle + stim.range(wr_credit_min, wr_credit_max));
+        wr_credit_due.push_back(cycle + sink_random.range(wr_credit_min, wr_credit_max));
         if (ref_lane.writes.size() == 0)
           fail("model written, none expected");
         expected_write = ref_lane.writes.pop_front();
@@ -388,7 +391,7 @@ module bgs_lane_tb;
         if (res_credits_held >= RES_CREDITS_TB)
           fail("res_valid without a result credit");
         res_credits_held++;
-        res_credit_due.push_back(cycle + stim.range(res_credit_min, res_credit_max));
+        res_credit_due.push_back(cycle + sink_random.range(res_credit_min, res_credit_max));
         if (ref_lane.results.size() == 0)
           fail($sformatf("result beat %08h user %b last %b, none expected", res_data, res_user, res_last));
         expected_beat = ref_lane.results.pop_front();
@@ -481,9 +484,12 @@ module bgs_lane_tb;
   endtask
 
   // Every wait of the pixel source goes through tick, which ends the beat of the cycle
-  // before and takes the credits that have come back.
+  // before and takes the credits that have come back. It runs 1 ps after the falling edge,
+  // once the sinks and the supplier have seen that edge, so the order of the bench's own
+  // processes never changes the stimulus.
   task automatic tick();
     @(negedge clk);
+    #0.001;
     pix_valid <= 1'b0;
     pix_cut <= 1'b0;
     pix_data <= 24'(stim.rand32());
@@ -785,6 +791,8 @@ module bgs_lane_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     stim = new(seed);
+    supply_random = new(seed + 1000);
+    sink_random = new(seed + 2000);
 
     pix_latency = 1;
     rd_latency = 3;
@@ -836,6 +844,10 @@ module bgs_lane_tb;
     ref_lane = new();
     reset_peers();
     $display("lane bench: test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    // A four-state simulator may see a falling edge at time 0. Starting after the first
+    // rising edge keeps the cycle count the same in every simulator.
+    @(posedge clk);
 
     apply_reset();
     wait_quiet();

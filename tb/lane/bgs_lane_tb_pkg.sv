@@ -2,7 +2,7 @@
 package bgs_lane_tb_pkg;
   import bgs_ref_pkg::*;
 
-  // One xorshift generator for every process of the bench, so a seed gives the same
+  // Each process of the bench has its own xorshift generator, so a seed gives the same
   // stimulus in every simulator and no state is left uninitialised.
   class bgs_lane_stimulus;
 
@@ -25,6 +25,14 @@ package bgs_lane_tb_pkg;
 
     function bit chance(int percent);
       return int'(rand32() % 100) < percent;
+    endfunction
+
+    // one call a word, because simulators order the calls inside a concatenation differently
+    function bit [255:0] random_word();
+      bit [255:0] word;
+      for (int i = 0; i < 8; i++)
+        word[32 * i +: 32] = rand32();
+      return word;
     endfunction
 
     // scene: smooth background with noise and foreground blobs
@@ -51,7 +59,7 @@ package bgs_lane_tb_pkg;
 
     function bit [255:0] scene_model(int x, int y);
       bit [255:0] m;
-      m = {rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32()};
+      m = random_word();
       for (int i = 0; i < 12; i++)
         m[16 * i +: 16] = chance(20) ? 16'(rand32()) : pixel_sample(scene_pixel(x, y, 0));
       m[199:192] = 8'(range(0, 40));
