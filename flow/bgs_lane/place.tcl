@@ -35,7 +35,7 @@ detailed_placement
 # wires at about 1.3 ps/um where sized repeaters give 0.4. One setup repair on the placed
 # wires, with ideal clocks, brings them to what the path itself needs.
 estimate_parasitics -placement
-report_stage_timing design
+report_stage_timing legal
 repair_timing -setup
 detailed_placement
 check_placement -verbose
