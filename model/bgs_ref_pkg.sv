@@ -14,8 +14,7 @@
 //   lane.models_to_read()    models the latest frame reads (0 in an initialization frame)
 //   lane.writes              expected mdl_wr stream, bgs_write_t: {is_end, index, data}
 //                            (is_end marks mdl_wr_end after the frame's last model)
-//   lane.results             expected res stream, bgs_result_t: {data, user, last, open}
-//                            (a bit set in open may take either value, see below)
+//   lane.results             expected res stream, bgs_result_t: {data, user, last}
 //   lane.frames, short_rows, long_rows, cut_frames, dropped
 //                            expected sts_ counters, wrapping at their port widths
 //   lane.idle()              sts_idle once the lane has caught up with its input
@@ -24,9 +23,8 @@
 // Outputs are pushed as soon as the input that completes them is given (a result beat
 // after its 32nd pixel), so a bench pops writes and results in order as the design
 // produces them. A cut ends the open row with the beat that holds its first missing pixel,
-// with zero flags from that pixel on and tlast. Whether the last pixel before a cut sees its
-// right neighbor depends on whether the cut reaches the lane before that pixel starts, which
-// the specification leaves open. Where the two give different flags, the bit is set in open.
+// with zero flags from that pixel on and tlast. A pix_user pixel inside an open frame is
+// taken as an ordinary pixel.
 //
 // Package functions for single checks: pixel_sample, kernel, own_score,
 // neighbor_score_model, neighbor_score_line, usable, newest_background, update_model,
@@ -54,7 +52,6 @@ package bgs_ref_pkg;
     bit [31:0] data;
     bit        user;
     bit        last;
-    bit [31:0] open;
   } bgs_result_t;
 
   // tables
@@ -250,11 +247,7 @@ package bgs_ref_pkg;
     protected bit         long_counted;
     protected bit         first_beat;
     protected int         beats_sent;
-    protected bit         pending;
-    protected int         pending_column;
-    protected bit         pending_flag;
     protected bit         row_flags[2048];
-    protected bit         row_open[2048];
     protected bit         scored_prev[2048];
     protected bit         scored_this[2048];
     protected bit [63:0]  line_prev[2048];
@@ -279,7 +272,6 @@ package bgs_ref_pkg;
       row = 0;
       column = 0;
       long_tail = 0;
-      pending = 0;
     endfunction
 
     function void set_config(bgs_cfg_t value);
@@ -304,21 +296,12 @@ package bgs_ref_pkg;
     endfunction
 
     function void pixel(bit [23:0] data, bit user, bit last);
-      if (frame_open && user)
-        cut();
       if (!frame_open) begin
         if (!user) begin
           dropped++;
           return;
         end
         start_frame();
-      end
-
-      // the previous pixel keeps its right neighbor
-      if (pending) begin
-        pending = 0;
-        if (pending_column % 32 == 31)
-          emit_beats(pending_column / 32 + 1, 1'b0);
       end
 
       // long row: drop up to and including tlast
@@ -333,6 +316,8 @@ package bgs_ref_pkg;
       end
 
       take_pixel(pixel_sample(data));
+      if (column % 32 == 31)
+        emit_beats(column / 32 + 1, 1'b0);
       if (column == cfg.width - 1) begin
         finish_row();
         if (!last && frame_open) begin
@@ -345,8 +330,6 @@ package bgs_ref_pkg;
           pass_through(x);
         finish_row();
       end else begin
-        pending = 1;
-        pending_column = column;
         column++;
       end
     endfunction
@@ -354,10 +337,6 @@ package bgs_ref_pkg;
     function void cut();
       if (!frame_open)
         return;
-      if (pending) begin
-        row_open[pending_column] = row_flags[pending_column] != pending_flag;
-        pending = 0;
-      end
       if (column > 0)
         emit_beats(column / 32 + 1, 1'b1);
       cut_frames++;
@@ -376,12 +355,10 @@ package bgs_ref_pkg;
       long_tail = 0;
       first_beat = 1;
       beats_sent = 0;
-      pending = 0;
       frame_models = cfg.width * cfg.height;
       as_read.delete();
       foreach (row_flags[x]) begin
         row_flags[x] = 0;
-        row_open[x] = 0;
         scored_this[x] = 0;
       end
     endfunction
@@ -402,14 +379,12 @@ package bgs_ref_pkg;
       bit [255:0]  neighbor;
       int          own_sum;
       int          best;
-      int          best_others;
       int          score;
       bit          flag;
       int          x;
 
       index = row * cfg.width + column;
       flag = 0;
-      pending_flag = 0;
       if (cfg.init) begin
         updated = new_model(p, cfg);
       end else begin
@@ -429,7 +404,6 @@ package bgs_ref_pkg;
                 best = score;
             end
           end
-          best_others = best;
           if (column < cfg.width - 1) begin
             neighbor = read_model(index + 1);
             if (usable(neighbor)) begin
@@ -447,14 +421,11 @@ package bgs_ref_pkg;
                 score = neighbor_score_line(p, own, line_prev[x]);
                 if (score > best)
                   best = score;
-                if (score > best_others)
-                  best_others = score;
               end
             end
           end
 
           flag = (own_sum < cfg.t_own) && (best < cfg.t_nb);
-          pending_flag = (own_sum < cfg.t_own) && (best_others < cfg.t_nb);
           updated = update_model(p, own, own_sum >= cfg.t_own);
         end
       end
@@ -485,7 +456,6 @@ package bgs_ref_pkg;
       for (int k = beats_sent; k < count; k++) begin
         for (int b = 0; b < 32; b++) begin
           beat.data[b] = (32 * k + b < cfg.width) ? row_flags[32 * k + b] : 1'b0;
-          beat.open[b] = (32 * k + b < cfg.width) ? row_open[32 * k + b] : 1'b0;
         end
         beat.user = first_beat;
         beat.last = (k == beats - 1) || (ends_row && k == count - 1);
@@ -504,7 +474,6 @@ package bgs_ref_pkg;
         line_prev[x] = line_this[x];
         scored_this[x] = 0;
         row_flags[x] = 0;
-        row_open[x] = 0;
       end
       row++;
       column = 0;
@@ -524,7 +493,6 @@ package bgs_ref_pkg;
       long_tail = 0;
       column = 0;
       beats_sent = 0;
-      pending = 0;
     endfunction
 
   endclass

@@ -142,7 +142,6 @@ module bgs_lane_tb;
 
   int unsigned writes_seen;
   int unsigned results_seen;
-  int unsigned open_flags;
   int unsigned frame_writes;
   logic [15:0] last_frames;
   logic [7:0]  last_short;
@@ -151,6 +150,7 @@ module bgs_lane_tb;
   logic [7:0]  last_dropped;
   bit          counters_known;
   bit          expect_idle;
+  longint      idle_from;
 
   // workload figure
   longint      pixels_sent;
@@ -220,12 +220,12 @@ module bgs_lane_tb;
     checking = 1'b0;
     counters_known = 1'b0;
     expect_idle = 1'b0;
+    idle_from = longint'(1) << 62;
     supply_active = 1'b0;
     supply_next = 0;
     supply_total = 0;
     writes_seen = 0;
     results_seen = 0;
-    open_flags = 0;
     pixels_sent = 0;
     last_progress = 0;
     phase = "reset";
@@ -252,6 +252,7 @@ module bgs_lane_tb;
     phase = "reset";
     checking = 1'b0;
     expect_idle = 1'b0;
+    idle_from = longint'(1) << 62;
     rst_n <= 1'b0;
     for (int i = 0; i < RESET_LENGTH; i++) begin
       tick();
@@ -372,8 +373,8 @@ module bgs_lane_tb;
         dram[expected_write.index] = mdl_wr_data;
         writes_seen++;
         frame_writes++;
-        if (ref_lane.frame_open && frame_writes > 1 && sts_idle !== 1'b0)
-          fail("sts_idle high while the frame is open");
+        if (sts_idle !== 1'b0)
+          fail("sts_idle high while a model of the frame is written");
       end
       if (mdl_wr_end) begin
         last_progress = cycle;
@@ -383,6 +384,9 @@ module bgs_lane_tb;
         if (!expected_write.is_end)
           fail($sformatf("mdl_wr_end where model %0d was expected", expected_write.index));
         frame_writes = 0;
+
+        // sts_idle may take one register stage more than mdl_wr_end
+        idle_from = cycle + 2;
       end
 
       // result beats
@@ -395,13 +399,10 @@ module bgs_lane_tb;
         if (ref_lane.results.size() == 0)
           fail($sformatf("result beat %08h user %b last %b, none expected", res_data, res_user, res_last));
         expected_beat = ref_lane.results.pop_front();
-        if ((res_data & ~expected_beat.open) !== (expected_beat.data & ~expected_beat.open) ||
-            $isunknown(res_data) || res_user !== expected_beat.user || res_last !== expected_beat.last)
-          fail($sformatf("result beat %0d: data %08h user %b last %b, expected %08h (open %08h) user %b last %b",
-                         results_seen, res_data, res_user, res_last, expected_beat.data,
-                         expected_beat.open, expected_beat.user, expected_beat.last));
-        if (expected_beat.open != 0)
-          open_flags++;
+        if (res_data !== expected_beat.data || res_user !== expected_beat.user || res_last !== expected_beat.last)
+          fail($sformatf("result beat %0d: data %08h user %b last %b, expected %08h user %b last %b",
+                         results_seen, res_data, res_user, res_last,
+                         expected_beat.data, expected_beat.user, expected_beat.last));
         results_seen++;
       end
 
@@ -446,7 +447,7 @@ module bgs_lane_tb;
         if (!counter_ok(8, sts_dropped, last_dropped, ref_lane.dropped, 16))
           fail($sformatf("sts_dropped %0d after %0d, model %0d", sts_dropped, last_dropped, ref_lane.dropped));
       end
-      if (expect_idle && sts_idle !== 1'b1)
+      if ((expect_idle || cycle >= idle_from) && sts_idle !== 1'b1)
         fail("sts_idle low with no frame open");
       last_frames <= sts_frames;
       last_short <= sts_short_rows;
@@ -463,6 +464,7 @@ module bgs_lane_tb;
   task automatic wait_quiet();
     phase = "waiting for the lane to drain";
     while (ref_lane.writes.size() > 0 || ref_lane.results.size() > 0 ||
+           (supply_active && supply_next < supply_total) ||
            pix_credits + pix_credit_due.size() < PIX_CREDITS_TB ||
            rd_credits + rd_credit_due.size() < MDL_CREDITS_TB)
       tick();
@@ -516,8 +518,9 @@ module bgs_lane_tb;
     pix_last <= cut ? 1'b0 : last;
     if (cut) begin
       ref_lane.cut();
-      supply_active = 1'b0;
     end else begin
+      if (user && !ref_lane.frame_open)
+        idle_from = longint'(1) << 62;
       ref_lane.pixel(data, user, last);
       pixels_sent++;
     end
@@ -556,17 +559,26 @@ module bgs_lane_tb;
   endtask
 
 
-  // The lane finishes every pixel that it has taken, so their own models must still come
-  // after a cut. The marker goes out once they have been supplied, and models beyond them
-  // are supplied or not as the stalls fall.
-  task automatic cut_frame(int unsigned taken);
+  // After a cut the top still delivers the models up to the end of the open row and drops
+  // the rest.
+  task automatic cut_frame(int unsigned row_end);
     phase = "cut";
-    if (taken > supply_total)
-      taken = supply_total;
-    while (supply_active && supply_next < taken)
-      tick();
+    send_beat(24'(stim.rand32()), 1'b0, 1'b0, 1'b1);
+    if (supply_total > row_end)
+      supply_total = row_end;
+  endtask
+
+  // A pix_cut with no frame open, after the last frame has ended
+  task automatic stray_cut();
+    wait_quiet();
+    phase = "cut with no frame open";
     send_beat(24'(stim.rand32()), 1'b0, 1'b0, 1'b1);
   endtask
+
+
+  // a pix_user pixel inside the next frame, which the lane takes as an ordinary pixel
+  int user_row = -1;
+  int user_column = -1;
 
   // one frame: row lengths, an optional cut after cut_pixels of row cut_row, extra rows
   task automatic send_frame(bgs_cfg_t cfg, int row_length[$], int cut_row, int cut_pixels,
@@ -581,10 +593,11 @@ module bgs_lane_tb;
         if (y == 0 && x == 0)
           start_frame(cfg, stim.scene_pixel(x, y, fg_pct), row_length[y] == 1);
         else
-          send_beat(stim.scene_pixel(x, y, fg_pct), 1'b0, x == row_length[y] - 1, 1'b0);
+          send_beat(stim.scene_pixel(x, y, fg_pct), y == user_row && x == user_column,
+                    x == row_length[y] - 1, 1'b0);
       end
       if (y == cut_row) begin
-        cut_frame(y * cfg.width + cut_pixels);
+        cut_frame((y + 1) * cfg.width);
         return;
       end
     end
@@ -625,7 +638,7 @@ module bgs_lane_tb;
     for (int y = 0; y < height; y++) begin
       if (stim.chance(15))
         row_length.push_back(stim.range(1, width - 1));
-      else if (stim.chance(15) && y < height - 1)
+      else if (stim.chance(15))
         row_length.push_back(stim.range(width + 1, width + 9));
       else
         row_length.push_back(width);
@@ -699,7 +712,12 @@ module bgs_lane_tb;
     fill_dram(16, 4, 3);
     send_frame(stim.make_cfg(16, 4, 1'b0), '{25, 16, 15, 16}, -1, 0, 0, 20);
     send_frame(stim.make_cfg(16, 3, 1'b0), '{16, 16, 9}, -1, 0, 0, 20);
+    send_frame(stim.make_cfg(16, 3, 1'b0), '{16, 18, 23}, -1, 0, 0, 20);
+    user_row = 1;
+    user_column = 5;
     plain_frame(stim.make_cfg(16, 4, 1'b0), 20);
+    user_row = -1;
+    plain_frame(stim.make_cfg(16, 2, 1'b0), 20);
   endtask
 
   task automatic run_extra();
@@ -707,7 +725,10 @@ module bgs_lane_tb;
     fill_dram(32, 3, 3);
     send_frame(stim.make_cfg(32, 3, 1'b0), '{32, 32, 32}, -1, 0, 2, 20);
     drop_pixels(3);
+    stray_cut();
     send_frame(stim.make_cfg(32, 3, 1'b0), '{32, 32, 32}, -1, 0, 1, 20);
+    stray_cut();
+    drop_pixels(2);
     plain_frame(stim.make_cfg(32, 3, 1'b0), 20);
   endtask
 
@@ -870,8 +891,8 @@ module bgs_lane_tb;
     wait_quiet();
     repeat (20) tick();
     check_status();
-    $display("lane bench: %0d models and %0d result beats checked in %0d cycles, %0d beats with an open flag",
-             writes_seen, results_seen, cycle, open_flags);
+    $display("lane bench: %0d models and %0d result beats checked in %0d cycles",
+             writes_seen, results_seen, cycle);
     $display("BENCH PASS");
     $finish;
   end

@@ -176,7 +176,7 @@ module bgs_ref_check;
     expect_int("cut frames", lane.cut_frames, 2);
 
 
-    // the last pixel before a cut, with and without its right neighbor
+    // the last pixel before a cut keeps its right neighbor
     cfg.height = 2;
     cfg.t_nb = 1000;
     lane.set_config(cfg);
@@ -186,15 +186,29 @@ module bgs_ref_check;
     lane.mem[2] = '0;
     lane.pixel(24'h40_30_12, 1, 0);
     lane.cut();
-    expect_int("cut, right neighbor open", lane.results[0].open, 32'h0000_0001);
-    expect_int("cut, right neighbor open flag", lane.results[0].data, 32'h0000_0000);
+    expect_int("cut, right neighbor seen", lane.results[0].data, 32'h0000_0000);
     lane.results.delete();
     lane.pixel(24'h40_30_12, 1, 0);
     lane.pixel(24'h40_30_12, 0, 0);
     lane.cut();
-    expect_int("cut, right neighbor kept", lane.results[0].data, 32'h0000_0000);
-    expect_int("cut, same either way", lane.results[0].open, 32'h0000_0000);
+    expect_int("cut, left neighbor seen", lane.results[0].data, 32'h0000_0000);
+
+    // without the right neighbor the same pixel is foreground
+    lane.mem[1] = '0;
+    lane.results.delete();
+    lane.pixel(24'h40_30_12, 1, 0);
+    lane.cut();
+    expect_int("cut, right neighbor invalid", lane.results[0].data, 32'h0000_0001);
     cfg.t_nb = 1023;
+
+    // a pix_user pixel inside an open frame is an ordinary pixel
+    cfg.height = 1;
+    lane.set_config(cfg);
+    lane.writes.delete();
+    for (int x = 0; x < 40; x++)
+      lane.pixel(24'h40_30_12, x == 0 || x == 7, x == 39);
+    expect_int("pix_user inside a frame", lane.writes.size(), 41);
+    expect_int("pix_user inside a frame, cuts", lane.cut_frames, 5);
 
     // pixels outside a frame, then an initialization frame with a short row
     lane.pixel(24'h0, 0, 0);
@@ -216,7 +230,7 @@ module bgs_ref_check;
     foreach (lane.results[k])
       count += $countones(lane.results[k].data);
     expect_int("init flags", count, 0);
-    expect_int("frames after init", lane.frames, 1);
+    expect_int("frames after init", lane.frames, 2);
 
     // long row then extra rows
     cfg.init = 0;
