@@ -95,7 +95,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeram7_64x256",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "bgs_lane"
   ],
   "platform": "asap7",
   "flow": {

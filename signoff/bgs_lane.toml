@@ -31,3 +31,12 @@ reason = "scan flops and chains are added after synthesis; the RTL ties scan_out
 what = "unread_input"
 names = ["cfg_bw_floor", "scan_in", "test_mode"]
 reason = "cfg_bw_floor is the ECO 2 bandwidth floor, present and unread in the base; scan_in and test_mode are read only once the chains are stitched"
+
+# Lane ports are flop to flop across the top: the lane keeps 413 ps of the 943 ps period
+# inside, and 500 ps go to the top's flop, wire and the other side's setup.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

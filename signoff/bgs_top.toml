@@ -49,3 +49,17 @@ scheme = "synchroniser"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
 reason = "each reset is synchronized into both domains"
+
+# Scan ports carry no functional data; in func mode they take the AXI4 budget.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+# In shift mode every port keeps the tightest functional budget at the 10 ns shift clock.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.33]
+output_ns = [0.0, 0.33]
