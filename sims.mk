@@ -1,0 +1,88 @@
+# Gate-level checks: reset from X, scan shift, clock tree and flat timing
+
+include tools/sims.mk
+
+SIM := build/sims
+
+.PHONY: sim-reset sim-scan report-clocks report-flat sim-cases
+
+# Runs a check into a log and keeps its exit code and wall time beside it, so that every
+# run of a target is summarized even when an earlier one fails.
+# $(call checked,LOG,COMMAND)
+checked = mkdir -p $(dir $(1)) && start=$$(date +%s); ( $(2) ) > $(1) 2>&1; echo $$? > $(basename $(1)).rc; \
+  echo $$(( $$(date +%s) - start )) > $(basename $(1)).seconds
+
+# cell models
+# The kit has behavioural models for its RVT cells only. The LVT cells that synthesis also
+# picks have the same functions, so the models are copied under their LVT names for the runs.
+CELL_MODELS := $(sort $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+SEQ_MODEL := $(filter %_SEQ_RVT_TT_220101.v,$(CELL_MODELS))
+
+$(SIM)/cells/models.f: $(CELL_MODELS)
+	mkdir -p $(dir $@)
+	for model in $^; do \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(dir $@)$$(basename $$model | sed 's/_RVT_/_LVT_/'); \
+	done
+	{ printf '%s\n' $^; ls $(abspath $(dir $@))/*_LVT_*.v; } > $@
+
+# reset check
+LANE_RESET_RTL := $(LANE_RTL) tb/models/fakeram_256x64.sv $(SEQ_MODEL) tb/gate/bgs_lane_reset_tb.sv
+TOP_RESET_RTL := $(COMMON_RTL) $(filter-out $(COMMON_RTL),$(LANE_RTL) $(TOP_RTL)) \
+  $(wildcard tb/models/*.sv) $(SEQ_MODEL) tb/gate/bgs_top_reset_tb.sv
+
+sim-reset: $(SIM)/cells/models.f $(LANE)/synth.v $(TOP)/synth.v
+	@mkdir -p $(SIM)/reset
+	@printf '%s\n' $(LANE_RESET_RTL) > $(SIM)/reset/lane_rtl.f
+	@printf '%s\n' $(LANE)/synth.v tb/models/fakeram_256x64.sv tb/gate/bgs_lane_reset_tb.sv | \
+	  cat $(SIM)/cells/models.f - > $(SIM)/reset/lane_netlist.f
+	@printf '%s\n' $(TOP_RESET_RTL) > $(SIM)/reset/top_rtl.f
+	@printf '%s\n' $(LANE)/synth.v $(TOP)/synth.v $(wildcard tb/models/*.sv) tb/gate/bgs_top_reset_tb.sv | \
+	  cat $(SIM)/cells/models.f - > $(SIM)/reset/top_netlist.f
+	@$(call checked,$(SIM)/reset/lane_rtl.log,$(call simulate,$(SIM)/reset/lane_rtl.f,bgs_lane_reset_tb))
+	@$(call checked,$(SIM)/reset/lane_netlist.log,$(call simulate,$(SIM)/reset/lane_netlist.f,bgs_lane_reset_tb,$(NETLIST_SIM_OPTIONS)))
+	@$(call checked,$(SIM)/reset/top_rtl.log,$(call simulate,$(SIM)/reset/top_rtl.f,bgs_top_reset_tb))
+	@$(call checked,$(SIM)/reset/top_netlist.log,$(call simulate,$(SIM)/reset/top_netlist.f,bgs_top_reset_tb,$(NETLIST_SIM_OPTIONS)))
+	@tclsh scripts/sim_summary.tcl sim-reset RESET-CHECK $(addprefix $(SIM)/reset/,lane_rtl.log lane_netlist.log top_rtl.log top_netlist.log)
+
+# scan shift
+# The stitched netlists and each level's chain table come from the layout flow.
+LANE_FINAL_NETLIST ?= $(LANE)/final.v
+TOP_FINAL_NETLIST ?= $(TOP)/final.v
+
+# $(call scan_run,LEVEL,CHAIN_COUNT,CHAIN_TABLE,NETLISTS,OUT_DIR[,LANE_CHAIN_TABLE])
+scan_run = for netlist in $(4); do \
+    test -f $$netlist || { echo "sim-scan: FAIL: $$netlist not found, no stitched netlist yet"; exit 1; }; \
+  done && \
+  tclsh scripts/sim_scan_chains.tcl $(1) $(2) $(3) $(5)/scan_chains.svh $(6) && \
+  { cat $(SIM)/cells/models.f; echo +incdir+$(5); printf '%s\n' $(4) $(wildcard tb/models/*.sv) tb/gate/bgs_scan_tb.sv; } > $(5)/files.f && \
+  $(call simulate,$(5)/files.f,bgs_scan_tb,$(NETLIST_SIM_OPTIONS))
+
+sim-scan: $(SIM)/cells/models.f
+	@mkdir -p $(SIM)/scan/bgs_lane $(SIM)/scan/bgs_top
+	@$(call checked,$(SIM)/scan/bgs_lane.log,$(call scan_run,bgs_lane,4,$(LANE)/scan_chains.tsv,\
+	  $(LANE_FINAL_NETLIST),$(SIM)/scan/bgs_lane))
+	@$(call checked,$(SIM)/scan/bgs_top.log,$(call scan_run,bgs_top,22,$(TOP)/scan_chains.tsv,\
+	  $(LANE_FINAL_NETLIST) $(TOP_FINAL_NETLIST),$(SIM)/scan/bgs_top,$(LANE)/scan_chains.tsv))
+	@tclsh scripts/sim_summary.tcl sim-scan SCAN-CHECK $(SIM)/scan/bgs_lane.log $(SIM)/scan/bgs_top.log
+
+# bad inputs
+# Each check is run on inputs that it must reject: a lane whose res_valid has no reset, a
+# chain table one flop short and a chain with a cut link. The small stitched stand-in also
+# runs once as it is, so that a pass of the scan check is seen as well.
+CASES := tests/cases
+RESET_CASE_RTL := $(patsubst rtl/lane/bgs_lane_result.sv,$(CASES)/sim_reset_no_valid_reset/bgs_lane_result.sv,$(LANE_RESET_RTL))
+SCAN_TOY := $(CASES)/sim_scan_toy
+
+sim-cases: $(SIM)/cells/models.f
+	@mkdir -p $(SIM)/cases/toy $(SIM)/cases/toy_short $(SIM)/cases/toy_broken
+	@printf '%s\n' $(RESET_CASE_RTL) > $(SIM)/cases/reset_no_valid_reset.f
+	@$(call checked,$(SIM)/cases/reset_no_valid_reset.log,$(call simulate,$(SIM)/cases/reset_no_valid_reset.f,bgs_lane_reset_tb))
+	@$(call checked,$(SIM)/cases/scan_toy.log,$(call scan_run,bgs_lane,4,$(SCAN_TOY)/scan_chains.tsv,\
+	  $(SCAN_TOY)/bgs_lane.v,$(SIM)/cases/toy))
+	@$(call checked,$(SIM)/cases/scan_toy_short.log,$(call scan_run,bgs_lane,4,$(SCAN_TOY)/scan_chains_short.tsv,\
+	  $(SCAN_TOY)/bgs_lane.v,$(SIM)/cases/toy_short))
+	@$(call checked,$(SIM)/cases/scan_toy_broken.log,$(call scan_run,bgs_lane,4,$(SCAN_TOY)/scan_chains.tsv,\
+	  $(SCAN_TOY)/bgs_lane_broken.v,$(SIM)/cases/toy_broken))
+	@tclsh scripts/sim_summary.tcl sim-cases-reset RESET-CHECK $(SIM)/cases/reset_no_valid_reset.log:fail
+	@tclsh scripts/sim_summary.tcl sim-cases-scan SCAN-CHECK $(SIM)/cases/scan_toy.log \
+	  $(SIM)/cases/scan_toy_short.log:fail $(SIM)/cases/scan_toy_broken.log:fail
