@@ -1,0 +1,37 @@
+Runs
+====
+
+One line for each run that decided something. Slack is at SS (0.63 V, 100 C) with 5% OCV and
+the specification's uncertainty. "n/r" means the stage was not reached, so the figure does
+not exist for that run. Each run has a record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - setup WNS / TNS (ps)
+     - hold WNS (ps)
+     - GR overflow
+     - DRC
+     - cells / utilization
+   * - `001 <001-placement.rst>`_
+     - b4674a5
+     - bgs_lane
+     - placement, ideal clocks
+     - +47.9 / 0
+     - n/r
+     - n/r
+     - n/r
+     - 29,770 / 48.0%
+   * - `001 <001-placement.rst>`_
+     - b4674a5
+     - bgs_top
+     - placement, ideal clocks
+     - +61.6 / 0
+     - n/r
+     - n/r
+     - n/r
+     - 76,199 / 14.4%
