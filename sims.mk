@@ -15,15 +15,17 @@ checked = mkdir -p $(dir $(1)) && start=$$(date +%s); ( $(2) ) > $(1) 2>&1; echo
 # cell models
 # The kit has behavioural models for its RVT cells only. The LVT cells that synthesis also
 # picks have the same functions, so the models are copied under their LVT names for the runs.
-CELL_MODELS := $(sort $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+# The kit's empty.v gives the tap, filler and decap cells of a placed netlist.
+CELL_MODELS := $(sort $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)) \
+  $(PLATFORM)/verilog/stdcell/empty.v
 SEQ_MODEL := $(filter %_SEQ_RVT_TT_220101.v,$(CELL_MODELS))
 
-$(SIM)/cells/models.f: $(CELL_MODELS)
+$(SIM)/cells/models.f: $(CELL_MODELS) sims.mk
 	mkdir -p $(dir $@)
-	for model in $^; do \
-	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(dir $@)$$(basename $$model | sed 's/_RVT_/_LVT_/'); \
+	for model in $(CELL_MODELS); do \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(dir $@)$$(basename $$model .v | sed 's/_RVT_/_LVT_/; s/^empty$$/empty_LVT/').v; \
 	done
-	{ printf '%s\n' $^; ls $(abspath $(dir $@))/*_LVT_*.v; } > $@
+	{ printf '%s\n' $(CELL_MODELS); ls $(abspath $(dir $@))/*LVT*.v; } > $@
 
 # reset check
 LANE_RESET_RTL := $(LANE_RTL) tb/models/fakeram_256x64.sv $(SEQ_MODEL) tb/gate/bgs_lane_reset_tb.sv
