@@ -1,0 +1,18 @@
+# bgs_lane layout settings
+
+set top_module bgs_lane
+set macro_lefs [list $platform/lef/fakeram_256x64.lef]
+set macro_libs [list $platform/lib/NLDM/fakeram_256x64.lib]
+
+# Line-buffer macros face the evaluators: west column MY, east column R0.
+set macro_orients {fakeram_256x64 {MY R0}}
+
+set signal_layers M2-M8
+set utilization 0.46
+
+# clock tree
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_max_skew 25
+
+# hold
+set hold_margin 6

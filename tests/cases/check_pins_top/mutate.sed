@@ -1,0 +1,2 @@
+# ahb_hwrite moved from the tall arm's north edge to the short arm's south edge
+/^    - ahb_hwrite + NET/,/PLACED/s/+ PLACED ( 107004 428178 ) N/+ PLACED ( 300024 42 ) N/
