@@ -67,9 +67,35 @@ sim-scan: $(SIM)/cells/models.f
 	  $(LANE_FINAL_NETLIST) $(TOP_FINAL_NETLIST),$(SIM)/scan/bgs_top,$(LANE)/scan_chains.tsv))
 	@tclsh scripts/sim_summary.tcl sim-scan SCAN-CHECK $(SIM)/scan/bgs_lane.log $(SIM)/scan/bgs_top.log
 
+# clock report
+# Each level's final layout is reported in both modes. A SPEF beside it is read where there
+# is one, otherwise the parasitics are estimated from placement.
+LANE_FINAL_DEF ?= $(LANE)/final.def
+TOP_FINAL_DEF ?= $(TOP)/final.def
+LANE_SPEF ?= $(wildcard $(LANE)/final.spef)
+TOP_SPEF ?= $(wildcard $(TOP)/final.spef)
+FINAL_DEF_bgs_lane = $(LANE_FINAL_DEF)
+FINAL_DEF_bgs_top = $(TOP_FINAL_DEF)
+FINAL_SPEF_bgs_lane = $(LANE_SPEF)
+FINAL_SPEF_bgs_top = $(TOP_SPEF)
+
+# $(call clock_run,LEVEL,MODE,DEF,SDC,SPEF,REPORT)
+clock_run = REPORT_LEVEL=$(strip $(1)) REPORT_MODE=$(strip $(2)) REPORT_DEF=$(strip $(3)) REPORT_SDC=$(strip $(4)) REPORT_SPEF='$(strip $(5))' \
+  REPORT_LANE_DIR=$(LANE) REPORT_OUT=$(strip $(6)) $(call timing_session,scripts/report_clocks.tcl)
+
+report-clocks:
+	@mkdir -p $(SIM)/clocks
+	@$(foreach level,bgs_lane bgs_top,$(foreach mode,func shift,\
+	  $(call checked,$(SIM)/clocks/$(level).$(mode).log,$(call clock_run,$(level),$(mode),$(FINAL_DEF_$(level)),\
+	    constraints/$(level).$(mode).sdc,$(FINAL_SPEF_$(level)),$(SIM)/clocks/$(level).$(mode).rpt));))
+	@grep -h '^problem:' $(SIM)/clocks/*.log | sort | uniq | head -20 || true
+	@tclsh scripts/sim_summary.tcl report-clocks CLOCK-REPORT \
+	  $(foreach level,bgs_lane bgs_top,$(foreach mode,func shift,$(SIM)/clocks/$(level).$(mode).log))
+
 # bad inputs
 # Each check is run on inputs that it must reject: a lane whose res_valid has no reset, a
-# chain table one flop short and a chain with a cut link. The small stitched stand-in also
+# chain table one flop short, a chain with a cut link, a placed lane without a clock tree
+# and a clock slew limit below what the lane's tree gives. The small stitched stand-in also
 # runs once as it is, so that a pass of the scan check is seen as well.
 CASES := tests/cases
 RESET_CASE_RTL := $(patsubst rtl/lane/bgs_lane_result.sv,$(CASES)/sim_reset_no_valid_reset/bgs_lane_result.sv,$(LANE_RESET_RTL))
@@ -85,6 +111,12 @@ sim-cases: $(SIM)/cells/models.f
 	  $(SCAN_TOY)/bgs_lane.v,$(SIM)/cases/toy_short))
 	@$(call checked,$(SIM)/cases/scan_toy_broken.log,$(call scan_run,bgs_lane,4,$(SCAN_TOY)/scan_chains.tsv,\
 	  $(SCAN_TOY)/bgs_lane_broken.v,$(SIM)/cases/toy_broken))
+	@$(call checked,$(SIM)/cases/clocks_no_tree.log,$(call clock_run,bgs_lane,func,$(LANE)/place.def,\
+	  constraints/bgs_lane.func.sdc,,$(SIM)/cases/clocks_no_tree.rpt))
+	@$(call checked,$(SIM)/cases/clocks_slew.log,$(call clock_run,bgs_lane,func,$(LANE)/clock.def,\
+	  $(CASES)/sim_clock_slew_limit/bgs_lane.func.sdc,,$(SIM)/cases/clocks_slew.rpt))
 	@tclsh scripts/sim_summary.tcl sim-cases-reset RESET-CHECK $(SIM)/cases/reset_no_valid_reset.log:fail
 	@tclsh scripts/sim_summary.tcl sim-cases-scan SCAN-CHECK $(SIM)/cases/scan_toy.log \
 	  $(SIM)/cases/scan_toy_short.log:fail $(SIM)/cases/scan_toy_broken.log:fail
+	@tclsh scripts/sim_summary.tcl sim-cases-clocks CLOCK-REPORT '$(SIM)/cases/clocks_no_tree.log:fail:port registers beyond' \
+	  '$(SIM)/cases/clocks_slew.log:fail:over the limit of 60'

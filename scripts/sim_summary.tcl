@@ -1,10 +1,12 @@
 #!/usr/bin/env tclsh
 # One PASS or FAIL line for a set of check runs
 #
-# usage: sim_summary.tcl CHECK TAG LOG[:fail] ...
+# usage: sim_summary.tcl CHECK TAG LOG[:fail[:PATTERN]] ...
 #
 # A run passes when its exit code is 0 and its log holds "TAG PASS" and no "TAG FAIL".
-# A log marked :fail is a bad input and must fail. A missing log or exit code fails.
+# A log marked :fail is a bad input and must fail, with PATTERN in its log where one is
+# given, so that a run that failed for another reason (a missing file) is not taken.
+# A missing log or exit code fails.
 
 lassign $argv check tag
 set runs [lrange $argv 2 end]
@@ -16,9 +18,10 @@ if {[llength $runs] == 0} {
 set misses 0
 foreach run $runs {
   set expect pass
-  if {[string match "*:fail" $run]} {
+  set reason ""
+  if {[regexp {^(.*?):fail(?::(.*))?$} $run -> path reason]} {
     set expect fail
-    set run [string range $run 0 end-5]
+    set run $path
   }
   set name [file rootname [file tail $run]]
   set rc_file "[file rootname $run].rc"
@@ -68,11 +71,14 @@ foreach run $runs {
   set detail [string trim [regsub {^(ERROR: \S+: )} $detail ""]]
   set findings {}
   if {$outcome eq "FAIL" && [info exists text]} {
-    set findings [regexp -all -inline -line -- {^(?:unknown: |chain \d+: expected ).*$} $text]
+    set findings [regexp -all -inline -line -- {^(?:unknown: |chain \d+: expected |problem: ).*$} $text]
   }
   if {$expect eq "fail"} {
     puts [format "  %-24s %s as it must on a bad input (%s s): %s" $name $outcome $seconds $detail]
     if {$outcome ne "FAIL"} {
+      incr misses
+    } elseif {$reason ne "" && ![regexp -- $reason $text]} {
+      puts "      but not for the reason it must show: $reason"
       incr misses
     }
   } else {
