@@ -1,0 +1,6 @@
+# Equivalence check of a netlist against its RTL with eqcheck, included by ci.mk
+
+EQCHECK_BUDGET_S ?= 1800
+
+# $(call lane_equivalence,NETLIST,LIBERTY,OUT_DIR,RTL)
+lane_equivalence = THREADS=$(THREADS) EQUIV_BUDGET_S=$(EQCHECK_BUDGET_S) tools/eqcheck/lane_equiv.sh '$(1)' '$(2)' '$(3)' $(4)
