@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# Floorplan and scan checks of both levels, with the open items that are known to fail.
+# usage: check_all.sh OUT_DIR "OPEN ITEMS (level:check ...)"
+set -uo pipefail
+
+out_dir=$1
+open_items=$2
+openroad=${OPENROAD:-openroad}
+platform=$FLOW_HOME/platforms/asap7
+lane_lefs="$platform/lef/fakeram_256x64.lef"
+top_lefs="$platform/lef/fakeram_256x128.lef $platform/lef/fakeram7_64x256.lef build/bgs_lane/bgs_lane.lef"
+mkdir -p "$out_dir"
+
+run() {
+  local name=$1 level=$2 def=$3 lefs=$4 checks=$5
+  CHECK_LEVEL=$level CHECK_DEF=$def CHECK_LEFS=$lefs CHECK_ONLY=$checks \
+    timeout 600 "$openroad" -no_init -exit scripts/check_floorplan.tcl > "$out_dir/$name.log" 2>&1
+  grep -E '^(PASS|FAIL|INFO) ' "$out_dir/$name.log" | sed "s/^/$level /" > "$out_dir/$name.results"
+  local wanted=0 found
+  for check in $checks; do
+    [[ $check == placed_utilization ]] || wanted=$((wanted + 1))
+  done
+  found=$(grep -cE "^$level (PASS|FAIL) " "$out_dir/$name.results")
+  if (( found < wanted )); then
+    echo "$level FAIL $name: $found of $wanted results, see $out_dir/$name.log" >> "$out_dir/$name.results"
+  fi
+}
+
+run lane_floorplan bgs_lane build/bgs_lane/floorplan.def "$lane_lefs" start_utilization
+run lane_place bgs_lane build/bgs_lane/place.def "$lane_lefs" "placed_utilization slvt orientation halo pins layers scan"
+run top_place bgs_top build/bgs_top/place.def "$top_lefs" "channels slvt orientation halo pins layers scan"
+
+# results against the open items
+status=0
+cat "$out_dir"/{lane_floorplan,lane_place,top_place}.results > "$out_dir/results"
+while read -r level verdict check detail; do
+  item=$level:${check%:}
+  if [[ " $open_items " == *" $item "* ]]; then
+    if [[ $verdict == PASS ]]; then
+      echo "$level $verdict $check $detail"
+      echo "  open item $item passes now: take it off the open list"
+      status=1
+    else
+      echo "$level OPEN $check $detail"
+    fi
+  else
+    echo "$level $verdict $check $detail"
+    [[ $verdict == FAIL ]] && status=1
+  fi
+done < "$out_dir/results"
+for item in $open_items; do
+  grep -qE "^${item%%:*} (PASS|FAIL) ${item#*:}:" "$out_dir/results" || { echo "open item $item gave no result"; status=1; }
+done
+exit $status
