@@ -130,3 +130,5 @@ ci-flow: $(LANE)/place.odb $(LANE)/netlist.v
 
 clean-flow:
 	rm -rf $(LANE) $(TOP)
+
+include ci.mk
