@@ -186,7 +186,10 @@ module bgs_lane_tb;
   task automatic fill_dram(int width, int height, int invalid_pct);
     for (int y = 0; y < height; y++) begin
       for (int x = 0; x < width; x++) begin
-        dram[y * width + x] = stim.chance(invalid_pct) ? stim.invalid_model(x, y) : stim.scene_model(x, y);
+        if (stim.chance(invalid_pct))
+          dram[y * width + x] = stim.invalid_model(x, y);
+        else
+          dram[y * width + x] = stim.scene_model(x, y);
         ref_lane.mem[y * width + x] = dram[y * width + x];
       end
     end
@@ -649,7 +652,10 @@ module bgs_lane_tb;
     if (stim.chance(25)) begin
       cut_row = stim.range(0, height - 1);
       cut_pixels = (row_length[cut_row] < width ? row_length[cut_row] : width) - 1;
-      cut_pixels = (cut_row == 0) ? stim.range(1, cut_pixels > 1 ? cut_pixels : 1) : stim.range(0, cut_pixels);
+      if (cut_row == 0)
+        cut_pixels = stim.range(1, cut_pixels > 1 ? cut_pixels : 1);
+      else
+        cut_pixels = stim.range(0, cut_pixels);
       if (cut_pixels >= row_length[cut_row] && cut_row == height - 1)
         cut_row = -1;
     end else if (stim.chance(20)) begin
@@ -788,11 +794,19 @@ module bgs_lane_tb;
     int row_length[$];
     fill_dram(16, 520, 3);
     for (int y = 0; y < 519; y++)
-      row_length.push_back(y % 2 == 0 ? stim.range(1, 15) : stim.range(17, 20));
+      if (y % 2 == 0)
+        row_length.push_back(stim.range(1, 15));
+      else
+        row_length.push_back(stim.range(17, 20));
     row_length.push_back(16);
     send_frame(stim.make_cfg(16, 520, 1'b0), row_length, -1, 0, 0, 20);
-    for (int f = 0; f < 260; f++)
-      send_frame(stim.make_cfg(16, 2, f % 2 == 1), '{16, 16}, 0, stim.range(1, 15), 0, 20);
+    for (int f = 0; f < 260; f++) begin
+      bgs_cfg_t cfg;
+      int       cut_pixels;
+      cfg = stim.make_cfg(16, 2, f % 2 == 1);
+      cut_pixels = stim.range(1, 15);
+      send_frame(cfg, '{16, 16}, 0, cut_pixels, 0, 20);
+    end
     drop_pixels(300);
     plain_frame(stim.make_cfg(16, 3, 1'b0), 20);
   endtask

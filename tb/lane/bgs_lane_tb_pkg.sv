@@ -61,7 +61,10 @@ package bgs_lane_tb_pkg;
       bit [255:0] m;
       m = random_word();
       for (int i = 0; i < 12; i++)
-        m[16 * i +: 16] = chance(20) ? 16'(rand32()) : pixel_sample(scene_pixel(x, y, 0));
+        if (chance(20))
+          m[16 * i +: 16] = 16'(rand32());
+        else
+          m[16 * i +: 16] = pixel_sample(scene_pixel(x, y, 0));
       m[199:192] = 8'(range(0, 40));
       m[203:200] = 4'(range(0, 6));
       m[207:204] = 4'(range(0, 6));
@@ -73,8 +76,10 @@ package bgs_lane_tb_pkg;
 
     function bit [255:0] invalid_model(int x, int y);
       bit [255:0] m;
+      int kind;
       m = scene_model(x, y);
-      case (range(0, 3))
+      kind = range(0, 3);
+      case (kind)
         0: m[214] = 1'b0;
         1: m[210:208] = 3'(range(6, 7));
         2: m[213:211] = 3'(range(6, 7));
