@@ -72,12 +72,12 @@ sim-scan: $(SIM)/cells/models.f
 # is one, otherwise the parasitics are estimated from placement.
 LANE_FINAL_DEF ?= $(LANE)/final.def
 TOP_FINAL_DEF ?= $(TOP)/final.def
-LANE_SPEF ?= $(wildcard $(LANE)/final.spef)
-TOP_SPEF ?= $(wildcard $(TOP)/final.spef)
+LANE_SPEF ?= $(LANE)/final.spef
+TOP_SPEF ?= $(TOP)/final.spef
 FINAL_DEF_bgs_lane = $(LANE_FINAL_DEF)
 FINAL_DEF_bgs_top = $(TOP_FINAL_DEF)
-FINAL_SPEF_bgs_lane = $(LANE_SPEF)
-FINAL_SPEF_bgs_top = $(TOP_SPEF)
+FINAL_SPEF_bgs_lane = $(wildcard $(LANE_SPEF))
+FINAL_SPEF_bgs_top = $(wildcard $(TOP_SPEF))
 
 # $(call clock_run,LEVEL,MODE,DEF,SDC,SPEF,REPORT)
 clock_run = REPORT_LEVEL=$(strip $(1)) REPORT_MODE=$(strip $(2)) REPORT_DEF=$(strip $(3)) REPORT_SDC=$(strip $(4)) REPORT_SPEF='$(strip $(5))' \
@@ -88,14 +88,29 @@ report-clocks:
 	@$(foreach level,bgs_lane bgs_top,$(foreach mode,func shift,\
 	  $(call checked,$(SIM)/clocks/$(level).$(mode).log,$(call clock_run,$(level),$(mode),$(FINAL_DEF_$(level)),\
 	    constraints/$(level).$(mode).sdc,$(FINAL_SPEF_$(level)),$(SIM)/clocks/$(level).$(mode).rpt));))
-	@grep -h '^problem:' $(SIM)/clocks/*.log | sort | uniq | head -20 || true
 	@tclsh scripts/sim_summary.tcl report-clocks CLOCK-REPORT \
 	  $(foreach level,bgs_lane bgs_top,$(foreach mode,func shift,$(SIM)/clocks/$(level).$(mode).log))
 
+# flat timing
+# The top and four copies of the lane, each from its final netlist and SPEF, in both modes
+# at the slow and the fast corner.
+# $(call flat_run,MODE,CORNER,LANE_SPEF,REPORT)
+flat_run = REPORT_MODE=$(1) REPORT_CORNER=$(2) REPORT_SDC=constraints/bgs_top.$(1).sdc \
+  REPORT_TOP_NETLIST=$(TOP_FINAL_NETLIST) REPORT_LANE_NETLIST=$(LANE_FINAL_NETLIST) \
+  REPORT_TOP_SPEF=$(TOP_SPEF) REPORT_LANE_SPEF=$(strip $(3)) REPORT_OUT=$(4) \
+  $(call timing_session,scripts/report_flat_timing.tcl)
+
+report-flat:
+	@mkdir -p $(SIM)/flat
+	@$(foreach mode,func shift,$(foreach corner,slow fast,\
+	  $(call checked,$(SIM)/flat/$(mode).$(corner).log,$(call flat_run,$(mode),$(corner),$(LANE_SPEF),$(SIM)/flat/$(mode).$(corner).rpt));))
+	@tclsh scripts/sim_summary.tcl report-flat FLAT-TIMING \
+	  $(foreach mode,func shift,$(foreach corner,slow fast,$(SIM)/flat/$(mode).$(corner).log))
+
 # bad inputs
 # Each check is run on inputs that it must reject: a lane whose res_valid has no reset, a
-# chain table one flop short, a chain with a cut link, a placed lane without a clock tree
-# and a clock slew limit below what the lane's tree gives. The small stitched stand-in also
+# chain table one flop short, a chain with a cut link, a placed lane without a clock tree,
+# a clock slew limit below what the lane's tree gives and a lane SPEF that is missing. The small stitched stand-in also
 # runs once as it is, so that a pass of the scan check is seen as well.
 CASES := tests/cases
 RESET_CASE_RTL := $(patsubst rtl/lane/bgs_lane_result.sv,$(CASES)/sim_reset_no_valid_reset/bgs_lane_result.sv,$(LANE_RESET_RTL))
@@ -115,8 +130,10 @@ sim-cases: $(SIM)/cells/models.f
 	  constraints/bgs_lane.func.sdc,,$(SIM)/cases/clocks_no_tree.rpt))
 	@$(call checked,$(SIM)/cases/clocks_slew.log,$(call clock_run,bgs_lane,func,$(LANE)/clock.def,\
 	  $(CASES)/sim_clock_slew_limit/bgs_lane.func.sdc,,$(SIM)/cases/clocks_slew.rpt))
+	@$(call checked,$(SIM)/cases/flat_no_lane_spef.log,$(call flat_run,func,slow,$(SIM)/cases/no_such.spef,$(SIM)/cases/flat_no_lane_spef.rpt))
 	@tclsh scripts/sim_summary.tcl sim-cases-reset RESET-CHECK $(SIM)/cases/reset_no_valid_reset.log:fail
 	@tclsh scripts/sim_summary.tcl sim-cases-scan SCAN-CHECK $(SIM)/cases/scan_toy.log \
 	  $(SIM)/cases/scan_toy_short.log:fail $(SIM)/cases/scan_toy_broken.log:fail
 	@tclsh scripts/sim_summary.tcl sim-cases-clocks CLOCK-REPORT '$(SIM)/cases/clocks_no_tree.log:fail:port registers beyond' \
 	  '$(SIM)/cases/clocks_slew.log:fail:over the limit of 60'
+	@tclsh scripts/sim_summary.tcl sim-cases-flat FLAT-TIMING '$(SIM)/cases/flat_no_lane_spef.log:fail:no_such.spef not found'

@@ -1,0 +1,125 @@
+# Setup and hold of bgs_top with its four lanes as netlists, in one mode at one corner
+
+set mode $::env(REPORT_MODE)
+set corner $::env(REPORT_CORNER)
+set top_netlist $::env(REPORT_TOP_NETLIST)
+set lane_netlist $::env(REPORT_LANE_NETLIST)
+set top_spef $::env(REPORT_TOP_SPEF)
+set lane_spef $::env(REPORT_LANE_SPEF)
+set sdc_file $::env(REPORT_SDC)
+set report_file $::env(REPORT_OUT)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
+
+proc finish {status message} {
+  global mode corner
+  puts "FLAT-TIMING $status $mode $corner: $message"
+  exit [expr {$status eq "PASS" ? 0 : 1}]
+}
+
+foreach file [list $top_netlist $lane_netlist $top_spef $lane_spef $sdc_file] {
+  if {$file eq "" || ![file exists $file]} {
+    finish FAIL "[expr {$file eq "" ? "an input" : $file}] not found"
+  }
+}
+
+# libraries
+# The memories have one typical view, which serves both corners.
+set kit_corner [dict get {slow SS fast FF} $corner]
+foreach vt {RVT LVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_2201*.lib* \
+                      $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_2111*.lib*] {
+      read_liberty $lib
+    }
+  }
+}
+foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_64x256} {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# netlists and constraints
+read_verilog $lane_netlist
+read_verilog $top_netlist
+link_design bgs_top
+set ::clock_tree_built 1
+read_sdc $sdc_file
+
+# parasitics
+# The lane's SPEF is read once for every copy, under that copy's instance name.
+read_spef $top_spef
+foreach lane $lanes {
+  read_spef -path $lane $lane_spef
+}
+
+set annotation ""
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+
+set report [open $report_file w]
+puts $report "Flat timing of bgs_top, $mode mode, $corner corner ($kit_corner)"
+puts $report ""
+puts $report "top netlist   $top_netlist"
+puts $report "lane netlist  $lane_netlist (four copies: $lanes)"
+puts $report "top SPEF      $top_spef"
+puts $report "lane SPEF     $lane_spef"
+puts $report "constraints   $sdc_file"
+puts $report ""
+puts $report $annotation
+
+# The annotation report counts drivers without parasitics, or with them only in part. Any
+# count other than zero, or a report without its count, fails the run.
+set unannotated ""
+foreach {match count} [regexp -all -inline -line {^Found (\d+) [a-z ]*unannotated drivers} $annotation] {
+  set unannotated [expr {($unannotated eq "" ? 0 : $unannotated) + $count}]
+}
+
+# slacks
+set figures {}
+foreach side {max min} name {setup hold} {
+  set ends [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+  set worst [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  set wns ""
+  if {[llength $worst] > 0} {
+    set wns [get_property [lindex $worst 0] slack]
+  }
+  set tns 0.0
+  foreach end $ends {
+    set tns [expr {$tns + [get_property $end slack]}]
+  }
+  dict set figures $name [list $wns $tns [llength $ends]]
+  puts $report ""
+  puts $report "Worst $name paths:"
+  set text ""
+  with_output_to_variable text [list report_checks -path_delay $side -group_path_count 3 -format end]
+  puts $report $text
+  set text ""
+  with_output_to_variable text [list report_checks -path_delay $side -digits 1]
+  puts $report $text
+}
+close $report
+
+set problems {}
+if {$unannotated eq ""} {
+  lappend problems "the annotation report could not be read"
+} elseif {$unannotated > 0} {
+  lappend problems "$unannotated drivers without parasitics"
+}
+set line {}
+foreach name {setup hold} {
+  lassign [dict get $figures $name] wns tns count
+  if {$wns eq ""} {
+    lappend problems "no $name path found"
+    continue
+  }
+  lappend line [format "%s WNS %.1f ps TNS %.1f ps (%d failing)" $name $wns $tns $count]
+  if {$wns < 0} {
+    lappend problems [format "%s slack %.1f ps, %d endpoints failing" $name $wns $count]
+  }
+}
+foreach problem $problems {
+  puts "problem: $mode $corner: $problem"
+}
+if {[llength $problems] > 0} {
+  finish FAIL "[join $line {, }]; [llength $problems] problems, see $report_file"
+}
+finish PASS [join $line {, }]
