@@ -195,7 +195,6 @@ module bgs_lane_tb;
     end
   endtask
 
-
   // default stimulus on every input
   initial begin
     rst_n = 1'b0;
