@@ -22,10 +22,24 @@ COMMON_RTL := $(sort $(wildcard rtl/common/*_pkg.sv)) $(filter-out %_pkg.sv,$(so
 LANE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/lane/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/lane/*.sv)))
 TOP_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/top/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/top/*.sv)))
 LANE_BOX_RTL := $(sort $(wildcard rtl/lane/*_pkg.sv)) rtl/lane/bgs_lane.sv
-FLOW_LIB := flow/lib/flow.tcl flow/lib/scan_swap.tcl
+FLOW_LIB := flow/lib/flow.tcl flow/lib/scan_swap.tcl flow/lib/scan_stitch.tcl flow/lib/clock_tree.tcl
 
 LANE := build/bgs_lane
 TOP := build/bgs_top
+HANDOFF := build/handoff
+
+# GDS merge
+# Cell layouts come from the platform. The SRAM macros have none there and keep the pins
+# of their LEF.
+KLAYOUT_TECH := $(PLATFORM)/KLayout/asap7.lyt
+CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LANE_LEFS := $(CELL_LEFS) $(PLATFORM)/lef/fakeram_256x64.lef
+
+# $(call stream,DEF,LEFS,GDS_FILES,EMPTY_CELLS,GDS)
+stream = $(call logged,$(basename $(5)).stream.log,\
+  GDS_TECH='$(KLAYOUT_TECH)' GDS_DEF='$(1)' GDS_LEFS='$(2)' GDS_CELLS='$(3)' \
+  GDS_ALLOW_EMPTY='^($(subst $(eval) ,|,$(strip $(4))))$$' GDS_OUT='$(5)' $(PYTHON_EXE) flow/lib/def2gds.py)
 
 # Content stamps: a stamp file is rewritten only when the hash of its inputs changes, so a
 # stage reruns on a changed input and never on a touched one.
@@ -33,7 +47,8 @@ TOP := build/bgs_top
 stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } > $(1).new && \
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-.PHONY: all lane-synth lane-floorplan lane-pdn lane-place lane-abstract top-synth top-floorplan \
+.PHONY: all lane-synth lane-floorplan lane-pdn lane-place lane-scan lane-clock lane-hold lane-groute \
+  lane-route lane-final lane-abstract top-synth top-floorplan \
   top-pdn top-place ci-flow clean-flow FORCE
 
 all: lane-place top-place
@@ -43,6 +58,12 @@ lane-synth: $(LANE)/synth.v
 lane-floorplan: $(LANE)/floorplan.odb
 lane-pdn: $(LANE)/pdn.odb
 lane-place: $(LANE)/place.odb $(LANE)/place.png
+lane-scan: $(LANE)/scan.odb
+lane-clock: $(LANE)/clock.odb
+lane-hold: $(LANE)/hold.odb
+lane-groute: $(LANE)/groute.odb
+lane-route: $(LANE)/route.odb
+lane-final: $(LANE)/final.odb $(LANE)/final.gds $(LANE)/final.png
 lane-abstract: $(LANE)/bgs_lane.lef $(LANE)/bgs_lane.lib $(LANE)/bgs_lane_tt.lib $(LANE)/bgs_lane_ff.lib
 
 $(LANE)/synth.stamp: FORCE
@@ -62,8 +83,26 @@ $(LANE)/pdn.stamp: $(LANE)/floorplan.odb FORCE
 $(LANE)/place.stamp: $(LANE)/pdn.odb FORCE
 	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_lane/setup.tcl flow/bgs_lane/eco.tcl flow/bgs_lane/place.tcl constraints/bgs_lane.func.sdc $(HOOKS))
 
-$(LANE)/abstract.stamp: $(LANE)/place.odb FORCE
-	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_lane/setup.tcl flow/bgs_lane/abstract.tcl constraints/bgs_lane.func.sdc)
+$(LANE)/scan.stamp: $(LANE)/place.odb FORCE
+	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_lane/setup.tcl flow/bgs_lane/scan.tcl constraints/bgs_lane.func.sdc)
+
+$(LANE)/clock.stamp: $(LANE)/scan.odb FORCE
+	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_lane/setup.tcl flow/bgs_lane/clock.tcl constraints/bgs_lane.func.sdc)
+
+$(LANE)/hold.stamp: $(LANE)/clock.odb FORCE
+	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_lane/setup.tcl flow/bgs_lane/hold.tcl constraints/bgs_lane.func.sdc)
+
+$(LANE)/groute.stamp: $(LANE)/hold.odb FORCE
+	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_lane/setup.tcl flow/bgs_lane/groute.tcl constraints/bgs_lane.func.sdc)
+
+$(LANE)/route.stamp: $(LANE)/groute.odb FORCE
+	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_lane/setup.tcl flow/bgs_lane/route.tcl)
+
+$(LANE)/final.stamp: $(LANE)/route.odb FORCE
+	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_lane/setup.tcl flow/bgs_lane/final.tcl constraints/bgs_lane.func.sdc $(HOOKS))
+
+$(LANE)/abstract.stamp: $(LANE)/final.odb FORCE
+	@$(call stamp,$@,$< $(LANE)/final.spef $(FLOW_LIB) flow/bgs_lane/setup.tcl flow/bgs_lane/abstract.tcl constraints/bgs_lane.func.sdc)
 
 $(LANE)/%.odb: $(LANE)/%.stamp
 	$(call layout,bgs_lane,$*,constraints/bgs_lane.func.sdc,$(abspath $(LANE)/synth.v),$(LANE))
@@ -90,6 +129,14 @@ $(LANE)/place.png: $(LANE)/place.def
 	$(call picture,$<,$(PLATFORM)/lef/fakeram_256x64.lef,$@,0.1)
 
 $(LANE)/place.def: $(LANE)/place.odb
+
+$(LANE)/final.def $(LANE)/final.v $(LANE)/final.spef $(LANE)/final.sdc: $(LANE)/final.odb
+
+$(LANE)/final.gds: $(LANE)/final.def
+	$(call stream,$<,$(LANE_LEFS),$(CELL_GDS),fakeram_256x64,$@)
+
+$(LANE)/final.png: $(LANE)/final.def
+	$(call picture,$<,$(PLATFORM)/lef/fakeram_256x64.lef,$@,0.1)
 
 # bgs_top
 top-synth: $(TOP)/synth.v
@@ -130,5 +177,6 @@ ci-flow: $(LANE)/place.odb $(LANE)/netlist.v
 
 clean-flow:
 	rm -rf $(LANE) $(TOP)
+include sims.mk
 
 include ci.mk

@@ -1,11 +1,12 @@
-# bgs_lane abstract for the top: LEF and a timing model at one corner from the placed lane
+# bgs_lane abstract for the top: LEF and a timing model at one corner from the routed lane
 
 source flow/lib/flow.tcl
 source flow/$level/setup.tcl
 
 read_libraries $macro_lefs $macro_libs
-open_stage place
-estimate_parasitics -placement
+set ::clock_tree_built 1
+open_stage final
+read_spef $out_dir/final.spef
 
 # The SS session also writes the LEF. Other corners only add their timing model.
 set corner [flow_corner]

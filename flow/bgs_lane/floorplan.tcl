@@ -12,12 +12,16 @@ dont_use_cells
 
 # core size
 # The line-buffer macros stand in two columns of four, so the core is as tall as one
-# column (4 x 42 um) plus one track step to put their M4 pins on track. The width then
-# follows from the scan-inserted cell area at the starting utilization.
+# column (4 x 42 um and three gaps) plus one track step to put their M4 pins on track.
+# The width then follows from the scan-inserted cell area at the starting utilization.
 set row_height 0.270
 set site_width 0.054
 set core_space 0.540
 set macro_pitch 0.048
+
+# A macro's lowest pin is 0.048 um above its edge, too near the obstruction of a macro
+# flush below it for the router to reach, so stacked macros keep ten M4 tracks apart.
+set macro_gap 0.480
 
 set block [ord::get_db_block]
 set macros [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} \
@@ -32,7 +36,7 @@ set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
 set macro_area [expr {8 * $macro_width * $macro_height}]
 
 set cell_area [scan_cell_area]
-set rows [expr {int(ceil((4 * $macro_height + $macro_pitch) / $row_height))}]
+set rows [expr {int(ceil((4 * $macro_height + 3 * $macro_gap + $macro_pitch) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {($cell_area / $utilization + $macro_area) / $core_height}]
 set sites [expr {int(ceil($core_width / $site_width))}]
@@ -52,7 +56,7 @@ set core_y0 [expr {[$core yMin] / double($dbu)}]
 set column_y [expr {ceil($core_y0 / $macro_pitch) * $macro_pitch}]
 foreach inst $macros {
   set index [lsearch -exact $macros $inst]
-  set y [expr {$column_y + ($index % 4) * $macro_height}]
+  set y [expr {$column_y + ($index % 4) * ($macro_height + $macro_gap)}]
   if {$index < 4} {
     place_macro -macro_name [$inst getName] -location [list $core_x0 $y] -orientation MY
   } else {

@@ -9,3 +9,13 @@ set macro_orients {fakeram_256x64 {MY R0}}
 
 set signal_layers M2-M6
 set utilization 0.46
+
+# clock tree
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_max_skew 25
+
+# hold
+set hold_margin 6
+
+# routing and filler
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

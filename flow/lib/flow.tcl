@@ -23,7 +23,7 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
 }
 
 # libraries
-proc read_libraries {macro_lefs macro_libs} {
+proc read_cell_lefs {macro_lefs} {
   global platform
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt {R L} {
@@ -32,6 +32,10 @@ proc read_libraries {macro_lefs macro_libs} {
   foreach lef $macro_lefs {
     read_lef $lef
   }
+}
+
+proc read_libraries {macro_lefs macro_libs} {
+  read_cell_lefs $macro_lefs
   foreach lib [standard_libraries] {
     read_liberty $lib
   }
@@ -40,10 +44,27 @@ proc read_libraries {macro_lefs macro_libs} {
   }
 }
 
+# Slow (SS) and fast (FF) corners in one session, for hold repair and the routed stages.
+# Setup is judged at slow and hold at both.
+proc read_corner_libraries {macro_lefs slow_macro_libs fast_macro_libs} {
+  define_corners slow fast
+  read_cell_lefs $macro_lefs
+  foreach corner {slow fast} kit_corner {SS FF} macro_libs [list $slow_macro_libs $fast_macro_libs] {
+    foreach lib [standard_libraries $kit_corner] {
+      read_liberty -corner $corner $lib
+    }
+    foreach lib $macro_libs {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
 # RVT and LVT at one corner, SS unless FLOW_CORNER names TT or FF
-proc standard_libraries {} {
+proc standard_libraries {{corner ""}} {
   global platform
-  set corner [flow_corner]
+  if {$corner eq ""} {
+    set corner [flow_corner]
+  }
   set found {}
   foreach vt {RVT LVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
@@ -67,6 +88,16 @@ proc read_constraints {} {
   source $platform/setRC.tcl
   # The platform's clock wire value is M5's times 2.7, so clocks are estimated on M5.
   set_wire_rc -clock -layer M5
+}
+
+# Scan enable left free from hold repair on, so the shift paths (QN to SI) get their hold
+# buffers in the same session. The shift mode's own SDC holds it at 1 in sign-off.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+}
+
+proc hold_scan_enable {} {
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 proc dont_use_cells {} {
@@ -295,21 +326,24 @@ proc check_supply {stage} {
   }
 }
 
-# timing at the SS corner
+# timing at the SS corner, and hold at FF once both corners are loaded
 proc report_stage_timing {stage} {
   global out_dir
   set report $out_dir/$stage.timing.rpt
   report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $report
-  report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $report
   report_wns -digits 1 >> $report
   report_tns -digits 1 >> $report
   set wns [worst_slack -max]
   set tns [total_negative_slack -max]
-  puts [format "%s: worst setup slack %.1f ps, total negative %.1f ps" $stage $wns $tns]
+  set hold_wns [worst_slack -min]
+  set hold_tns [total_negative_slack -min]
+  puts [format "%s: worst setup slack %.1f ps, total negative %.1f ps; worst hold slack %.1f ps, total negative %.1f ps" \
+    $stage $wns $tns $hold_wns $hold_tns]
   set handle [open $out_dir/$stage.figures w]
-  puts $handle [format "wns_ps %.1f\ntns_ps %.1f\ncells %d\nutilization %.3f" $wns $tns \
-    [llength [[ord::get_db_block] getInsts]] [core_utilization]]
+  puts $handle [format "wns_ps %.1f\ntns_ps %.1f\nhold_wns_ps %.1f\nhold_tns_ps %.1f\ncells %d\nutilization %.3f" \
+    $wns $tns $hold_wns $hold_tns [llength [[ord::get_db_block] getInsts]] [core_utilization]]
   close $handle
   return $wns
 }
