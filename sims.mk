@@ -136,4 +136,4 @@ sim-cases: $(SIM)/cells/models.f
 	  $(SIM)/cases/scan_toy_short.log:fail $(SIM)/cases/scan_toy_broken.log:fail
 	@tclsh scripts/sim_summary.tcl sim-cases-clocks CLOCK-REPORT '$(SIM)/cases/clocks_no_tree.log:fail:port registers beyond' \
 	  '$(SIM)/cases/clocks_slew.log:fail:over the limit of 60'
-	@tclsh scripts/sim_summary.tcl sim-cases-flat FLAT-TIMING '$(SIM)/cases/flat_no_lane_spef.log:fail:no_such.spef not found'
+	@tclsh scripts/sim_summary.tcl sim-cases-flat FLAT-TIMING '$(SIM)/cases/flat_no_lane_spef.log:fail:not found: .*no_such.spef'

@@ -17,10 +17,14 @@ proc finish {status message} {
   exit [expr {$status eq "PASS" ? 0 : 1}]
 }
 
+set missing {}
 foreach file [list $top_netlist $lane_netlist $top_spef $lane_spef $sdc_file] {
   if {$file eq "" || ![file exists $file]} {
-    finish FAIL "[expr {$file eq "" ? "an input" : $file}] not found"
+    lappend missing [expr {$file eq "" ? "(a name left empty)" : $file}]
   }
+}
+if {[llength $missing] > 0} {
+  finish FAIL "not found: [join $missing {, }]"
 }
 
 # libraries
