@@ -301,8 +301,10 @@ are delimited by ``tlast`` and frames by ``tuser``.
 - A ``tuser`` before HEIGHT rows are complete cuts the frame. The pixels that the lane has
   taken are finished and their models written. Models of the frame that were read but not yet
   used are discarded, no further models of that frame are read, and the models not yet read
-  stay untouched in DRAM. The result frame ends early: a partly filled result row is sent with
-  its remaining bits zero and ``tlast``. One cut-frame event is counted. The ``tuser`` pixel
+  stay untouched in DRAM. The result frame ends early: the open result row ends with the
+  beat that holds its first missing pixel, with zero flags from that pixel on and ``tlast``
+  (after exactly 32 pixels of a row that is an all-zero beat). The last pixel taken before
+  the cut still has its right neighbor, whose model the top delivers. One cut-frame event is counted. The ``tuser`` pixel
   then starts the next frame as soon as the cut frame's write responses are in.
 - Pixels that arrive while no frame is open (after a reset, after a complete frame, or while
   STOP is set) and have no ``tuser`` are dropped and counted.

@@ -208,7 +208,9 @@ module bgs_lane_ctrl
           previous_scored <= start_scored ? column_next : row_scored;
           row_scored <= '0;
           pass_mode <= 1'b0;
-          if (start_scored && !pixel_last) begin
+          // A long last row ends the frame here: its tail is dropped pixel by pixel and
+          // counted as dropped, not as a long row.
+          if (start_scored && !pixel_last && !row_last) begin
             skip_row <= 1'b1;
             skip_fresh <= 1'b1;
           end
