@@ -83,10 +83,15 @@ module bgs_lane_reset_tb;
     .scan_out(scan_out)
   );
 
+  // res_user and res_last mean something only with res_valid, so they are judged only
+  // while it is high, and an unknown valid makes them unknown too.
+  wire user_when_valid = (res_valid !== 1'b0) ? res_user : 1'b0;
+  wire last_when_valid = (res_valid !== 1'b0) ? res_last : 1'b0;
+
   // control outputs
   localparam int N_CONTROL = 8;
   wire [N_CONTROL-1:0] control = {
-    pix_credit, mdl_rd_credit, mdl_wr_valid, mdl_wr_end, res_valid, res_user, res_last, sts_idle
+    pix_credit, mdl_rd_credit, mdl_wr_valid, mdl_wr_end, res_valid, user_when_valid, last_when_valid, sts_idle
   };
   string control_name [N_CONTROL] = '{
     "pix_credit", "mdl_rd_credit", "mdl_wr_valid", "mdl_wr_end", "res_valid", "res_user",

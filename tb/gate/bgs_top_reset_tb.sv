@@ -139,11 +139,17 @@ module bgs_top_reset_tb;
     .scan_out(scan_out)
   );
 
+  // WLAST, TUSER and TLAST mean something only with their valid, so they are judged only
+  // while it is high, and an unknown valid makes them unknown too.
+  wire wlast_when_valid = (axi_wvalid !== 1'b0) ? axi_wlast : 1'b0;
+  wire tuser_when_valid = (res_tvalid !== 1'b0) ? res_tuser : 1'b0;
+  wire tlast_when_valid = (res_tvalid !== 1'b0) ? res_tlast : 1'b0;
+
   // control outputs, clk domain
   localparam int N_CORE = 14;
   wire [N_CORE-1:0] core_control = {
-    axi_arvalid, axi_rready, axi_awvalid, axi_wvalid, axi_wlast, axi_bready, pix_tready[0],
-    pix_tready[1], pix_tready[2], pix_tready[3], res_tvalid, res_tuser, res_tlast, 1'b0
+    axi_arvalid, axi_rready, axi_awvalid, axi_wvalid, wlast_when_valid, axi_bready, pix_tready[0],
+    pix_tready[1], pix_tready[2], pix_tready[3], res_tvalid, tuser_when_valid, tlast_when_valid, 1'b0
   };
   string core_name [N_CORE] = '{
     "axi_arvalid", "axi_rready", "axi_awvalid", "axi_wvalid", "axi_wlast", "axi_bready",
