@@ -89,6 +89,7 @@ module bgs_axi_mem
   logic [43:0]  aw_seen;
   logic         w_seen_valid;
   logic [256:0] w_seen;
+  bit           w_in_burst = 0;
   int           rst_cycles = 0;
   int           run_cycles = 0;
 
@@ -251,6 +252,7 @@ module bgs_axi_mem
       ar_seen_valid = 0;
       aw_seen_valid = 0;
       w_seen_valid = 0;
+      w_in_burst = 0;
       if (rst_cycles > 8) begin
         if (arvalid || awvalid || wvalid)
           fail("AXI4 valid output high during rst_n");
@@ -268,6 +270,8 @@ module bgs_axi_mem
         fail("AW changed or dropped before awready");
       if (w_seen_valid && !(wvalid && {wlast, wdata} == w_seen))
         fail("W changed or dropped before wready");
+      if (w_in_burst && !wvalid)
+        fail("gap in a W burst");
       if (run_cycles > 8 && !bready)
         fail("bready low out of reset");
 
@@ -352,6 +356,8 @@ module bgs_axi_mem
       end
       w_seen_valid = wvalid && !wready;
       w_seen = {wlast, wdata};
+      if (wvalid && wready)
+        w_in_burst = !wlast;
 
       // R
       if (!rready)

@@ -264,14 +264,15 @@ module bgs_top_tb;
     return value;
   endfunction
 
-  // a textured background with noise and a moving square of foreground
+  // A textured background with a moving square of foreground. The noise is strong enough
+  // to spread the scores over the thresholds, so a small error in a score shows.
   function automatic logic [23:0] pixel_value(int lane, int x, int y, int frame);
     logic [7:0] luma;
     logic [7:0] cb;
     logic [7:0] cr;
-    luma = 8'(40 + 3 * x + 5 * y + 29 * lane + $urandom_range(4));
-    cb = 8'(16 * ((x / 4 + y / 2 + lane) % 16) + $urandom_range(15));
-    cr = 8'(16 * ((x / 8 + 3 * y + frame / 4) % 16) + $urandom_range(15));
+    luma = 8'(40 + 3 * x + 5 * y + 29 * lane + $urandom_range(40));
+    cb = 8'(16 * ((x / 4 + y / 2 + lane + $urandom_range(1)) % 16) + $urandom_range(15));
+    cr = 8'(16 * ((x / 8 + 3 * y + frame / 4 + $urandom_range(1)) % 16) + $urandom_range(15));
     if (x >= 4 + 3 * frame % 40 && x < 12 + 3 * frame % 40 && y % 4 != 3) begin
       luma = 8'($urandom);
       cb = 8'($urandom);
@@ -512,8 +513,8 @@ module bgs_top_tb;
     cfg.base = {8'(lane + 1), 32'h0} + {$urandom_range(255), 20'h0} + {$urandom_range(15), 8'h0};
     cfg.width = 12'(width);
     cfg.height = 12'(height);
-    cfg.t_own = 12'(300 + $urandom_range(300));
-    cfg.t_nb = 10'(100 + $urandom_range(200));
+    cfg.t_own = 12'(200 + $urandom_range(2600));
+    cfg.t_nb = 10'(100 + $urandom_range(800));
     cfg.init = init;
     cfg.bw_init_y = 8'(12 + $urandom_range(8));
     cfg.bw_init_c = 4'(1 + $urandom_range(2));
