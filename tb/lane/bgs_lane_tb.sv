@@ -104,6 +104,7 @@ module bgs_lane_tb;
   int          res_credit_max;
   int          gap_max;
   bit          junk_cfg;
+  bit          scramble_cfg;
   longint      max_cycles;
 
   // credits held by the top after reset
@@ -119,6 +120,7 @@ module bgs_lane_tb;
   bgs_lane_stimulus stim;
   bgs_lane_stimulus supply_random;
   bgs_lane_stimulus sink_random;
+  bgs_lane_stimulus config_random;
   bgs_lane_ref ref_lane;
   bit [255:0]  dram[int unsigned];
   longint      cycle;
@@ -151,6 +153,8 @@ module bgs_lane_tb;
   bit          counters_known;
   bit          expect_idle;
   longint      idle_from;
+  bit          cfg_watch;
+  bit          cfg_taken;
 
   // workload figure
   longint      pixels_sent;
@@ -195,6 +199,36 @@ module bgs_lane_tb;
     end
   endtask
 
+  // rows of models that never match their pixel, so those pixels rest on their neighbors
+  task automatic fill_dram_unmatched(int width, int height, int unmatched_row);
+    for (int y = 0; y < height; y++) begin
+      for (int x = 0; x < width; x++) begin
+        if (y == unmatched_row)
+          dram[y * width + x] = stim.unmatched_model(x, y);
+        else
+          dram[y * width + x] = stim.scene_model(x, y);
+        ref_lane.mem[y * width + x] = dram[y * width + x];
+      end
+    end
+  endtask
+
+  // pixels planned with their models, used by send_frame in place of the scene
+  bit [23:0] planned_pixel[int];
+
+  // Each model matches its pixel in one sample only, sample y mod 12 in row y. With
+  // T_OWN above one kernel and T_NB below it, a pixel is foreground unless a neighbor
+  // that is absent still adds a kernel.
+  task automatic fill_dram_single_match(int width, int height);
+    planned_pixel.delete();
+    for (int y = 0; y < height; y++) begin
+      for (int x = 0; x < width; x++) begin
+        planned_pixel[y * width + x] = stim.grid_pixel(x, y);
+        dram[y * width + x] = stim.single_match_model(planned_pixel[y * width + x], y % 12);
+        ref_lane.mem[y * width + x] = dram[y * width + x];
+      end
+    end
+  endtask
+
   // default stimulus on every input
   initial begin
     rst_n = 1'b0;
@@ -223,6 +257,8 @@ module bgs_lane_tb;
     counters_known = 1'b0;
     expect_idle = 1'b0;
     idle_from = longint'(1) << 62;
+    cfg_watch = 1'b0;
+    cfg_taken = 1'b0;
     supply_active = 1'b0;
     supply_next = 0;
     supply_total = 0;
@@ -254,6 +290,8 @@ module bgs_lane_tb;
     phase = "reset";
     checking = 1'b0;
     expect_idle = 1'b0;
+    cfg_watch = 1'b0;
+    cfg_taken = 1'b0;
     idle_from = longint'(1) << 62;
     rst_n <= 1'b0;
     for (int i = 0; i < RESET_LENGTH; i++) begin
@@ -305,6 +343,13 @@ module bgs_lane_tb;
       if (pix_credit === 1'b1) begin
         pix_credit_due.push_back(cycle + pix_latency);
         last_progress = cycle;
+
+        // The first credit after a frame's first pixel shows that the lane has taken it,
+        // and with it the cfg_ inputs.
+        if (cfg_watch) begin
+          cfg_watch = 1'b0;
+          cfg_taken = 1'b1;
+        end
       end else if (pix_credit !== 1'b0) begin
         fail("pix_credit unknown");
       end
@@ -503,6 +548,37 @@ module bgs_lane_tb;
       void'(pix_credit_due.pop_front());
       pix_credits++;
     end
+    if (scramble_cfg && cfg_taken && config_random.chance(4))
+      scramble_config();
+  endtask
+
+  // Once the lane holds the frame's configuration, its cfg_ inputs must have no effect.
+  // Each field takes zero, all ones or a random value, because the extremes flip the most
+  // flags.
+  function automatic bit [11:0] junk_field();
+    case (config_random.range(0, 2))
+      0: return '0;
+      1: return '1;
+      default: return 12'(config_random.rand32());
+    endcase
+  endfunction
+
+  task automatic scramble_config();
+    cfg_width <= junk_field();
+    cfg_height <= junk_field();
+    cfg_t_own <= junk_field();
+    cfg_t_nb <= 10'(junk_field());
+    cfg_init <= 1'(junk_field());
+    cfg_bw_init_y <= 8'(junk_field());
+    cfg_bw_init_c <= 4'(junk_field());
+    cfg_bw_floor <= 4'(junk_field());
+  endtask
+
+  // the lane has taken every pixel sent, then a gap with no pixel
+  task automatic idle_gap(int cycles);
+    while (pix_credits + pix_credit_due.size() < PIX_CREDITS_TB)
+      tick();
+    repeat (cycles) tick();
   endtask
 
   // pixel source
@@ -532,6 +608,7 @@ module bgs_lane_tb;
   // frame start as the top makes it: previous frame drained, configuration latched
   task automatic start_frame(bgs_cfg_t cfg, bit [23:0] data, bit last);
     wait_quiet();
+    cfg_taken = 1'b0;
     if (junk_cfg) begin
       cfg_width <= 12'(stim.rand32());
       cfg_height <= 12'(stim.rand32());
@@ -553,6 +630,7 @@ module bgs_lane_tb;
     ref_lane.set_config(cfg);
     repeat (stim.range(1, gap_max)) tick();
     send_beat(data, 1'b1, last, 1'b0);
+    cfg_watch = 1'b1;
     supply_total = ref_lane.models_to_read();
     supply_next = 0;
     supply_start = cycle + stim.range(0, rd_start_max);
@@ -582,6 +660,10 @@ module bgs_lane_tb;
   int user_row = -1;
   int user_column = -1;
 
+  // an idle gap before one pixel of the next frame
+  int gap_row = -1;
+  int gap_column = -1;
+
   // one frame: row lengths, an optional cut after cut_pixels of row cut_row, extra rows
   task automatic send_frame(bgs_cfg_t cfg, int row_length[$], int cut_row, int cut_pixels,
                             int extra_rows, int fg_pct);
@@ -590,13 +672,19 @@ module bgs_lane_tb;
     phase = $sformatf("frame %0dx%0d init %0d", cfg.width, cfg.height, cfg.init);
     for (int y = 0; y < rows; y++) begin
       for (int x = 0; x < row_length[y]; x++) begin
+        bit [23:0] data;
         if (y == cut_row && x == cut_pixels)
           break;
-        if (y == 0 && x == 0)
-          start_frame(cfg, stim.scene_pixel(x, y, fg_pct), row_length[y] == 1);
+        if (planned_pixel.exists(y * cfg.width + x) && x < cfg.width)
+          data = planned_pixel[y * cfg.width + x];
         else
-          send_beat(stim.scene_pixel(x, y, fg_pct), y == user_row && x == user_column,
-                    x == row_length[y] - 1, 1'b0);
+          data = stim.scene_pixel(x, y, fg_pct);
+        if (y == gap_row && x == gap_column)
+          idle_gap(16);
+        if (y == 0 && x == 0)
+          start_frame(cfg, data, row_length[y] == 1);
+        else
+          send_beat(data, y == user_row && x == user_column, x == row_length[y] - 1, 1'b0);
       end
       if (y == cut_row) begin
         cut_frame((y + 1) * cfg.width);
@@ -708,9 +796,19 @@ module bgs_lane_tb;
     fill_dram(33, 4, 5);
     plain_frame(stim.make_cfg(33, 4, 1'b0), 20);
     plain_frame(stim.make_cfg(16, 1, 1'b0), 20);
+
+    // Wider than 1024 and into the eighth line-buffer bank. Row 1 can only be background
+    // through its above neighbors, so every line-buffer word and the scored count of
+    // row 0 show in its flags.
+    cfg = stim.make_cfg(1900, 3, 1'b0);
+    cfg.t_nb = 128;
+    fill_dram_unmatched(1900, 3, 1);
+    plain_frame(cfg, 5);
+    plain_frame(stim.make_cfg(16, 2, 1'b0), 20);
   endtask
 
   task automatic run_rows();
+    bgs_cfg_t cfg;
     fill_dram(40, 6, 3);
     send_frame(stim.make_cfg(40, 6, 1'b0), '{40, 17, 55, 1, 39, 40}, -1, 0, 0, 20);
     plain_frame(stim.make_cfg(40, 3, 1'b0), 20);
@@ -722,6 +820,21 @@ module bgs_lane_tb;
     user_column = 5;
     plain_frame(stim.make_cfg(16, 4, 1'b0), 20);
     user_row = -1;
+    plain_frame(stim.make_cfg(16, 2, 1'b0), 20);
+
+    // long row whose extra pixels arrive after an idle gap
+    fill_dram(16, 3, 3);
+    gap_row = 1;
+    gap_column = 16;
+    send_frame(stim.make_cfg(16, 3, 1'b0), '{16, 22, 16}, -1, 0, 0, 20);
+    gap_row = -1;
+
+    // full width with a short row of 1100 pixels, then a row that rests on its above
+    // neighbors
+    cfg = stim.make_cfg(2048, 3, 1'b0);
+    cfg.t_nb = 128;
+    fill_dram_unmatched(2048, 3, 2);
+    send_frame(cfg, '{2048, 1100, 2048}, -1, 0, 0, 5);
     plain_frame(stim.make_cfg(16, 2, 1'b0), 20);
   endtask
 
@@ -761,11 +874,21 @@ module bgs_lane_tb;
   endtask
 
   task automatic run_invalid();
+    bgs_cfg_t cfg;
     fill_dram(40, 5, 35);
     plain_frame(stim.make_cfg(40, 5, 1'b0), 20);
     fill_dram(40, 5, 60);
     send_frame(stim.make_cfg(40, 5, 1'b0), '{40, 10, 40, 40, 40}, -1, 0, 0, 20);
     plain_frame(stim.make_cfg(40, 5, 1'b0), 20);
+
+    // absent neighbors at every edge, with the one matching sample on each evaluator
+    cfg = stim.make_cfg(16, 12, 1'b0);
+    cfg.t_own = 384;
+    cfg.t_nb = 128;
+    fill_dram_single_match(16, 12);
+    plain_frame(cfg, 0);
+    planned_pixel.delete();
+    plain_frame(stim.make_cfg(16, 12, 1'b0), 20);
   endtask
 
   task automatic run_reset();
@@ -827,6 +950,7 @@ module bgs_lane_tb;
     stim = new(seed);
     supply_random = new(seed + 1000);
     sink_random = new(seed + 2000);
+    config_random = new(seed + 3000);
 
     pix_latency = 1;
     rd_latency = 3;
@@ -839,6 +963,7 @@ module bgs_lane_tb;
     res_credit_max = 6;
     gap_max = 4;
     junk_cfg = 1'b0;
+    scramble_cfg = 1'b0;
     max_cycles = 200000;
 
     case (test_name)
@@ -846,8 +971,10 @@ module bgs_lane_tb;
         wr_credit_max = 2;
         res_credit_max = 2;
       end
-      "frames":
+      "frames": begin
         junk_cfg = 1'b1;
+        scramble_cfg = 1'b1;
+      end
       "stalls", "random": begin
         pix_latency = 2;
         rd_latency = stim.range(3, 6);
@@ -858,6 +985,7 @@ module bgs_lane_tb;
         res_credit_max = 12;
         gap_max = 12;
         junk_cfg = 1'b1;
+        scramble_cfg = 1'b1;
       end
       "cut", "init", "rows", "extra", "invalid", "reset", "counters": begin
         if (seed > 1) begin

@@ -91,6 +91,42 @@ package bgs_lane_tb_pkg;
       return m;
     endfunction
 
+    // Every sample sits 128 away from the scene in luma, so only the neighbors can make
+    // the pixel background.
+    function bit [255:0] unmatched_model(int x, int y);
+      bit [255:0] m;
+      m = scene_model(x, y);
+      for (int i = 0; i < 12; i++)
+        m[16 * i +: 16] = pixel_sample(scene_pixel(x, y, 0)) ^ 16'h8000;
+      m[199:192] = 8'(range(16, 40));
+      m[203:200] = 4'(range(2, 6));
+      m[207:204] = 4'(range(2, 6));
+      return m;
+    endfunction
+
+    // grid with no two pixels of a 3 x 2 neighborhood closer than 37 in luma
+    function bit [23:0] grid_pixel(int x, int y);
+      bit [23:0] value;
+      value = 24'(rand32());
+      value[7:0] = 8'(x * 37 + y * 74 + 20);
+      return value;
+    endfunction
+
+    // one sample equal to the pixel, the others 128 away in luma
+    function bit [255:0] single_match_model(bit [23:0] pixel, int index);
+      bit [255:0] m;
+      m = '0;
+      for (int i = 0; i < 12; i++)
+        m[16 * i +: 16] = pixel_sample(pixel) ^ (i == index ? 16'h0000 : 16'h8000);
+      m[199:192] = 8'd4;
+      m[203:200] = 4'd1;
+      m[207:204] = 4'd1;
+      m[210:208] = 3'(range(0, 5));
+      m[213:211] = 3'(range(0, 5));
+      m[214] = 1'b1;
+      return m;
+    endfunction
+
     function bgs_cfg_t make_cfg(int width, int height, bit init);
       bgs_cfg_t c;
       c.width = 12'(width);
