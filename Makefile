@@ -35,6 +35,7 @@ KLAYOUT_TECH := $(PLATFORM)/KLayout/asap7.lyt
 CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS := $(foreach vt,R L,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 LANE_LEFS := $(CELL_LEFS) $(PLATFORM)/lef/fakeram_256x64.lef
+TOP_LEFS = $(CELL_LEFS) $(foreach macro,$(TOP_MACROS),$(PLATFORM)/lef/$(macro).lef) $(LANE)/bgs_lane.lef
 
 # $(call stream,DEF,LEFS,GDS_FILES,EMPTY_CELLS,GDS)
 stream = $(call logged,$(basename $(5)).stream.log,\
@@ -49,7 +50,8 @@ stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } > $(1).new && \
 
 .PHONY: all lane-synth lane-floorplan lane-pdn lane-place lane-scan lane-clock lane-hold lane-groute \
   lane-route lane-final lane-abstract top-synth top-floorplan \
-  top-pdn top-place ci-flow clean-flow FORCE
+  top-pdn top-place top-scan top-clock top-hold top-groute top-route top-final top-abstract handoff \
+  signoff own-checks ci-flow clean-flow FORCE
 
 all: lane-place top-place
 
@@ -82,6 +84,8 @@ $(LANE)/pdn.stamp: $(LANE)/floorplan.odb FORCE
 
 $(LANE)/place.stamp: $(LANE)/pdn.odb FORCE
 	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_lane/setup.tcl flow/bgs_lane/eco.tcl flow/bgs_lane/place.tcl constraints/bgs_lane.func.sdc $(HOOKS))
+
+$(LANE)/scan_chains.tsv: $(LANE)/scan.odb
 
 $(LANE)/scan.stamp: $(LANE)/place.odb FORCE
 	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_lane/setup.tcl flow/bgs_lane/scan.tcl constraints/bgs_lane.func.sdc)
@@ -143,6 +147,13 @@ top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-pdn: $(TOP)/pdn.odb
 top-place: $(TOP)/place.odb $(TOP)/place.png
+top-scan: $(TOP)/scan.odb
+top-clock: $(TOP)/clock.odb
+top-hold: $(TOP)/hold.odb
+top-groute: $(TOP)/groute.odb
+top-route: $(TOP)/route.odb
+top-final: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.png
+top-abstract: $(TOP)/bgs_top.lef $(TOP)/bgs_top.lib $(TOP)/bgs_top_tt.lib $(TOP)/bgs_top_ff.lib
 
 # The lane is a black box in the top's synthesis; its ports come from its RTL.
 $(TOP)/synth.stamp: FORCE
@@ -162,13 +173,102 @@ $(TOP)/pdn.stamp: $(TOP)/floorplan.odb FORCE
 $(TOP)/place.stamp: $(TOP)/pdn.odb FORCE
 	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_top/setup.tcl flow/bgs_top/place.tcl constraints/bgs_top.func.sdc $(HOOKS))
 
+$(TOP)/scan.stamp: $(TOP)/place.odb $(LANE)/scan_chains.tsv FORCE
+	@$(call stamp,$@,$< $(LANE)/scan_chains.tsv $(FLOW_LIB) flow/bgs_top/setup.tcl flow/bgs_top/scan.tcl constraints/bgs_top.func.sdc)
+
+$(TOP)/clock.stamp: $(TOP)/scan.odb FORCE
+	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_top/setup.tcl flow/bgs_top/clock.tcl constraints/bgs_top.func.sdc)
+
+$(TOP)/hold.stamp: $(TOP)/clock.odb $(LANE)/bgs_lane_ff.lib FORCE
+	@$(call stamp,$@,$< $(LANE)/bgs_lane_ff.lib $(FLOW_LIB) flow/bgs_top/setup.tcl flow/bgs_top/hold.tcl constraints/bgs_top.func.sdc)
+
+$(TOP)/groute.stamp: $(TOP)/hold.odb FORCE
+	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_top/setup.tcl flow/bgs_top/groute.tcl constraints/bgs_top.func.sdc)
+
+$(TOP)/route.stamp: $(TOP)/groute.odb FORCE
+	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_top/setup.tcl flow/bgs_top/route.tcl)
+
+$(TOP)/final.stamp: $(TOP)/route.odb FORCE
+	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_top/setup.tcl flow/bgs_top/final.tcl constraints/bgs_top.func.sdc $(HOOKS))
+
 $(TOP)/%.odb: $(TOP)/%.stamp
 	$(call layout,bgs_top,$*,constraints/bgs_top.func.sdc,$(abspath $(TOP)/synth.v),$(TOP))
 
 $(TOP)/place.def: $(TOP)/place.odb
 
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.sdc: $(TOP)/final.odb
+
+# The lanes take their layout from the lane's own GDS.
+$(TOP)/final.gds: $(TOP)/final.def $(LANE)/final.gds $(LANE)/bgs_lane.lef
+	$(call stream,$<,$(TOP_LEFS),$(CELL_GDS) $(LANE)/final.gds,$(TOP_MACROS),$@)
+
+$(TOP)/final.png: $(TOP)/final.def
+	$(call picture,$<,$(foreach macro,$(TOP_MACROS),$(PLATFORM)/lef/$(macro).lef) $(abspath $(LANE)/bgs_lane.lef),$@,0.25)
+
 $(TOP)/place.png: $(TOP)/place.def
 	$(call picture,$<,$(foreach macro,$(TOP_MACROS),$(PLATFORM)/lef/$(macro).lef) $(abspath $(LANE)/bgs_lane.lef),$@,0.25)
+
+$(TOP)/abstract.stamp: $(TOP)/final.odb FORCE
+	@$(call stamp,$@,$< $(TOP)/final.spef $(FLOW_LIB) flow/bgs_top/setup.tcl flow/bgs_top/abstract.tcl constraints/bgs_top.func.sdc)
+
+$(TOP)/abstract.sdc: constraints/bgs_top.func.sdc
+	grep -v '^set_driving_cell' $< > $@
+
+$(TOP)/bgs_top.lef $(TOP)/bgs_top.lib &: $(TOP)/abstract.stamp $(TOP)/abstract.sdc
+	$(call layout,bgs_top,abstract,$(abspath $(TOP)/abstract.sdc),,$(TOP))
+
+$(TOP)/bgs_top_tt.lib: $(TOP)/abstract.stamp $(TOP)/abstract.sdc
+	$(call layout,bgs_top,abstract,$(abspath $(TOP)/abstract.sdc),,$(TOP),TT)
+
+$(TOP)/bgs_top_ff.lib: $(TOP)/abstract.stamp $(TOP)/abstract.sdc
+	$(call layout,bgs_top,abstract,$(abspath $(TOP)/abstract.sdc),,$(TOP),FF)
+
+# hand-off views
+# The extraction rules hold one process corner, so the SPEF of every corner is the same
+# extraction under the corner's name.
+# $(call handoff_views,LEVEL)
+define handoff_views
+$(HANDOFF)/$(1)/$(1).gds: build/$(1)/final.gds
+$(HANDOFF)/$(1)/$(1).lef: build/$(1)/$(1).lef
+$(HANDOFF)/$(1)/$(1)_ss.lib: build/$(1)/$(1).lib
+$(HANDOFF)/$(1)/$(1)_tt.lib: build/$(1)/$(1)_tt.lib
+$(HANDOFF)/$(1)/$(1)_ff.lib: build/$(1)/$(1)_ff.lib
+$(HANDOFF)/$(1)/$(1).v: build/$(1)/final.v
+$(HANDOFF)/$(1)/$(1)_ss.spef $(HANDOFF)/$(1)/$(1)_tt.spef $(HANDOFF)/$(1)/$(1)_ff.spef: build/$(1)/final.spef
+$(HANDOFF)/$(1)/$(1).sdc: build/$(1)/final.sdc
+HANDOFF_FILES += $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef _ss.lib _tt.lib _ff.lib .v _ss.spef _tt.spef _ff.spef .sdc)
+endef
+$(eval $(call handoff_views,bgs_lane))
+$(eval $(call handoff_views,bgs_top))
+
+$(HANDOFF)/%:
+	install -D -m 644 $< $@
+
+handoff: $(HANDOFF_FILES)
+
+# sign-off
+# Both levels are built to GDS first. The two runs go one after the other because each
+# takes the machine's share of threads.
+SIGNOFF ?= signoff
+OWN_CHECKS = $(sort $(wildcard scripts/check_*.sh scripts/check_*.py))
+
+signoff: lane-final top-final handoff
+	$(SIGNOFF) run signoff/bgs_lane.toml --out build/signoff/bgs_lane -j 4
+	$(SIGNOFF) run signoff/bgs_top.toml --out build/signoff/bgs_top -j 4
+	$(MAKE) own-checks
+
+# The project's own checks, each with an output folder of its own. Tcl checks are run by
+# these scripts and are not called directly.
+own-checks:
+	@test -n "$(OWN_CHECKS)" || { echo "no check scripts found under scripts/"; exit 1; }
+	@failed=0; for check in $(OWN_CHECKS); do \
+	  name=$$(basename $$check); name=$${name%.*}; \
+	  echo "== $$check"; \
+	  case $$check in \
+	    *.sh) bash $$check build/checks/$$name "" ;; \
+	    *.py) $(PYTHON_EXE) $$check build/checks/$$name ;; \
+	  esac || { echo "FAIL $$check"; failed=1; }; \
+	done; exit $$failed
 
 # CI: the lane through placement with all flow checks, then the netlist for the
 # equivalence check
@@ -176,7 +276,7 @@ ci-flow: $(LANE)/place.odb $(LANE)/netlist.v
 	@cat $(LANE)/place.figures
 
 clean-flow:
-	rm -rf $(LANE) $(TOP)
+	rm -rf $(LANE) $(TOP) $(HANDOFF)
 include sims.mk
 
 include ci.mk

@@ -10,7 +10,7 @@ open_stage scan
 # tree
 # The line buffers come off the clock net first and go on the register tree after it.
 # LVT buffers and the M5 wire estimate keep the insertion delay near 150 ps.
-set detached [detach_macro_clocks clk]
+set detached [detach_macro_clocks fakeram_256x64 clk]
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list $clock_buffers -max_skew $clock_max_skew \
   -sink_clustering_size 64 -sink_clustering_max_diameter 60 -distance_between_buffers 80 -apply_ndr none
 attach_macro_clocks $detached

@@ -24,6 +24,11 @@ source flow/$level/eco.tcl
 # global placement
 global_placement -timing_driven -density 0.65
 
+# port buffers
+# Sign-off wants a cell between every switching port and the logic. The scan ports get
+# theirs when the chains are stitched.
+buffer_ports -buffer_cell $port_buffer_cell
+
 # repair and legalization
 # scan_en is held by case analysis, so its net is buffered only on request.
 estimate_parasitics -placement

@@ -19,6 +19,7 @@ foreach names $chains {
   incr chain
 }
 write_chain_table $out_dir/scan_chains.tsv $rows
+global_connect
 
 # scan enable tree and chain wires
 # The chains' return wires to the port edge and scan_en's loads get their buffers here.

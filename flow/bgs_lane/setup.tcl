@@ -10,6 +10,9 @@ set macro_orients {fakeram_256x64 {MY R0}}
 set signal_layers M2-M6
 set utilization 0.46
 
+# port buffers
+set port_buffer_cell BUFx4f_ASAP7_75t_R
+
 # clock tree
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_max_skew 25

@@ -1,11 +1,11 @@
 # Clock tree helpers
 
-# Macro clock pins are taken off the clock net before the tree is built, so the builder
-# does not give the macros a tree of their own. Returns {iterm net} pairs.
-proc detach_macro_clocks {pin_name} {
+# SRAM clock pins are taken off the clock net before the tree is built, so the builder
+# does not give the SRAMs a macro tree of their own. Returns {iterm net} pairs.
+proc detach_macro_clocks {masters pin_name} {
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] getName] ni $masters} continue
     set iterm [$inst findITerm $pin_name]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
     lappend detached [list $iterm [$iterm getNet]]
@@ -65,4 +65,20 @@ proc report_clock_tree {stage clocks} {
   }
   close $handle
   report_clock_skew -digits 1 > $out_dir/$stage.skew.rpt
+}
+
+# Clock arrival at each lane's clock pin, to be read against the lane's insertion delay.
+proc report_lane_clock_pins {stage} {
+  global out_dir
+  set handle [open $out_dir/$stage.lane_clock.rpt w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "bgs_lane"} continue
+    puts $handle [report_arrival_text [$inst getName]/clk]
+  }
+  close $handle
+}
+
+proc report_arrival_text {pin} {
+  with_output_to_variable text {report_arrival -digits 1 [get_pins $pin]}
+  return "$pin\n$text"
 }

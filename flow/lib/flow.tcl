@@ -148,12 +148,15 @@ proc check_constraints {stage} {
   # scan outputs that a lane's abstract drives have no arc because the lane ties them low.
   # These are the only endpoints left out of the check.
   set open_scan_inputs 0
+  set unread_inputs 0
   set gaps {}
   foreach line $lines {
     if {[regexp {^\s*(\S+)/SI$} $line -> flop] && [is_open_scan_input $flop]} {
       incr open_scan_inputs
     } elseif {[regexp {^\s*(scan_out\[\d+\])$} $line -> port] && [is_block_scan_output $port]} {
       incr open_scan_inputs
+    } elseif {[regexp {^\s*(\S+)$} $line -> port] && [is_unread_input $port]} {
+      incr unread_inputs
     } elseif {![regexp {^Warning: There are \d+ unconstrained endpoints\.$} $line] && $line ne ""} {
       lappend gaps $line
     }
@@ -161,6 +164,9 @@ proc check_constraints {stage} {
   set unconstrained [regexp -all -line {^\s+\S+$} [join $gaps \n]]
   if {$open_scan_inputs} {
     puts "$stage: $open_scan_inputs scan inputs and outputs are open until the chains are stitched"
+  }
+  if {$unread_inputs} {
+    puts "$stage: $unread_inputs input ports that nothing reads are listed as endpoints and left out"
   }
   if {[llength $gaps]} {
     puts [join $gaps \n]
@@ -186,6 +192,15 @@ proc is_block_scan_output {port} {
     set net [[lindex $inputs 0] getNet]
   }
   return 0
+}
+
+# Behind the tree, input delays taken from a reference pin make an input port that drives
+# nothing show up as an unconstrained endpoint.
+proc is_unread_input {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} { return 0 }
+  set net [$bterm getNet]
+  return [expr {$net eq "NULL" || ![llength [$net getITerms]]}]
 }
 
 proc is_open_scan_input {flop} {

@@ -69,7 +69,22 @@ proc end_off_synchronizer {names} {
   fail "scan: every flop of a chain is a synchronizer input"
 }
 
-proc port_net {port} {
+# Every scan port gets a buffer of its own beside its pin, because sign-off wants a cell
+# between a switching port and the logic.
+proc port_buffer {bterm input_net} {
+  set block [ord::get_db_block]
+  set name [string map {[ _ ] ""} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::port_buffer_cell] ${name}_buffer]
+  set output_net [odb::dbNet_create $block ${name}_buffered]
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  lassign [$bterm getFirstPinLocation] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output_net
+}
+
+proc scan_input_net {port} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
   if {$bterm eq "NULL"} {
@@ -77,17 +92,29 @@ proc port_net {port} {
   }
   set net [$bterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "${port}_net"]
+    set net [odb::dbNet_create $block [string map {[ _ ] ""} $port]]
     $bterm connect $net
   }
-  return $net
+  # A buffer that placement put on the unread port serves as the chain's port buffer.
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    set output [$inst findITerm Y]
+    if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL"} {
+      if {[$output getNet] eq "NULL"} {
+        $output connect [odb::dbNet_create $block [string map {[ _ ] ""} $port]_buffered]
+      }
+      return [$output getNet]
+    }
+  }
+  return [port_buffer $bterm $net]
 }
 
 # Links SI of each flop to the QN of the one before, from the scan input port to the scan
 # output port. The output port leaves its tie-off, whose cells are removed once unloaded.
 proc stitch_chain {chain names in_port out_port} {
   set block [ord::get_db_block]
-  set net [port_net $in_port]
+  set net [scan_input_net $in_port]
   foreach name $names {
     set inst [$block findInst $name]
     set scan_in [$inst findITerm SI]
@@ -108,7 +135,7 @@ proc stitch_chain {chain names in_port out_port} {
     $bterm disconnect
     remove_unloaded $tie_net
   }
-  $bterm connect $net
+  $bterm connect [port_buffer $bterm $net]
 }
 
 # Removes a net with no load and its driver when that is a buffer, inverter or tie cell,
