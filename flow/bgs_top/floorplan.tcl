@@ -142,7 +142,10 @@ if {$buffer_channel < 6.0} {
 }
 puts [format "top: buffer groups %.2f um wide, lane channels %.2f um" $group_width $buffer_channel]
 set read_y [snap [expr {$margin + $strip + 2.0}] 0.048]
-set write_y [expr {$read_y + $read_height}]
+# The write-back macro keeps ten M4 tracks above the pair. Its lowest pin is 0.048 um above
+# its edge, which the router cannot reach beside a macro flush below. The gap is well inside
+# the tap halo, so no row is left between the two.
+set write_y [expr {$read_y + $read_height + 0.480}]
 
 foreach lane {3 2 1 0} slot {0 1 2 3} {
   set group_x [expr {$arm_x0 + $slot * $group_width}]

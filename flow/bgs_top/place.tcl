@@ -45,13 +45,14 @@ set_io_pin_constraint -pin_names [concat [ports ahb_*] hclk hresetn] -region top
 
 # The results leave on the notch's vertical edge, which is no outer edge of the die, so each
 # pin is placed on its own M4 track there, four tracks apart, from the middle of the edge.
+# Each pin lies wholly inside the die, or the router reaches it from the notch.
 set results [lsort -dictionary [ports res_*]]
 set track 0.048
 set first_y [expr {($die_notch_y + $die_height) / 2 - [llength $results] * 2 * $track}]
 set first_y [expr {0.012 + round(($first_y - 0.012) / $track) * $track}]
 foreach port $results {
   set index [lsearch -exact $results $port]
-  place_pin -pin_name $port -layer M4 -location [list $notch_x [expr {$first_y + 4 * $index * $track}]] \
+  place_pin -pin_name $port -layer M4 -location [list [expr {$notch_x - 0.1}] [expr {$first_y + 4 * $index * $track}]] \
     -pin_size {0.2 0.024}
 }
 
@@ -59,6 +60,11 @@ place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2 -min_dist
 
 # global placement
 global_placement -timing_driven -density 0.65
+
+# port buffers
+# Sign-off wants a cell between every switching port and the logic. The scan ports get
+# theirs when the chains are stitched.
+buffer_ports -buffer_cell $port_buffer_cell
 
 # repair and legalization
 # scan_en is held by case analysis, so its net is buffered only on request.

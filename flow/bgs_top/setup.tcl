@@ -9,3 +9,18 @@ set macro_libs [list $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/f
 set macro_orients {bgs_lane {MX R0} fakeram_256x128 {MY R0} fakeram7_64x256 {MY R0}}
 
 set signal_layers M2-M7
+set fast_macro_libs [list $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram7_64x256.lib $lane_dir/bgs_lane_ff.lib]
+
+# port buffers
+set port_buffer_cell BUFx4f_ASAP7_75t_R
+
+# clock tree
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_max_skew 25
+set sram_masters {fakeram_256x128 fakeram7_64x256}
+
+# hold
+set hold_margin 2
+
+# routing and filler
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,28 @@
+# bgs_top final database, netlist, parasitics and reports
+
+source flow/lib/flow.tcl
+source flow/lib/clock_tree.tcl
+source flow/$level/setup.tcl
+
+read_corner_libraries $macro_lefs $macro_libs $fast_macro_libs
+set ::clock_tree_built 1
+open_stage route
+
+# The database and DEF are written before extraction, which drops the router's patches.
+save_stage final
+write_verilog $out_dir/final.v
+write_sdc $out_dir/final.sdc
+
+# parasitics
+# The extraction rules hold one process corner, so both timing corners read the same SPEF.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/final.spef
+read_spef -corner slow $out_dir/final.spef
+read_spef -corner fast $out_dir/final.spef
+
+# checks and reports
+check_constraints final
+report_clock_tree final {clk hclk}
+report_lane_clock_pins final
+report_stage_timing final
+run_hook final_reports
