@@ -8,8 +8,10 @@ comma := ,
 
 include tools/eqcheck/equiv.mk
 
-# Scan chains are stitched in a later stage of the flow. Until then the scan check fails at
-# both levels and is reported as open, and it must be taken off this list once it passes.
+# CI stops the flow at placement, before the chains are stitched, so there the scan check
+# fails at both levels and is reported as open. It must come off this list once CI runs the
+# scan stage.
+CHECK_STAGE := place
 CHECK_OPEN := bgs_lane:scan bgs_top:scan
 
 # ci
@@ -72,7 +74,7 @@ lane-equiv: $(LANE)/netlist.v
 
 # floorplan and scan checks
 check-floorplan: $(LANE)/floorplan.odb $(LANE)/place.def $(TOP)/place.def $(LANE)/bgs_lane.lef
-	@OPENROAD=$(OPENROAD) scripts/check_all.sh $(CHECKS) '$(CHECK_OPEN)'
+	@CHECK_STAGE=$(CHECK_STAGE) OPENROAD=$(OPENROAD) scripts/check_all.sh $(CHECKS) '$(CHECK_OPEN)'
 
 check-selftest: $(LANE)/floorplan.odb $(LANE)/place.def $(TOP)/place.def $(LANE)/bgs_lane.lef
 	@OPENROAD=$(OPENROAD) scripts/check_selftest.sh $(CHECKS)/selftest

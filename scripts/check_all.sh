@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
 # Floorplan and scan checks of both levels, with the open items that are known to fail.
-# usage: check_all.sh OUT_DIR "OPEN ITEMS (level:check ...)"
+# usage: check_all.sh OUT_DIR ["OPEN ITEMS (level:check ...)"]
 set -uo pipefail
 
 out_dir=$1
-open_items=$2
+open_items=${2:-}
 openroad=${OPENROAD:-openroad}
 platform=$FLOW_HOME/platforms/asap7
 lane_lefs="$platform/lef/fakeram_256x64.lef"
@@ -26,13 +26,29 @@ run() {
   fi
 }
 
+# The placed checks read the last stage that each level has reached, unless CHECK_STAGE
+# names one.
+last_def() {
+  local stage
+  for stage in ${CHECK_STAGE:-final route groute hold clock scan place}; do
+    if [[ -f build/$1/$stage.def ]]; then
+      echo "build/$1/$stage.def"
+      return
+    fi
+  done
+  echo "build/$1/${CHECK_STAGE:-place}.def"
+}
+
+lane_def=$(last_def bgs_lane)
+top_def=$(last_def bgs_top)
+echo "checks read build/bgs_lane/floorplan.def, $lane_def and $top_def"
 run lane_floorplan bgs_lane build/bgs_lane/floorplan.def "$lane_lefs" start_utilization
-run lane_place bgs_lane build/bgs_lane/place.def "$lane_lefs" "placed_utilization slvt orientation halo pins layers scan"
-run top_place bgs_top build/bgs_top/place.def "$top_lefs" "channels slvt orientation halo pins layers scan"
+run lane_layout bgs_lane "$lane_def" "$lane_lefs" "placed_utilization slvt orientation halo pins layers scan"
+run top_layout bgs_top "$top_def" "$top_lefs" "channels slvt orientation halo pins layers scan"
 
 # results against the open items
 status=0
-cat "$out_dir"/{lane_floorplan,lane_place,top_place}.results > "$out_dir/results"
+cat "$out_dir"/{lane_floorplan,lane_layout,top_layout}.results > "$out_dir/results"
 while read -r level verdict check detail; do
   item=$level:${check%:}
   if [[ " $open_items " == *" $item "* ]]; then
