@@ -42,10 +42,11 @@ module bgs_axi_mem
   bit check_data = 1;
   bit scramble = 0;
 
-  // memory and error addresses, indexed by model (byte address / 32)
+  // memory, and the error response (SLVERR or DECERR) of chosen addresses, indexed by
+  // model (byte address / 32)
   logic [255:0] mem [longint];
-  bit error_read [longint];
-  bit error_write [longint];
+  logic [1:0] error_read [longint];
+  logic [1:0] error_write [longint];
 
   // frames scheduled per lane, and the expected write data from the reference model
   bgs_frame frames [4][$];
@@ -74,7 +75,7 @@ module bgs_axi_mem
     int          len;
     int          beat;
     longint      due;
-    bit          error;
+    logic [1:0]  resp;
   } burst_t;
 
   burst_t read_pending [4][$];
@@ -294,7 +295,7 @@ module bgs_axi_mem
         burst.len = arlen;
         burst.beat = 0;
         burst.due = cycle + $urandom_range(latency_max, latency_min);
-        burst.error = 0;
+        burst.resp = 2'b00;
         read_pending[arid].push_back(burst);
       end
       ar_seen_valid = arvalid && !arready;
@@ -313,7 +314,7 @@ module bgs_axi_mem
         burst.len = awlen;
         burst.beat = 0;
         burst.due = 0;
-        burst.error = 0;
+        burst.resp = 2'b00;
         write_pending.push_back(burst);
       end
       aw_seen_valid = awvalid && !awready;
@@ -343,8 +344,8 @@ module bgs_axi_mem
           end
         end
         mem[index] = wdata;
-        if (error_write.exists(index))
-          burst.error = 1;
+        if (error_write.exists(index) && burst.resp == 2'b00)
+          burst.resp = error_write[index];
         models_written[lane]++;
         burst.beat++;
         write_pending[0] = burst;
@@ -397,7 +398,7 @@ module bgs_axi_mem
           rvalid <= 1;
           rid <= 2'(lane);
           rdata <= read_word(burst.addr + 40'(32 * burst.beat));
-          rresp <= error_read.exists(index) ? 2'b10 : 2'b00;
+          rresp <= error_read.exists(index) ? error_read[index] : 2'b00;
           rlast <= (burst.beat == burst.len);
           if (error_read.exists(index))
             read_errors[lane]++;
@@ -421,13 +422,13 @@ module bgs_axi_mem
           bvalid <= 0;
         else begin
           int lane;
-          bit error;
+          logic [1:0] resp;
           lane = ready_lanes[$urandom_range(ready_lanes.size() - 1)];
-          error = ack_pending[lane][0].error;
+          resp = ack_pending[lane][0].resp;
           bvalid <= 1;
           bid <= 2'(lane);
-          bresp <= error ? 2'b10 : 2'b00;
-          if (error)
+          bresp <= resp;
+          if (resp != 2'b00)
             write_errors[lane]++;
         end
       end

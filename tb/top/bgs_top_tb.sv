@@ -266,10 +266,20 @@ module bgs_top_tb;
 
   // A textured background with a moving square of foreground. The noise is strong enough
   // to spread the scores over the thresholds, so a small error in a score shows.
+  // Set for frames whose scores must sit close to the thresholds: a gentle gradient with
+  // little noise, so neighbors and samples stay within reach of the kernel.
+  bit smooth = 0;
+
   function automatic logic [23:0] pixel_value(int lane, int x, int y, int frame);
     logic [7:0] luma;
     logic [7:0] cb;
     logic [7:0] cr;
+    if (smooth) begin
+      luma = 8'(60 + x / 3 + 4 * y + 29 * lane + $urandom_range(6));
+      cb = 8'(64 + 16 * ((x / 16 + y) % 4) + $urandom_range(20));
+      cr = 8'(128 + 16 * ((x / 24 + lane) % 3) + $urandom_range(20));
+      return {unmirrored(cr), unmirrored(cb), unmirrored(luma)};
+    end
     luma = 8'(40 + 3 * x + 5 * y + 29 * lane + $urandom_range(40));
     cb = 8'(16 * ((x / 4 + y / 2 + lane + $urandom_range(1)) % 16) + $urandom_range(15));
     cr = 8'(16 * ((x / 8 + 3 * y + frame / 4 + $urandom_range(1)) % 16) + $urandom_range(15));
@@ -366,10 +376,12 @@ module bgs_top_tb;
   endfunction
 
   // Each beat goes to the reference model as the lane takes it. Pixels that arrive while
-  // STOP is set never reach a frame, so the bench counts them itself.
+  // STOP is set never reach a frame, so the bench counts them itself. A tuser pixel is
+  // dropped then too, but not counted, as the frame rules count only pixels without tuser.
   function automatic void feed(int lane, pix_beat_t beat);
     if (stopped[lane]) begin
-      reference[lane].dropped++;
+      if (!beat.user)
+        reference[lane].dropped++;
       return;
     end
     if (beat.user) begin

@@ -39,6 +39,32 @@
       fail($sformatf("lane %0d took %0d pixels, waited for %0d", lane, taken(lane), count));
   endtask
 
+  task automatic traffic(int number);
+    for (int lane = 0; lane < 4; lane++)
+      queue_plain(lane, number);
+  endtask
+
+  // Regions and groups for scenes near the thresholds. T_OWN is above any own score, so the
+  // flag and the neighbor update follow the best neighbor score alone.
+  task automatic configure_scene(int widths[4], int heights[4], bit init, int nb_low,
+                                 int nb_high);
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_cfg_t cfg = small_cfg(lane, widths[lane], heights[lane], init);
+      cfg.t_own = 12'hFFF;
+      cfg.t_nb = 10'($urandom_range(nb_high, nb_low));
+      preload(lane, cfg.base, widths[lane] * heights[lane], 10);
+      write_lane(lane, cfg);
+    end
+  endtask
+
+  task automatic set_neighbor_thresholds(int nb_low, int nb_high);
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_cfg_t cfg = staged[lane];
+      cfg.t_nb = 10'($urandom_range(nb_high, nb_low));
+      write_lane(lane, cfg);
+    end
+  endtask
+
   //----------------------------------------------------------------------------------------
   // sustained four-lane workload
   //----------------------------------------------------------------------------------------
@@ -161,6 +187,38 @@
         queue_plain(lane, number);
     wait_drained();
     check_status("after an initialization frame");
+
+    // smooth scenes with T_NB stepped across the neighbor scores, lane 3 short of pixels
+    smooth = 1;
+    u_pix3.gap_pct = 90;
+    widths = '{64, 48, 32, 40};
+    heights = '{4, 4, 5, 3};
+    configure_scene(widths, heights, 1, 100, 200);
+    commit();
+    set_init_all(0);
+    traffic(10);
+    wait_drained();
+    for (int step = 0; step < 6; step++) begin
+      set_neighbor_thresholds(100 + 150 * step, 200 + 150 * step);
+      commit();
+      traffic(11 + step);
+      wait_drained();
+    end
+    check_status("after the threshold sweep");
+
+    // Wide frames on every lane, an initialization frame and then a scored one. Lane 2
+    // reaches the line buffer's fifth bank (columns 1024 to 1279).
+    set_gaps(10);
+    widths = '{1100, 1040, 1280, 1300};
+    heights = '{2, 2, 2, 2};
+    configure_scene(widths, heights, 1, 300, 800);
+    commit();
+    set_init_all(0);
+    traffic(20);
+    traffic(21);
+    wait_drained(100000);
+    smooth = 0;
+    check_status("after wide frames");
   endtask
 
   //----------------------------------------------------------------------------------------
@@ -290,6 +348,7 @@
     int rows[$];
     pix_beat_t beat;
     set_gaps(20);
+    u_pix3.gap_pct = 90;
     power_on();
 
     // pixels before any tuser are dropped
@@ -356,6 +415,7 @@
     commit();
     check_idle(4'hF, "lane 1 stopped");
     queue_frame(1, '{24, 24, 24}, 1, 1);
+    queue_frame(1, '{24, 24}, 1);
     for (int lane = 0; lane < 4; lane++)
       if (lane != 1)
         queue_plain(lane, 1);
@@ -414,8 +474,9 @@
 
     // errors on a few reads of lane 1 and writes of lane 2
     for (int i = 0; i < 6; i++) begin
-      u_mem.error_read[longint'(staged[1].base >> 5) + 37 * i + 3] = 1;
-      u_mem.error_write[longint'(staged[2].base >> 5) + 41 * i + 5] = 1;
+      logic [1:0] resp = i % 2 ? 2'b11 : 2'b10;
+      u_mem.error_read[longint'(staged[1].base >> 5) + 37 * i + 3] = resp;
+      u_mem.error_write[longint'(staged[2].base >> 5) + 41 * i + 5] = resp;
     end
 
     u_mem.stall = 1;
@@ -442,6 +503,49 @@
       fail("rready never fell while lane 0's bursts came back to back");
     $display("rready low in %0d cycles after the stall", rready_low_cycles);
     check_status("after the stall");
+
+    // Writes held back by a slow wready while every lane produces at full rate, so the
+    // writeback buffers are read for W bursts while the lanes still want credits.
+    u_mem.ready_pct = 20;
+    u_mem.latency_min = 10;
+    u_mem.latency_max = 30;
+    for (int number = 3; number < 5; number++)
+      traffic(number);
+    wait_drained(100000);
+    u_mem.ready_pct = 100;
+    check_status("after slow writes");
+
+    // Pixels pause after the first row while the reads run ahead and fill every read-ahead
+    // buffer (256 models), then go on. The second time rst_n ends the paused frames.
+    widths = '{64, 64, 64, 64};
+    heights = '{8, 8, 8, 8};
+    configure_all(widths, heights, 0);
+    commit();
+    // The pause point steps through eight pixels, because the buffer fills to exactly 256
+    // only when the models handed to the lane are a multiple of the burst.
+    for (int round = 0; round < 9; round++) begin
+      longint mark[4];
+      int head = 56 + round % 8;
+      for (int lane = 0; lane < 4; lane++) begin
+        mark[lane] = taken(lane);
+        queue_frame(lane, '{-head}, 5 + round);
+      end
+      for (int lane = 0; lane < 4; lane++)
+        wait_taken(lane, mark[lane] + head);
+      repeat (2000)
+        @(posedge clk);
+      if (round < 8) begin
+        for (int lane = 0; lane < 4; lane++)
+          queue_frame(lane, '{64 - head, 64, 64, 64, 64, 64, 64, 64}, 5 + round, 1);
+        wait_drained();
+      end else begin
+        assert_clk_reset();
+        traffic(14);
+        release_clk_reset();
+        wait_drained();
+        check_status("after rst_n with full read-ahead buffers");
+      end
+    end
   endtask
 
   //----------------------------------------------------------------------------------------
@@ -454,11 +558,6 @@
       queue_plain(lane, 20);
     wait_drained();
     check_status(when);
-  endtask
-
-  task automatic traffic(int number);
-    for (int lane = 0; lane < 4; lane++)
-      queue_plain(lane, number);
   endtask
 
   task automatic test_reset_clk();
@@ -511,6 +610,35 @@
       for (int lane = 0; lane < 4; lane++)
         check_lane_regs(lane, cfg[lane]);
     end
+
+    // rst_n in each cycle of a pixel's evaluation, every lane busy
+    set_gaps(0);
+    for (int offset = 0; offset < 12; offset++) begin
+      traffic(6);
+      wait_taken(1, taken(1) + 20);
+      repeat (offset)
+        @(posedge clk);
+      assert_clk_reset();
+      traffic(7);
+      release_clk_reset();
+      wait_drained();
+    end
+    check_status("after rst_n swept across a pixel");
+  endtask
+
+  // With no commit since hresetn the next frame takes the reset group: an initialization
+  // frame at BASE 0 that reads nothing. Three pixels of it are taken and the next tuser
+  // cuts it, so the group committed meanwhile applies only after it.
+  task automatic reset_group_frame(int number);
+    longint mark[4];
+    for (int lane = 0; lane < 4; lane++) begin
+      mark[lane] = taken(lane);
+      queue_frame(lane, '{-3}, number);
+    end
+    for (int lane = 0; lane < 4; lane++)
+      wait_taken(lane, mark[lane] + 3);
+    repeat (300)
+      @(posedge clk);
   endtask
 
   task automatic test_reset_fabric();
@@ -536,11 +664,33 @@
         check_lane_regs(lane, reset_cfg());
       wait_drained();
       check_status($sformatf("hresetn after %0d more commits", count));
+      reset_group_frame(30 + count);
 
       // the reset group set INIT, so the next frame initializes whatever is written now
       configure_all(widths, heights, 0);
       commit();
       check_config_in_force($sformatf("frames after hresetn %0d", count));
+    end
+
+    // A tuser pixel that waits at an idle lane while hresetn is low starts its frame only
+    // once the reset group has arrived.
+    begin
+      longint mark[4];
+      assert_fabric_reset();
+      repeat (8)
+        @(posedge hclk);
+      for (int lane = 0; lane < 4; lane++) begin
+        mark[lane] = taken(lane);
+        queue_frame(lane, '{-3}, 50);
+      end
+      release_fabric_reset();
+      for (int lane = 0; lane < 4; lane++)
+        wait_taken(lane, mark[lane] + 3);
+      repeat (300)
+        @(posedge clk);
+      configure_all(widths, heights, 0);
+      commit();
+      check_config_in_force("after a frame start held by hresetn");
     end
   endtask
 
@@ -650,6 +800,7 @@
       assert_fabric_reset();
       release_fabric_reset();
       reg_read(REG_CTRL, data);
+      reset_group_frame(40 + offset);
       configure_all(widths, heights, 0);
       commit();
       check_config_in_force($sformatf("hresetn %0d cycles into a commit", offset));
