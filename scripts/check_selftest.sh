@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
 # Runs each floorplan check on its bad input from tests/cases/check_* and expects it to fail.
+# A case mutates a built DEF with mutate.sed or mutate.awk (which reads the DEF twice), or
+# gives its own input.def.
 set -uo pipefail
 
 out_dir=${1:-build/check_selftest}
@@ -23,7 +25,7 @@ for case_dir in tests/cases/check_*/; do
   log=$out_dir/$name.log
 
   # bad input
-  if [[ -z $input && ! -f $case_dir/mutate.sed ]]; then
+  if [[ -z $input && ! -f $case_dir/mutate.sed && ! -f $case_dir/mutate.awk ]]; then
     input=$source
   elif [[ -z $input ]]; then
     input=$out_dir/$name.def
@@ -32,7 +34,11 @@ for case_dir in tests/cases/check_*/; do
       failed=$((failed + 1))
       continue
     fi
-    sed -f "$case_dir/mutate.sed" "$source" > "$input"
+    if [[ -f $case_dir/mutate.sed ]]; then
+      sed -f "$case_dir/mutate.sed" "$source" > "$input"
+    else
+      awk -f "$case_dir/mutate.awk" "$source" "$source" > "$input"
+    fi
     if cmp -s "$source" "$input"; then
       echo "FAIL $name: the mutation changed nothing in $source"
       failed=$((failed + 1))

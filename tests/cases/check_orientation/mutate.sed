@@ -1,2 +1,2 @@
-# an east-column line buffer mirrored, so its pins face the east edge
-/u_sram.u_macro fakeram_256x64 + FIXED ( 76052 42576 ) N ;/s/ N ;$/ FN ;/
+# line buffer 5 (east column) mirrored, so its pins face the east edge
+/g_bank\\\[5\\\]\.u_sram\.u_macro fakeram_256x64 /s/ N ;$/ FN ;/
