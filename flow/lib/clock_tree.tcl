@@ -16,34 +16,66 @@ proc detach_macro_clocks {masters pin_name} {
 }
 
 # Hangs each detached macro clock pin on the leaf net of the register nearest to it, so the
-# macro is clocked with the flops around it. Registers behind a clock gate are passed over.
+# macro is clocked with the flops around it. Only leaves that reach the macro's own clock
+# net through buffers alone qualify: a leaf behind a clock gate would gate the macro.
 proc attach_macro_clocks {detached} {
   set block [ord::get_db_block]
   set leaves {}
+  set roots [lsort -unique [lmap pair $detached { [lindex $pair 1] getName }]]
+  set on_root {}
   foreach inst [$block getInsts] {
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
     if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
-    if {![string match *leaf* [[$clock_pin getNet] getName]]} continue
+    set net [$clock_pin getNet]
+    if {![dict exists $on_root [$net getName]]} {
+      dict set on_root [$net getName] [buffered_root $net]
+    }
+    set root [dict get $on_root [$net getName]]
+    if {$root eq ""} continue
     lassign [$clock_pin getAvgXY] found x y
-    lappend leaves [list $x $y [$clock_pin getNet]]
+    lappend leaves [list $x $y $net $root]
   }
   foreach pair $detached {
-    lassign $pair iterm net
+    lassign $pair iterm old_net
     lassign [$iterm getAvgXY] found x y
     set best ""
     set best_distance 0
     foreach leaf $leaves {
-      lassign $leaf leaf_x leaf_y leaf_net
+      lassign $leaf leaf_x leaf_y leaf_net root
+      if {$root ne [$old_net getName]} continue
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
       if {$best eq "" || $distance < $best_distance} {
         set best $leaf_net
         set best_distance $distance
       }
     }
+    if {$best eq ""} {
+      fail "clock: no register leaf for [[$iterm getInst] getName] on [$old_net getName]"
+    }
     $iterm connect $best
     puts "clock: [[$iterm getInst] getName] on [$best getName]"
   }
+}
+
+# The net reached by going up from a clock net through buffers alone, or "" where a clock
+# gate or other cell stands in the way.
+proc buffered_root {net} {
+  for {set hop 0} {$hop < 40} {incr hop} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|CKBUF)} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
 }
 
 # Insertion delay and skew at the register clock pins, per corner, as the port budgets see
@@ -67,18 +99,23 @@ proc report_clock_tree {stage clocks} {
   report_clock_skew -digits 1 > $out_dir/$stage.skew.rpt
 }
 
-# Clock arrival at each lane's clock pin, to be read against the lane's insertion delay.
+# Clock arrival at each lane's clock pin per corner (early and late), to be read against
+# the lane's insertion delay.
 proc report_lane_clock_pins {stage} {
   global out_dir
-  set handle [open $out_dir/$stage.lane_clock.rpt w]
+  set handle [open $out_dir/$stage.lane_clock.tsv w]
+  puts $handle "pin\tcorner\tearly_ps\tlate_ps"
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne "bgs_lane"} continue
-    puts $handle [report_arrival_text [$inst getName]/clk]
+    set pin [$inst getName]/clk
+    foreach corner [lmap scene [sta::scenes] { $scene name }] {
+      with_output_to_variable ::lane_clock_text [list report_arrival -scene $corner -digits 1 [get_pins $pin]]
+      if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $::lane_clock_text -> early late]} {
+        fail "no clock arrival at $pin"
+      }
+      puts $handle "$pin\t$corner\t$early\t$late"
+      puts "lane clock pin: $pin $corner $early to $late ps"
+    }
   }
   close $handle
-}
-
-proc report_arrival_text {pin} {
-  with_output_to_variable text {report_arrival -digits 1 [get_pins $pin]}
-  return "$pin\n$text"
 }
