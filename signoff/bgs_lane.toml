@@ -29,8 +29,8 @@ reason = "scan flops and chains are added after synthesis; the RTL ties scan_out
 
 [[allow]]
 what = "unread_input"
-names = ["cfg_bw_floor", "scan_in", "test_mode"]
-reason = "cfg_bw_floor is the ECO 2 bandwidth floor, present and unread in the base; scan_in and test_mode are read only once the chains are stitched"
+names = ["cfg_bw_floor", "test_mode", "pix_data[8]", "pix_data[9]", "pix_data[10]", "pix_data[11]", "pix_data[16]", "pix_data[17]", "pix_data[18]", "pix_data[19]"]
+reason = "cfg_bw_floor is the ECO 2 bandwidth floor, present and unread in the base; the lane has no reset synchronizer, so test_mode has no load; only the upper four bits of Cb and Cr are used, so pix_data[11:8] and [19:16] are unread"
 
 # Lane ports are flop to flop across the top: the lane keeps 413 ps of the 943 ps period
 # inside, and 500 ps go to the top's flop, wire and the other side's setup.
