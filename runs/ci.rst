@@ -145,3 +145,18 @@ checks        pass        13 s    every check passes but scan, which is open at 
 The times were taken with three cores shared by other runs, so they are upper figures. The
 sign-off failures come from the bench and the sign-off settings of that commit, not from the
 CI script.
+
+A second clone, of commit ``491bd59``, was run the same way. There the lane bench passes:
+
+============  ==========  ======  ====================================================================
+step          result      time    note
+============  ==========  ======  ====================================================================
+lock          pass        1 s
+lane-signoff  pass        364 s   PARTIAL, 5 passed
+top-signoff   pass        37 s    PARTIAL, 3 passed
+flow          pass        16 s
+equiv         not known           stopped while the proof was still running
+============  ==========  ======  ====================================================================
+
+No whole run of ``make ci`` has passed yet. The equivalence step alone uses most of the
+40 minutes that CI is meant to take, and it has not been decided within its budget.
