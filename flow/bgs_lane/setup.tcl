@@ -21,4 +21,5 @@ set clock_max_skew 25
 set hold_margin 6
 
 # routing and filler
+set route_setup_margin 0
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -15,7 +15,7 @@ report_stage_timing groute_before_repair
 
 # repair on the routed wires
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin $route_setup_margin
 free_scan_enable
 repair_timing -hold -hold_margin $hold_margin
 hold_scan_enable

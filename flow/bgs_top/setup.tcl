@@ -23,4 +23,7 @@ set sram_masters {fakeram_256x128 fakeram7_64x256}
 set hold_margin 2
 
 # routing and filler
+# Extracted wires read the top's setup about 25 ps worse than its global routes, so the
+# repair on the global routes keeps 30 ps in hand.
+set route_setup_margin 30
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -15,8 +15,8 @@ proc detach_macro_clocks {masters pin_name} {
   return $detached
 }
 
-# Hangs each detached macro clock pin on the leaf net of the register nearest to it, so the
-# macro is clocked with the flops around it. Only leaves that reach the macro's own clock
+# Hangs each detached macro clock pin at the leaf level of the register nearest to it, so
+# the macro is clocked with the flops around it. Only leaves that reach the macro's own clock
 # net through buffers alone qualify: a leaf behind a clock gate would gate the macro.
 proc attach_macro_clocks {detached} {
   set block [ord::get_db_block]
@@ -53,9 +53,22 @@ proc attach_macro_clocks {detached} {
     if {$best eq ""} {
       fail "clock: no register leaf for [[$iterm getInst] getName] on [$old_net getName]"
     }
-    $iterm connect $best
-    puts "clock: [[$iterm getInst] getName] on [$best getName]"
+    # The macro gets a leaf buffer of its own beside that of the register, on the same
+    # parent net, so the register's leaf keeps its load and slew.
+    set block [ord::get_db_block]
+    set leaf_buffer [[lindex [lmap it [$best getITerms] { expr {[$it isOutputSignal] ? $it : [continue]} }] 0] getInst]
+    set name [string map {[ _ ] "" . _ \\ ""} [[$iterm getInst] getName]]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_${name}]
+    set net [odb::dbNet_create $block clknet_${name}]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    $iterm connect $net
+    puts "clock: [[$iterm getInst] getName] on [$net getName], beside [$best getName]"
   }
+  global_connect
 }
 
 # The net reached by going up from a clock net through buffers alone, or "" where a clock
