@@ -45,14 +45,15 @@ set_io_pin_constraint -pin_names [concat [ports ahb_*] hclk hresetn] -region top
 
 # The results leave on the notch's vertical edge, which is no outer edge of the die, so each
 # pin is placed on its own M4 track there, four tracks apart, from the middle of the edge.
-# Each pin lies wholly inside the die, or the router reaches it from the notch.
+# Each pin ends 0.1 um short of the edge. Against the edge, the area outside the notch is
+# an obstruction to the router and every pin broke its end-of-line spacing.
 set results [lsort -dictionary [ports res_*]]
 set track 0.048
 set first_y [expr {($die_notch_y + $die_height) / 2 - [llength $results] * 2 * $track}]
 set first_y [expr {0.012 + round(($first_y - 0.012) / $track) * $track}]
 foreach port $results {
   set index [lsearch -exact $results $port]
-  place_pin -pin_name $port -layer M4 -location [list [expr {$notch_x - 0.1}] [expr {$first_y + 4 * $index * $track}]] \
+  place_pin -pin_name $port -layer M4 -location [list [expr {$notch_x - 0.2}] [expr {$first_y + 4 * $index * $track}]] \
     -pin_size {0.2 0.024}
 }
 

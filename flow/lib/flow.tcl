@@ -316,6 +316,24 @@ proc point_in_polygon {x y polygon} {
   return $inside
 }
 
+# Violations left by the detailed router, counted from its report
+proc check_route_violations {report} {
+  global out_dir
+  if {![file exists $report]} {
+    fail "route: no violation report $report"
+  }
+  set handle [open $report]
+  set count [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  set figures [open $out_dir/route.figures w]
+  puts $figures "violations $count"
+  close $figures
+  if {$count} {
+    fail "route: $count violations left, see $report"
+  }
+  puts "route: no violations left"
+}
+
 # Every supply pin of every instance is on a net, and the grid of each net is joined.
 proc check_supply {stage} {
   global out_dir
