@@ -50,12 +50,13 @@ from = ["rst_n", "hresetn"]
 modes = ["func"]
 reason = "each reset is synchronized into both domains"
 
-# Scan ports carry no functional data; in func mode they take the AXI4 budget.
+# With scan_en held low the scan ports carry no functional value, so functional mode gives
+# them no outside delay; shift mode times the chains.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.47]
-output_ns = [0.0, 0.47]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 # In shift mode every port keeps the tightest functional budget at the 10 ns shift clock.
 [[timing.port]]
