@@ -69,8 +69,8 @@ ci-selftest: check-selftest
 ci-checks: check-floorplan
 
 # equivalence of the placed lane netlist with the lane RTL
-lane-equiv: $(LANE)/netlist.v
-	@$(call lane_equivalence,$(LANE)/netlist.v,$(STD_LIBS) $(LIB_DIR)/fakeram_256x64.lib,build/equiv/bgs_lane,$(LANE_RTL))
+lane-equiv: $(LANE)/netlist.v $(LANE)/synth.v
+	@$(call lane_equivalence,$(LANE)/netlist.v,$(STD_LIBS) $(LIB_DIR)/fakeram_256x64.lib,build/equiv/bgs_lane,$(LANE_RTL),constraints/bgs_lane.func.sdc,$(LANE)/synth.v)
 
 # floorplan and scan checks
 check-floorplan: $(LANE)/floorplan.odb $(LANE)/place.def $(TOP)/place.def $(LANE)/bgs_lane.lef
