@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Lane netlist against the lane RTL with eqcheck; only exit 0 passes.
 # usage: lane_equiv.sh NETLIST "LIBERTY FILES" OUT_DIR RTL_FILES...
+# EQUIV_SDC and EQUIV_SYNTH name the SDC and the netlist of the flow's synthesis.
 set -euo pipefail
 
 netlist=$1
@@ -11,13 +12,16 @@ rtl=("$@")
 here=$(dirname "$(realpath "$0")")
 threads=${THREADS:-3}
 budget=${EQUIV_BUDGET_S:-1800}
+sdc=${EQUIV_SDC:?}
+flow_synth=${EQUIV_SYNTH:?}
 
 # eqcheck refuses a path through a symbolic link and inputs in its working folder, so it
 # runs in the real folder with its inputs one folder below.
 [[ -f $netlist ]] || { echo "lane-equiv: no netlist $netlist"; exit 1; }
+[[ -f $flow_synth ]] || { echo "lane-equiv: no synthesis netlist $flow_synth"; exit 1; }
 out_dir=$(realpath -m "$out_dir")
 rm -rf "$out_dir"
-mkdir -p "$out_dir/in"
+mkdir -p "$out_dir/in/synth"
 
 # reference without the scan outputs
 lib_options=()
@@ -28,6 +32,20 @@ gatesyn ref --top bgs_lane "${lib_options[@]}" --remove-port scan_out \
   --findings "$out_dir/in/ref.findings" -o "$out_dir/in/ref.v" "${rtl[@]}" > "$out_dir/ref.log" 2>&1 \
   || { tail -20 "$out_dir/ref.log"; echo "lane-equiv: the reference was not written"; exit 1; }
 awk '{ print $1 }' "$out_dir/in/ref.findings" | sort | uniq -c | sed 's/^/reference findings: /'
+
+# hints
+# A second synthesis with the flow's inputs and options keeps its inner stages for the
+# search. Hints are never believed, but stages of another netlist do not help, so the run
+# must give the flow's netlist byte for byte.
+SYNTH_TOP=bgs_lane SYNTH_SDC=$sdc SYNTH_RTL="${rtl[*]}" SYNTH_LIBS=$libs SYNTH_BLACKBOX= \
+  SYNTH_OUT=$out_dir/in/synth SYNTH_STAGES=$out_dir/in/stages SYNTH_THREADS=$threads \
+  gatesyn "$here/synth_stages.tcl" > "$out_dir/synth.log" 2>&1 \
+  || { tail -20 "$out_dir/synth.log"; echo "lane-equiv: the hint synthesis failed"; exit 1; }
+if ! cmp -s "$out_dir/in/synth/synth.v" "$flow_synth"; then
+  echo "lane-equiv: the hint synthesis differs from $flow_synth"
+  exit 1
+fi
+echo "hints: $(ls "$out_dir/in/stages" | wc -l) stage files, synthesis identical to $flow_synth"
 
 # netlist copy
 # The scan outputs become internal wires, as in the reference. Until the chains are stitched
