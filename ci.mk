@@ -1,7 +1,7 @@
 # Continuous integration and the project's own checks, included by the Makefile
 
 SIGNOFF ?= signoff
-SIGNOFF_JOBS ?= 2
+SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT := build/signoff
 CHECKS := build/checks
 comma := ,
@@ -52,18 +52,18 @@ ci-lane-signoff:
 
 ci-top-signoff:
 	@rm -rf $(SIGNOFF_OUT)/ci_top
-	@$(call signoff_run,run signoff/bgs_top.toml --only lock$(comma)design$(comma)bench \
+	@$(call signoff_run,run signoff/bgs_top.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants \
 	  -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_top,$(SIGNOFF_OUT)/ci_top.log)
 
 ci-equiv: lane-equiv
 
 ci-lane-early: $(LANE)/place.def
 	@rm -rf $(SIGNOFF_OUT)/early_lane
-	@$(call signoff_run,run signoff/bgs_lane.toml --early $(LANE)/place.def --out $(SIGNOFF_OUT)/early_lane,$(SIGNOFF_OUT)/early_lane.log)
+	@$(call signoff_run,run signoff/bgs_lane.toml --early $(LANE)/place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early_lane,$(SIGNOFF_OUT)/early_lane.log)
 
 ci-top-early: $(TOP)/place.def $(TOP)/place.png
 	@rm -rf $(SIGNOFF_OUT)/early_top
-	@$(call signoff_run,run signoff/bgs_top.toml --early $(TOP)/place.def --out $(SIGNOFF_OUT)/early_top,$(SIGNOFF_OUT)/early_top.log)
+	@$(call signoff_run,run signoff/bgs_top.toml --early $(TOP)/place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early_top,$(SIGNOFF_OUT)/early_top.log)
 
 ci-selftest: check-selftest
 ci-checks: check-floorplan
