@@ -331,7 +331,11 @@ proc pin_edge {box outline} {
   if {[llength $xs] == 3 && [llength $ys] == 3} {
     set notch_x [lindex $xs 1]
     set notch_y [lindex $ys 1]
-    if {($x0 <= $notch_x && $x1 >= $notch_x) && $y0 >= $notch_y} { return notch }
+    # The flow stops the result pins 0.1 um short of the notch edge, because a pin right on
+    # it breaks the router's end-of-line spacing to the empty notch. A shape that ends within
+    # 0.2 um of the edge therefore counts as on it.
+    set reach [expr {round(0.2 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    if {$x0 <= $notch_x && $x1 >= $notch_x - $reach && $y0 >= $notch_y} { return notch }
     if {$y1 == $notch_y && $x0 >= $notch_x} { return short_north }
   }
   return none
