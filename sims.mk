@@ -131,9 +131,13 @@ sim-cases: $(SIM)/cells/models.f
 	@$(call checked,$(SIM)/cases/clocks_slew.log,$(call clock_run,bgs_lane,func,$(LANE)/clock.def,\
 	  $(CASES)/sim_clock_slew_limit/bgs_lane.func.sdc,,$(SIM)/cases/clocks_slew.rpt))
 	@$(call checked,$(SIM)/cases/flat_no_lane_spef.log,$(call flat_run,func,slow,$(SIM)/cases/no_such.spef,$(SIM)/cases/flat_no_lane_spef.rpt))
+	@awk '/^\*D_NET/ { count++; skip = (count % 2 == 0) } !skip { print } /^\*END/ { skip = 0 }' \
+	  $(LANE)/final.spef > $(SIM)/cases/half_lane.spef
+	@$(call checked,$(SIM)/cases/flat_half_lane_spef.log,$(call flat_run,func,slow,$(SIM)/cases/half_lane.spef,$(SIM)/cases/flat_half_lane_spef.rpt))
 	@tclsh scripts/sim_summary.tcl sim-cases-reset RESET-CHECK $(SIM)/cases/reset_no_valid_reset.log:fail
 	@tclsh scripts/sim_summary.tcl sim-cases-scan SCAN-CHECK $(SIM)/cases/scan_toy.log \
 	  $(SIM)/cases/scan_toy_short.log:fail $(SIM)/cases/scan_toy_broken.log:fail
 	@tclsh scripts/sim_summary.tcl sim-cases-clocks CLOCK-REPORT '$(SIM)/cases/clocks_no_tree.log:fail:port registers beyond' \
-	  '$(SIM)/cases/clocks_slew.log:fail:over the limit of 60'
-	@tclsh scripts/sim_summary.tcl sim-cases-flat FLAT-TIMING '$(SIM)/cases/flat_no_lane_spef.log:fail:not found: .*no_such.spef'
+	  '$(SIM)/cases/clocks_slew.log:fail:over the limit of 20'
+	@tclsh scripts/sim_summary.tcl sim-cases-flat FLAT-TIMING '$(SIM)/cases/flat_no_lane_spef.log:fail:not found: .*no_such.spef' \
+	  '$(SIM)/cases/flat_half_lane_spef.log:fail:drivers without parasitics'

@@ -70,11 +70,26 @@ puts $report "constraints   $sdc_file"
 puts $report ""
 puts $report $annotation
 
-# The annotation report counts drivers without parasitics, or with them only in part. Any
-# count other than zero, or a report without its count, fails the run.
+# The annotation report counts drivers without parasitics, or with them only in part, and
+# lists them. An output pin that drives no load (a full adder's unused CON, say) has nothing to
+# annotate, so it is left out. Any other driver listed, or a report without its count,
+# fails the run.
 set unannotated ""
+set unconnected 0
 foreach {match count} [regexp -all -inline -line {^Found (\d+) [a-z ]*unannotated drivers} $annotation] {
   set unannotated [expr {($unannotated eq "" ? 0 : $unannotated) + $count}]
+}
+foreach {match pin_name} [regexp -all -inline -line {^ (\S+/\S+)$} $annotation] {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] <= 1} {
+    incr unconnected
+  }
+}
+if {$unannotated ne ""} {
+  set unannotated [expr {$unannotated - $unconnected}]
+  puts "note: $unconnected unannotated output pins drive no load and are left out"
 }
 
 # slacks
