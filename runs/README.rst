@@ -35,3 +35,21 @@ not exist for that run. Each run has a record beside this file.
      - n/r
      - n/r
      - 76,199 / 14.4%
+   * - `002 <002-routed.rst>`_
+     - f3d608f
+     - bgs_lane
+     - GDS, signed off
+     - +23.5 / 0
+     - +6.5
+     - 0
+     - 0
+     - 31,035 placed
+   * - `002 <002-routed.rst>`_
+     - f3d608f
+     - bgs_top
+     - GDS
+     - +27.4 / 0 (flow)
+     - +7.7 (flow)
+     - 0
+     - 0
+     - 82,363 placed
