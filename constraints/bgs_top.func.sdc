@@ -95,15 +95,18 @@ set_output_delay {*}$fabric -max 0 [get_ports {scan_out[21]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[21]}]
 
 # resets
-# rst_n and hresetn are asynchronous to both clocks and enter two-flop synchronizers. Each
-# keeps a bound of one period of its clock from the pin, and hold is not checked because
-# the synchronizer resolves a late or early edge either way.
+# rst_n is asynchronous to both clocks and enters a two-flop synchronizer. It keeps a bound
+# of one clk period from the pin, and hold is not checked because the synchronizer resolves
+# a late or early edge either way.
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_input_delay 0 -clock hclk [get_ports hresetn]
-set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn]
-set_false_path -hold -from [get_ports hresetn]
+
+# hresetn is released on an hclk edge, as AHB-Lite resets are, and resets the slave's phase
+# registers from the pin so that a transfer in the first cycle after release is answered.
+# It is timed as an AHB-Lite input.
+set_input_delay {*}$fabric -max 1100 [get_ports hresetn]
+set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 
 # clock domain crossings
 # Configuration and status cross in toggle handshakes that hold their data stable until the

@@ -21,7 +21,9 @@ port          dir     meaning
 Each reset must be held low for at least 16 ``hclk`` cycles (40 ns at 400 MHz), whichever
 reset it is. That covers the two-flop synchronizers in both directions and the clearing of
 every handshake between the domains. The resets may be asserted and released in any order
-and at any time, also in the middle of traffic.
+and at any time, also in the middle of traffic. ``rst_n`` is asynchronous to both clocks.
+``hresetn`` is released on a rising ``hclk`` edge, as the AHB-Lite protocol requires, and is
+timed as an AHB-Lite input.
 
 While ``rst_n`` is low, every clk-domain ready or credit output is low, ``res_tvalid`` and
 every AXI4 valid output are low, and ``bready`` and ``rready`` are low.

@@ -1,6 +1,7 @@
 # Zebulon-BGS top level: implementation settings
 include = "signoff/bgs_top.limits.toml"
 design = "designs/bgs_top.json"
+patience = 3
 
 [files]
 synth = "build/bgs_top/synth.v"
@@ -43,12 +44,44 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis; the RTL ties the top's own scan_out bits low"
 
-# configuration group, status snapshot and resets between clk and hclk
+# resets
 [[crossing]]
 scheme = "synchroniser"
-from = ["rst_n", "hresetn"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "each reset is synchronized into both domains"
+reason = "rst_n is asynchronous to both clocks and enters the clk reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clk_reset.stage2_n", "u_hclk_reset.stage2_n"]
+modes = ["func"]
+reason = "each synchronized reset is synchronized again into the other domain, so that either reset clears both ends of every handshake"
+
+# configuration and status handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cfg_req", "u_link.cfg_ack", "u_link.status_req", "u_regs.status_ack"]
+modes = ["func"]
+reason = "toggle request and acknowledge of the configuration and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg_data"]
+to = ["u_link.cfg"]
+modes = ["func"]
+reason = "the configuration group is held stable until the clk side has seen the synchronized request toggle and loads it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.status_data"]
+to = ["u_regs.status"]
+modes = ["func"]
+reason = "the status snapshot is held stable until the hclk side has seen the synchronized request toggle and loads it"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "axi_rlast", "axi_rresp[0]", "axi_bresp[0]"]
+reason = "registers are word-wide, so haddr[1:0] is ignored; IDLE and BUSY are both ignored, so htrans[0] is not needed; bursts have a known length, so rlast is not needed; SLVERR and DECERR are told apart by no rule, so bit 1 of each response suffices"
 
 # With scan_en held low the scan ports carry no functional value, so functional mode gives
 # them no outside delay; shift mode times the chains.
