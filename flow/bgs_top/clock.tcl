@@ -22,6 +22,12 @@ report_cts -out_file $out_dir/clock.cts.rpt
 # Port budgets move onto the mean register arrival once the clock is propagated.
 set ::clock_tree_built 1
 read_constraints
+
+# port registers on global routes
+# The SDC is read again afterwards, so the port budgets take the new mean arrival.
+set_routing_layers -signal $signal_layers
+balance_port_registers {clk hclk} $port_clock_window
+read_constraints
 estimate_parasitics -placement
 report_clock_tree clock {clk hclk}
 report_lane_clock_pins clock

@@ -19,6 +19,11 @@ set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_max_skew 25
 set sram_masters {fakeram_256x128 fakeram7_64x256}
 
+# Port registers further than this from the mean arrival on global routes get their leaf
+# moved. Global routes read the deep branches later than the extracted wires do, so the
+# window stays under the 30 ps that the port budgets allow.
+set port_clock_window 25
+
 # hold
 set hold_margin 2
 

@@ -132,3 +132,169 @@ proc report_lane_clock_pins {stage} {
   }
   close $handle
 }
+
+# Registers that launch to an output port or capture from an input port (clock, test and
+# scan ports aside), as instance names.
+proc port_registers {} {
+  set skipped {clk hclk scan_en test_mode scan_in* scan_out*}
+  set inputs {}
+  set outputs {}
+  foreach port [all_inputs] {
+    if {![port_matches [get_full_name $port] $skipped]} { lappend inputs $port }
+  }
+  foreach port [all_outputs] {
+    if {![port_matches [get_full_name $port] $skipped]} { lappend outputs $port }
+  }
+  # The fan-in and fan-out give the same set at every run, where the worst path of an
+  # output may start at either of two registers with equal slack.
+  set found [dict create]
+  foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+                  [get_fanin -to $outputs -startpoints_only -only_cells]] {
+    set name [get_full_name $cell]
+    if {$name ne ""} { dict set found $name 1 }
+  }
+  return [lsort [dict keys $found]]
+}
+
+proc port_matches {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
+# Offsets from the clock's mean register arrival of the port registers, grouped by leaf
+# net: {leaf_net {offset ...}}. The mean is that of every register on the clock.
+proc port_offsets_by_leaf {clock registers} {
+  set block [ord::get_db_block]
+  set sinks [::clock_arrival::sinks $clock]
+  set pins [dict get $sinks [lindex [dict keys $sinks] 0]]
+  set mean [::clock_arrival::mean $pins]
+  set arrivals [dict create]
+  dict for {pin time} $pins {
+    dict set arrivals [get_full_name $pin] $time
+  }
+  set leaves [dict create]
+  foreach name $registers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    if {![dict exists $arrivals $name/CLK]} continue
+    dict lappend leaves [[$clock_pin getNet] getName] [expr {[dict get $arrivals $name/CLK] - $mean}]
+  }
+  return [list $mean $leaves]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+# The tree is balanced on placement estimates, which price every clock wire on M5. The
+# router takes the long trunks to M6 and M7 and the short nets of deep branches in crowded
+# strips to M2 to M4, so such a branch comes late once routed (the top's result registers
+# beside the notch, 17 levels down, by 36 ps). The port registers are therefore timed
+# again on global routes, and a leaf whose port registers lie outside the window moves by
+# one level where that brings them closer: a late leaf buffer is hung on the net above its
+# parent, and an early one gets a buffer in front. A parent left without loads is removed.
+proc balance_port_registers {clocks window {rounds 2}} {
+  set block [ord::get_db_block]
+  set registers [port_registers]
+  puts "clock: [llength $registers] port registers"
+  global_route
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -global_routing
+    set moves {}
+    foreach clock $clocks {
+      lassign [port_offsets_by_leaf $clock $registers] mean leaves
+      dict for {leaf offsets} $leaves {
+        set late [tcl::mathfunc::max {*}$offsets]
+        set early [tcl::mathfunc::min {*}$offsets]
+        if {$late <= $window && $early >= -$window} continue
+        puts [format "clock: round %d %s leaf %s, %d port registers, %+.1f to %+.1f ps from the mean %.1f" \
+          $round $clock $leaf [llength $offsets] $early $late $mean]
+        set way [expr {$late > $window ? "up" : "down"}]
+        set shift [leaf_shift [$block findNet $leaf] $clock $way]
+        if {$shift eq ""} continue
+        set worst [tcl::mathfunc::max [expr {abs($early)}] [expr {abs($late)}]]
+        set moved [tcl::mathfunc::max [expr {abs($early + $shift)}] [expr {abs($late + $shift)}]]
+        if {$moved < $worst} {
+          lappend moves $leaf $way
+        } else {
+          puts [format "clock: %s stays, a level (%+.1f ps) would not bring it closer" $leaf $shift]
+        }
+      }
+    }
+    if {![llength $moves]} break
+    global_route -start_incremental
+    foreach {leaf way} $moves {
+      move_leaf [$block findNet $leaf] $way
+    }
+    global_route -end_incremental
+  }
+  estimate_parasitics -global_routing
+  foreach clock $clocks {
+    lassign [port_offsets_by_leaf $clock $registers] mean leaves
+    set offsets [concat {*}[dict values $leaves]]
+    puts [format "clock: %s port registers %+.1f to %+.1f ps from the mean %.1f on global routes" $clock \
+      [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
+  }
+}
+
+# What a move of one level would change, taken from the tree as it stands: the parent
+# buffer's own delay going up, and the leaf buffer's going down (a little more than a
+# buffer with one load adds).
+proc leaf_shift {net clock way} {
+  set leaf_buffer [net_driver $net]
+  if {$leaf_buffer eq "" || ![regexp {^BUF} [[$leaf_buffer getMaster] getName]]} { return "" }
+  if {$way eq "down"} {
+    set delay [expr {[clock_pin_arrival [$leaf_buffer getName]/Y $clock] - [clock_pin_arrival [$leaf_buffer getName]/A $clock]}]
+    return $delay
+  }
+  set parent [net_driver [[$leaf_buffer findITerm A] getNet]]
+  if {$parent eq "" || ![regexp {^BUF} [[$parent getMaster] getName]]} { return "" }
+  return [expr {[clock_pin_arrival [$parent getName]/A $clock] - [clock_pin_arrival [$leaf_buffer getName]/A $clock]}]
+}
+
+# Midway between the early and late arrival of the clock's rising edge at a pin
+proc clock_pin_arrival {pin clock} {
+  with_output_to_variable ::clock_pin_text [list report_arrival -digits 3 [get_pins $pin]]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $::clock_pin_text -> early late]} {
+    fail "clock: no arrival of $clock at $pin"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc move_leaf {net way} {
+  set block [ord::get_db_block]
+  set leaf_buffer [net_driver $net]
+  if {$leaf_buffer eq "" || ![regexp {^BUF} [[$leaf_buffer getMaster] getName]]} {
+    puts "clock: [$net getName] is not driven by a tree buffer, left as it is"
+    return
+  }
+  set input [$leaf_buffer findITerm A]
+  set parent_net [$input getNet]
+  if {$way eq "down"} {
+    insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] \
+      -load_pins [get_pins [$leaf_buffer getName]/A] -buffer_name clkbuf_port -net_name clknet_port
+    puts "clock: [$net getName] one level later"
+    return
+  }
+  set parent [net_driver $parent_net]
+  if {$parent eq "" || ![regexp {^BUF} [[$parent getMaster] getName]]} {
+    puts "clock: [$net getName] has no tree buffer above it, left as it is"
+    return
+  }
+  set grand_net [[$parent findITerm A] getNet]
+  $input disconnect
+  $input connect $grand_net
+  puts "clock: [$net getName] one level earlier on [$grand_net getName]"
+  if {[llength [$parent_net getITerms]] == 1} {
+    puts "clock: [$parent getName] has no loads left and is removed"
+    odb::dbInst_destroy $parent
+    odb::dbNet_destroy $parent_net
+  }
+}
