@@ -136,7 +136,7 @@ $(LANE)/place.def: $(LANE)/place.odb
 
 $(LANE)/final.def $(LANE)/final.v $(LANE)/final.spef $(LANE)/final.sdc: $(LANE)/final.odb
 
-$(LANE)/final.gds: $(LANE)/final.def
+$(LANE)/final.gds: $(LANE)/final.def flow/lib/def2gds.py
 	$(call stream,$<,$(LANE_LEFS),$(CELL_GDS),fakeram_256x64,$@)
 
 $(LANE)/final.png: $(LANE)/final.def
@@ -199,7 +199,7 @@ $(TOP)/place.def: $(TOP)/place.odb
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.sdc: $(TOP)/final.odb
 
 # The lanes take their layout from the lane's own GDS.
-$(TOP)/final.gds: $(TOP)/final.def $(LANE)/final.gds $(LANE)/bgs_lane.lef
+$(TOP)/final.gds: $(TOP)/final.def $(LANE)/final.gds $(LANE)/bgs_lane.lef flow/lib/def2gds.py
 	$(call stream,$<,$(TOP_LEFS),$(CELL_GDS) $(LANE)/final.gds,$(TOP_MACROS),$@)
 
 $(TOP)/final.png: $(TOP)/final.def

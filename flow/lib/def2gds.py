@@ -48,7 +48,10 @@ def main():
         return 1
 
     top = layout.top_cell()
-    layout.write(os.environ["GDS_OUT"])
+    # No time stamps, so that the same database always gives the same file.
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(os.environ["GDS_OUT"], save_options)
     print("def2gds: wrote %s, top cell %s, %d cells" % (os.environ["GDS_OUT"], top.name, layout.cells()))
     return 0
 
