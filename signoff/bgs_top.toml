@@ -97,3 +97,9 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 0.33]
 output_ns = [0.0, 0.33]
+
+# hresetn is released on an hclk edge and timed as an AHB-Lite input.
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.1]
