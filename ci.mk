@@ -61,7 +61,9 @@ ci-lane-early: $(LANE)/place.def
 	@rm -rf $(SIGNOFF_OUT)/early_lane
 	@$(call signoff_run,run signoff/bgs_lane.toml --early $(LANE)/place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early_lane,$(SIGNOFF_OUT)/early_lane.log)
 
-ci-top-early: $(TOP)/place.def $(TOP)/place.png
+# The top's early run times the lanes at SS, TT and FF, and placement builds only the SS
+# model, so the TT and FF models are made here.
+ci-top-early: $(TOP)/place.def $(TOP)/place.png $(LANE)/bgs_lane_tt.lib $(LANE)/bgs_lane_ff.lib
 	@rm -rf $(SIGNOFF_OUT)/early_top
 	@$(call signoff_run,run signoff/bgs_top.toml --early $(TOP)/place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early_top,$(SIGNOFF_OUT)/early_top.log)
 
