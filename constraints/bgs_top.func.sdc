@@ -76,22 +76,22 @@ set_output_delay {*}$fabric -min 0 $ahb_out
 # scan ports
 # Chains 0 to 20 shift on clk and chain 21 on hclk. With scan_en held low a scan input
 # reaches no register's data and a scan output carries no value, but the lane's timing
-# model has plain arcs to and from its scan pins. The ports therefore get no outside
-# delay here, since a chain through an upper lane needs about 400 um of wire each way,
-# and the shift mode times the chains.
+# model has plain arcs to and from its scan pins. The ports therefore get only 50 ps of
+# outside delay here, since a chain through an upper lane needs about 400 um of wire each
+# way, and the shift mode times the chains.
 set core_chains {}
 for {set chain 0} {$chain < 21} {incr chain} {
   lappend core_chains $chain
 }
 set scan_core_in [get_ports [lmap chain $core_chains { string cat scan_in \[ $chain \] }]]
 set scan_core_out [get_ports [lmap chain $core_chains { string cat scan_out \[ $chain \] }]]
-set_input_delay {*}$outside -max 0 $scan_core_in
+set_input_delay {*}$outside -max 50 $scan_core_in
 set_input_delay {*}$outside -min 0 $scan_core_in
-set_output_delay {*}$outside -max 0 $scan_core_out
+set_output_delay {*}$outside -max 50 $scan_core_out
 set_output_delay {*}$outside -min 0 $scan_core_out
-set_input_delay {*}$fabric -max 0 [get_ports {scan_in[21]}]
+set_input_delay {*}$fabric -max 50 [get_ports {scan_in[21]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[21]}]
-set_output_delay {*}$fabric -max 0 [get_ports {scan_out[21]}]
+set_output_delay {*}$fabric -max 50 [get_ports {scan_out[21]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[21]}]
 
 # resets

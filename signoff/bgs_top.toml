@@ -45,10 +45,21 @@ stage = "layout"
 reason = "scan flops and chains are added after synthesis; the RTL ties the top's own scan_out bits low"
 
 # resets
+# The synchronizer's test-mode bypass joins rst_n to the input of its second flop. In
+# functional mode test_mode is 0, so that path carries nothing and only the two-flop path
+# remains; the structure search does not apply the case analysis there.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_clk_reset.stage2_n"]
+modes = ["func"]
+reason = "test-mode bypass of the clk reset synchronizer, held off by test_mode = 0 in functional mode"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
+gated_by = ["test_mode"]
 reason = "rst_n is asynchronous to both clocks and enters the clk reset synchronizer"
 
 [[crossing]]
@@ -84,12 +95,12 @@ names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "axi_rlast", "axi_rres
 reason = "registers are word-wide, so haddr[1:0] is ignored; IDLE and BUSY are both ignored, so htrans[0] is not needed; bursts have a known length, so rlast is not needed; SLVERR and DECERR are told apart by no rule, so bit 1 of each response suffices"
 
 # With scan_en held low the scan ports carry no functional value, so functional mode gives
-# them no outside delay; shift mode times the chains.
+# them only 50 ps of outside delay; shift mode times the chains.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.05]
+output_ns = [0.0, 0.05]
 
 # In shift mode every port keeps the tightest functional budget at the 10 ns shift clock.
 [[timing.port]]
