@@ -53,3 +53,12 @@ not exist for that run. Each run has a record beside this file.
      - 0
      - 0
      - 82,363 placed
+   * - `003 <003-top-signoff.rst>`_
+     - efb8675 + c434457
+     - bgs_top
+     - GDS, whole sign-off
+     - +21.1 / 0
+     - -4.3 (3 endpoints)
+     - 0
+     - 0 (stock classes only)
+     - 32,916 synthesized
