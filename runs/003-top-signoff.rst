@@ -51,7 +51,9 @@ buffer beside each lane's pin is the fix, and it has not been made.
 Hold. Three status paths from lane 3's ``sts_frames`` outputs to the top's capture flops
 miss by up to 4.3 ps at FF. The lane's fast clock-to-output meets the top tree's early
 arrival there. A hold buffer on the routed database, as a scripted ECO stage, is the fix, and
-it has not been made.
+it has not been made. The project's flat timing of the same layout, which reads the lane's
+netlist and SPEF in place of its timing view, gives those paths +2.1 ps of hold at FF
+(setup +2.3 ps at SS), so the lane's Liberty view is the more pessimistic of the two there.
 
 The scan ports had 0 ns of outside delay in functional mode, which the early check refuses
 (CI's top-early step failed on it). They now have 50 ps, and the early run passes on the
