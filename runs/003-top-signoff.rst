@@ -55,10 +55,12 @@ it has not been made. The project's flat timing of the same layout, which reads 
 netlist and SPEF in place of its timing view, gives those paths +2.1 ps of hold at FF
 (setup +2.3 ps at SS), so the lane's Liberty view is the more pessimistic of the two there.
 
-The scan ports had 0 ns of outside delay in functional mode, which the early check refuses
-(CI's top-early step failed on it). They now have 50 ps, and the early run passes on the
-placed top. The whole run was timed with the SDC as it stood when each timing session
-started, and the layout was built with the 0 ns version.
+The sdc check failed on two counts: ``hresetn`` had no port budget in the settings (added
+after the run started), and the scan ports had 0 ns of outside delay in functional mode,
+which the check refuses (CI's top-early step failed on it too). They now have 50 ps, and an
+early run with both changes passes sdc, constrained and exceptions on the placed top (21 of
+21, 19 of 19, 3 of 3). The whole run read the SDC as it stood when each of its timing
+sessions started, and the layout was built with the 0 ns version.
 
 Not checked
 -----------
