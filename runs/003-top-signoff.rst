@@ -18,10 +18,13 @@ group          result
 function       design, bench (pixels_per_cycle 0.784), coverage (100%), mutants (29 of
                30, 17 of 20), gatesim 24 of 24, rtl and equiv: all pass
 logic          size, structure, lvs pass. crossings failed on the reset bypass, see below
-layout         placement, grid, macros, power pass. drc passes with the stock block's
-               classes only
-timing         corners and parasitics pass. slack fails on hold at FF (below), electrical
-               on slew (below)
+layout         placement, grid, macros, power (307 mW on the workload), ir (1.11%, limit
+               1.5%), routing pass. drc passes with the stock block's classes only
+timing         corners, parasitics, clocks (16 of 16), constrained and exceptions pass;
+               slack fails on hold at FF, electrical on slew and sdc on two port
+               budgets (below)
+project        levels (the lane's pass on this GDS) and goals pass; record has no row
+verdict        SIGNOFF FAIL, 25 passed, in 89 minutes at eight cores
 =============  ======================================================================
 
 Report lines::
@@ -65,6 +68,5 @@ sessions started, and the layout was built with the 0 ns version.
 Not checked
 -----------
 
-The checks of this run that had not finished when the session ended are named in
-``runs/README.rst``. ``runs/signoff.csv`` has no row for the top, because only a whole run
+``runs/signoff.csv`` has no row for the top, because only a whole run
 can record one. The items that remain open are in ``signoff/pending``.
