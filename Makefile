@@ -280,3 +280,6 @@ clean-flow:
 include sims.mk
 
 include ci.mk
+
+# ECO revisions, each on the routed base database
+include $(wildcard eco/*.mk)
