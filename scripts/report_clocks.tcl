@@ -9,14 +9,22 @@ set report_file $::env(REPORT_OUT)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # Port registers must sit this close to the mean clock arrival, because the port budgets
-# count from it.
+# count from it. REPORT_PORT_WINDOW sets another window, for the bad-input case.
 set port_window 30.0
+if {[info exists ::env(REPORT_PORT_WINDOW)]} {
+  set port_window [string trim $::env(REPORT_PORT_WINDOW)]
+}
 
 proc finish {status message} {
   global level mode
   puts "CLOCK-REPORT $status $level $mode: $message"
   exit [expr {$status eq "PASS" ? 0 : 1}]
 }
+
+if {![string is double -strict $port_window] || $port_window <= 0} {
+  finish FAIL "port window '$port_window' is not a positive number of ps"
+}
+source [file join [file dirname [file normalize [info script]]] .. flow lib clock_tree.tcl]
 
 # inputs
 set lane_dir [file dirname $def_file]/../bgs_lane
@@ -103,33 +111,22 @@ foreach line [split [read $channel] \n] {
 close $channel
 
 # port registers
-# A register on a timed path from an input port or to an output port. Clock, test and scan
-# ports are left out: the scan ports are not registered at the pin.
-set skipped_ports {clk hclk scan_en test_mode scan_in* scan_out*}
-proc kept_ports {ports} {
-  global skipped_ports
-  set kept {}
-  foreach port $ports {
-    set name [get_full_name $port]
-    set skip 0
-    foreach pattern $skipped_ports {
-      if {[string match $pattern $name]} {
-        set skip 1
-      }
-    }
-    if {!$skip} {
-      lappend kept $port
-    }
-  }
-  return $kept
-}
-
+# The registers that an input port reaches, or that reach an output port, through buffers
+# and inverters alone, traced on the netlist (port_register_map), so two runs on one layout
+# judge the same set. Ports that meet other logic first have none and are listed.
+set port_map [port_register_map]
 set port_instances [dict create]
-foreach end [find_timing_paths -from [kept_ports [all_inputs]] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
-  dict set port_instances [get_full_name [get_property [get_property $end endpoint] instance]] 1
+set bare_ports {}
+dict for {port instances} $port_map {
+  if {![llength $instances]} {
+    lappend bare_ports $port
+  }
+  foreach instance $instances {
+    dict lappend port_instances $instance $port
+  }
 }
-foreach end [find_timing_paths -to [kept_ports [all_outputs]] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
-  dict set port_instances [get_full_name [get_property [get_property $end startpoint] instance]] 1
+if {[dict size $port_instances] == 0} {
+  finish FAIL "no register at any of the [dict size $port_map] traced ports"
 }
 
 # arrivals
@@ -161,6 +158,13 @@ puts $report "parasitics  $parasitics"
 puts $report "slew limit  [expr {$slew_limit eq "" ? "none in the SDC" : "$slew_limit ps"}]"
 puts $report "port window +/- $port_window ps around the mean register arrival"
 puts $report ""
+puts $report "A port register is one that an input port reaches, or that reaches an output port, through"
+puts $report "buffers and inverters alone (clock, test, scan and supply ports aside). The set comes from"
+puts $report "the netlist alone, so it does not change between runs on one layout."
+puts $report ""
+puts $report "[dict size $port_instances] port registers at [expr {[dict size $port_map] - [llength $bare_ports]}] of [dict size $port_map] traced ports"
+puts $report "ports that meet logic first or are unread ([llength $bare_ports]): [expr {[llength $bare_ports] ? [join $bare_ports] : "none"}]"
+puts $report ""
 
 # The memories and the lanes have no register model, so their clock pins are found apart.
 set macro_clock_pins {}
@@ -177,6 +181,8 @@ foreach instance [get_cells *] {
 
 set problems {}
 set summary {}
+set port_summary {}
+set clocked [dict create]
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   set macros {}
@@ -200,14 +206,19 @@ foreach clock [all_clocks] {
 
   set port_registers {}
   foreach pin $registers {
-    if {[dict exists $port_instances [get_full_name [get_property $pin instance]]]} {
-      lappend port_registers $pin
+    set instance [get_full_name [get_property $pin instance]]
+    if {[dict exists $port_instances $instance]} {
+      dict set port_registers $instance $pin
+      dict set clocked $instance 1
     }
   }
+  set port_names [lsort -dictionary [dict keys $port_registers]]
 
-  puts $report "Clock $clock_name: [llength $registers] registers, [llength $port_registers] on port paths, [llength $macros] macro clock pins"
+  puts $report "Clock $clock_name: [llength $registers] registers, [llength $port_names] port registers, [llength $macros] macro clock pins"
   puts $report ""
-  puts $report [format "%-6s %9s %9s %9s %9s %12s %10s %9s" corner "min ps" "mean ps" "max ps" "skew ps" "port spread" "outside" "slew ps"]
+  puts $report [format "%-6s %9s %9s %9s %9s %10s %10s %8s %9s" corner "min ps" "mean ps" "max ps" "skew ps" \
+                  "port low" "port high" "outside" "slew ps"]
+  set offsets [dict create]
   foreach corner $corners {
     set arrivals [dict create]
     foreach pin $registers {
@@ -219,6 +230,7 @@ foreach clock [all_clocks] {
       dict set arrivals $pin $arrival
     }
     if {[dict size $arrivals] == 0} {
+      lappend problems "$clock_name $corner: no register arrival at all"
       continue
     }
     set values [dict values $arrivals]
@@ -226,17 +238,28 @@ foreach clock [all_clocks] {
     set most [tcl::mathfunc::max {*}$values]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 
-    set spread 0.0
+    # port registers against the mean
+    set low ""
+    set high ""
+    set worst 0.0
     set worst_port ""
     set outside 0
-    foreach pin $port_registers {
+    foreach instance $port_names {
+      set pin [dict get $port_registers $instance]
       if {![dict exists $arrivals $pin]} {
         continue
       }
       set offset [expr {[dict get $arrivals $pin] - $mean}]
-      if {abs($offset) > abs($spread)} {
-        set spread $offset
-        set worst_port [get_full_name $pin]
+      dict set offsets $instance $corner $offset
+      if {$low eq "" || $offset < $low} {
+        set low $offset
+      }
+      if {$high eq "" || $offset > $high} {
+        set high $offset
+      }
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+        set worst_port $instance
       }
       if {abs($offset) > $port_window} {
         incr outside
@@ -253,17 +276,46 @@ foreach clock [all_clocks] {
       }
     }
 
-    puts $report [format "%-6s %9.1f %9.1f %9.1f %9.1f %+12.1f %10d %9.1f" $corner $least $mean $most \
-                    [expr {$most - $least}] $spread $outside $worst_slew]
+    set port_columns [format "%10s %10s" - -]
+    if {$low ne ""} {
+      set port_columns [format "%+10.1f %+10.1f" $low $high]
+    }
+    puts $report [format "%-6s %9.1f %9.1f %9.1f %9.1f %s %8d %9.1f" $corner $least $mean $most \
+                    [expr {$most - $least}] $port_columns $outside $worst_slew]
     if {$outside > 0} {
-      lappend problems [format "%s %s: %d port registers beyond %.0f ps of the mean, worst %+.1f ps at %s" \
-                          $clock_name $corner $outside $port_window $spread $worst_port]
+      lappend problems [format "%s %s: %d port registers beyond %s ps of the mean, worst %+.1f ps at %s" \
+                          $clock_name $corner $outside $port_window $worst $worst_port]
     }
     if {$slew_limit ne "" && $worst_slew > $slew_limit} {
       lappend problems [format "%s %s: clock slew %.1f ps at %s over the limit of %s ps" \
                           $clock_name $corner $worst_slew $worst_slew_pin $slew_limit]
     }
+    if {$low ne ""} {
+      lappend port_summary [format "%s %s %+.1f/%+.1f ps" $clock_name $corner $low $high]
+    }
     lappend summary [format "%s %s %.0f/%.0f/%.0f ps" $clock_name $corner $least $mean $most]
+  }
+
+  if {[llength $port_names] > 0} {
+    puts $report ""
+    puts $report "Port registers of $clock_name (offset from the mean arrival, ps):"
+    puts $report [format "  %-48s %-24s %s" register port [join [lmap corner $corners { format %7s $corner }] " "]]
+    foreach instance $port_names {
+      set ports [dict get $port_instances $instance]
+      set port [lindex $ports 0]
+      if {[llength $ports] > 1} {
+        append port " +[expr {[llength $ports] - 1}]"
+      }
+      set line [format "  %-48s %-24s" $instance $port]
+      foreach corner $corners {
+        if {[dict exists $offsets $instance $corner]} {
+          append line [format " %+7.1f" [dict get $offsets $instance $corner]]
+        } else {
+          append line [format " %7s" -]
+        }
+      }
+      puts $report $line
+    }
   }
 
   if {[llength $macros] > 0} {
@@ -279,6 +331,13 @@ foreach clock [all_clocks] {
     }
   }
   puts $report ""
+}
+
+# A port register that no clock reaches is not judged above, so it fails the run.
+foreach instance [lsort -dictionary [dict keys $port_instances]] {
+  if {![dict exists $clocked $instance]} {
+    lappend problems "port register $instance ([join [dict get $port_instances $instance]]) is clocked by no clock"
+  }
 }
 
 # Skew between registers joined by a path, with CRPR, from the timer itself.
@@ -298,6 +357,6 @@ foreach problem $problems {
   puts "problem: $problem"
 }
 if {[llength $problems] > 0} {
-  finish FAIL "[llength $problems] problems, see $report_file ($parasitics)"
+  finish FAIL "[llength $problems] problems, port registers from the mean [join $port_summary {, }], see $report_file ($parasitics)"
 }
-finish PASS "insertion min/mean/max [join $summary {, }] ($parasitics)"
+finish PASS "insertion min/mean/max [join $summary {, }], port registers from the mean [join $port_summary {, }] ($parasitics)"

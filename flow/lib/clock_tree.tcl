@@ -133,27 +133,101 @@ proc report_lane_clock_pins {stage} {
   close $handle
 }
 
-# Registers that launch to an output port or capture from an input port (clock, test and
-# scan ports aside), as instance names.
-proc port_registers {} {
-  set skipped {clk hclk scan_en test_mode scan_in* scan_out*}
-  set inputs {}
-  set outputs {}
-  foreach port [all_inputs] {
-    if {![port_matches [get_full_name $port] $skipped]} { lappend inputs $port }
+# Port registers are the registers at the pins: those that an input port reaches, or that
+# reach an output port, through buffers and inverters alone. The trace reads the netlist
+# only, never the timing, so equal slacks cannot change the set between runs.
+# Returns {port {register ...}} for each traced port (clock, test, scan and supply ports
+# aside), with an empty list where the port meets other logic first or is unread.
+proc port_register_map {{skipped {clk hclk scan_en test_mode scan_in* scan_out*}}} {
+  set block [ord::get_db_block]
+  set register_masters [dict create]
+  foreach cell [all_registers -edge_triggered -cells] {
+    dict set register_masters [get_property $cell ref_name] 1
   }
-  foreach port [all_outputs] {
-    if {![port_matches [get_full_name $port] $skipped]} { lappend outputs $port }
+  set kinds [dict create]
+  set bterms [dict create]
+  foreach bterm [$block getBTerms] {
+    dict set bterms [$bterm getName] $bterm
   }
-  # The fan-in and fan-out give the same set at every run, where the worst path of an
-  # output may start at either of two registers with equal slack.
   set found [dict create]
-  foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
-                  [get_fanin -to $outputs -startpoints_only -only_cells]] {
-    set name [get_full_name $cell]
-    if {$name ne ""} { dict set found $name 1 }
+  foreach name [lsort -dictionary [dict keys $bterms]] {
+    set bterm [dict get $bterms $name]
+    if {[$bterm getSigType] in {POWER GROUND} || [port_matches $name $skipped]} continue
+    set registers {}
+    set nets {}
+    if {[$bterm getNet] ne "NULL"} {
+      set nets [list [$bterm getNet]]
+    }
+
+    # inputs, forward through every buffer branch
+    set seen [dict create]
+    while {[$bterm getIoType] in {INPUT INOUT} && [llength $nets]} {
+      set nets [lassign $nets net]
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        switch [trace_kind $inst $register_masters kinds] {
+          register { lappend registers [get_full_name [sta::db_inst_to_sta $inst]] }
+          buffer {
+            foreach output [$inst getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+            }
+          }
+        }
+      }
+    }
+
+    # outputs, back along the drivers
+    if {[$bterm getIoType] in {OUTPUT INOUT} && [$bterm getNet] ne "NULL"} {
+      set net [$bterm getNet]
+      for {set hop 0} {$hop < 100 && $net ne "NULL"} {incr hop} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set kind [trace_kind $inst $register_masters kinds]
+        if {$kind eq "register"} {
+          lappend registers [get_full_name [sta::db_inst_to_sta $inst]]
+        }
+        if {$kind ne "buffer"} break
+        set net NULL
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} { set net [$input getNet] }
+        }
+      }
+    }
+    dict set found $name [lsort -unique $registers]
   }
-  return [lsort [dict keys $found]]
+  return $found
+}
+
+# register, buffer (inverters too), macro or logic, kept per master in kinds
+proc trace_kind {inst register_masters kinds_name} {
+  upvar 1 $kinds_name kinds
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {![dict exists $kinds $name]} {
+    set cell [sta::db_inst_to_sta $inst]
+    if {[$master isBlock]} {
+      dict set kinds $name macro
+    } elseif {[dict exists $register_masters $name]} {
+      dict set kinds $name register
+    } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+      dict set kinds $name buffer
+    } else {
+      dict set kinds $name logic
+    }
+  }
+  return [dict get $kinds $name]
+}
+
+proc port_registers {} {
+  set found {}
+  dict for {port registers} [port_register_map] {
+    lappend found {*}$registers
+  }
+  return [lsort -unique $found]
 }
 
 proc port_matches {name patterns} {
@@ -205,8 +279,14 @@ proc balance_port_registers {clocks window {rounds 2}} {
   set registers [port_registers]
   puts "clock: [llength $registers] port registers"
   global_route
+  estimate_parasitics -global_routing
+  foreach clock $clocks {
+    report_port_spread $clock $registers "before the moves"
+  }
   for {set round 1} {$round <= $rounds} {incr round} {
-    estimate_parasitics -global_routing
+    if {$round > 1} {
+      estimate_parasitics -global_routing
+    }
     set moves {}
     foreach clock $clocks {
       lassign [port_offsets_by_leaf $clock $registers] mean leaves
@@ -237,11 +317,18 @@ proc balance_port_registers {clocks window {rounds 2}} {
   }
   estimate_parasitics -global_routing
   foreach clock $clocks {
-    lassign [port_offsets_by_leaf $clock $registers] mean leaves
-    set offsets [concat {*}[dict values $leaves]]
-    puts [format "clock: %s port registers %+.1f to %+.1f ps from the mean %.1f on global routes" $clock \
-      [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
+    report_port_spread $clock $registers "after the moves"
   }
+}
+
+proc report_port_spread {clock registers when} {
+  lassign [port_offsets_by_leaf $clock $registers] mean leaves
+  set offsets [concat {*}[dict values $leaves]]
+  if {![llength $offsets]} {
+    fail "clock: no port register of $clock has an arrival"
+  }
+  puts [format "clock: %s %d port registers %+.1f to %+.1f ps from the mean %.1f on global routes, %s" $clock \
+    [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean $when]
 }
 
 # What a move of one level would change, taken from the tree as it stands: the parent
