@@ -392,19 +392,54 @@ module bgs_top_tb;
     model_collect(lane);
   endfunction
 
+  // Hand-set first-row pixels of lane 3 for the lone-pixel frames of the malformed test.
+  // Step 1 moves pixel 1 by 128 in luma and keeps pixel 3, step 2 gives pixel 2 that value.
+  int lone_step = 0;
+  logic [23:0] lone_value;
+
+  function automatic logic [23:0] lone_pixel(int lane, int x, int y, logic [23:0] value);
+    if (lane != 3 || y != 0)
+      return value;
+    if (lone_step == 1 && x == 1)
+      return {value[23:8], unmirrored(value[7:0] ^ 8'h80)};
+    if (lone_step == 1 && x == 3)
+      lone_value = value;
+    if (lone_step == 2 && x == 2)
+      return lone_value;
+    return value;
+  endfunction
+
+  // A frame can be split: its first split_count beats go to the source at once and the
+  // rest wait in split_rest for release_split.
+  int split_lane = -1;
+  int split_count = 0;
+  pix_beat_t split_rest [$];
+
+  function automatic void release_split();
+    foreach (split_rest[i])
+      push_source(split_lane, split_rest[i]);
+    split_rest.delete();
+    split_lane = -1;
+  endfunction
+
   // One frame's stimulus: each entry of rows is a row's pixel count, negative for a row
   // that ends without tlast. The first pixel carries tuser unless no_user is set.
   function automatic void build_frame(int lane, int rows[$], int number, bit no_user);
     int y = 0;
+    int beats = 0;
     foreach (rows[r]) begin
       int count = rows[r] < 0 ? -rows[r] : rows[r];
       for (int x = 0; x < count; x++) begin
         pix_beat_t beat;
-        beat.data = pixel_value(lane, x, y, number);
+        beat.data = lone_pixel(lane, x, y, pixel_value(lane, x, y, number));
         beat.user = (r == 0 && x == 0 && !no_user);
         beat.last = (x == count - 1 && rows[r] > 0);
         feed(lane, beat);
-        push_source(lane, beat);
+        if (lane == split_lane && beats >= split_count)
+          split_rest.push_back(beat);
+        else
+          push_source(lane, beat);
+        beats++;
       end
       y++;
     end

@@ -386,6 +386,56 @@
         queue_plain(lane, number);
     wait_drained();
     check_status("after cuts");
+    lone_pixel_frames();
+  endtask
+
+  // Lane 3: an initialization frame, a scored frame cut after its first pixel, and a frame
+  // whose first three pixels come at once while the memory holds back its fourth model.
+  // The third pixel then waits alone in the lane's pixel FIFO for its right model, and the
+  // entry behind it still holds the cut marker. Its right neighbor's model was initialized
+  // from the same pixel value and its left neighbor's is 128 away in luma, so with T_NB at
+  // 500 only the right neighbor makes it background.
+  task automatic lone_pixel_frames();
+    lane_cfg_t cfg;
+    int reads;
+    int cycles = 0;
+    smooth = 1;
+    cfg = small_cfg(3, 32, 2, 1);
+    cfg.t_own = 12'hFFF;
+    cfg.t_nb = 10'd500;
+    cfg.bw_init_y = 8'd16;
+    preload(3, cfg.base, 64, 0);
+    write_lane(3, cfg);
+    commit();
+    lone_step = 1;
+    queue_frame(3, '{32, 32}, 90);
+    lone_step = 0;
+    wait_drained();
+
+    // The cut frame reads ahead over its whole region, so its reads are let finish first.
+    queue_frame(3, '{-1}, 91);
+    repeat (600)
+      @(posedge clk);
+    reads = u_mem.read_history[3].size();
+    lone_step = 2;
+    split_lane = 3;
+    split_count = 3;
+    queue_frame(3, '{32, 32}, 92);
+    lone_step = 0;
+    while (u_mem.read_history[3].size() < reads + 2 && cycles < 5000) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (cycles >= 5000)
+      fail("lane 3 read no models for the lone-pixel frame");
+    u_mem.stall = 1;
+    repeat (300)
+      @(posedge clk);
+    u_mem.stall = 0;
+    release_split();
+    wait_drained();
+    smooth = 0;
+    check_status("after the lone pixel");
   endtask
 
   //----------------------------------------------------------------------------------------
