@@ -13,7 +13,7 @@ ECO2_TOP_RTL := $(addprefix $(ECO2_SRC)/,$(TOP_RTL))
 ECO2_LANE_BOX_RTL := $(addprefix $(ECO2_SRC)/,$(LANE_BOX_RTL))
 
 .PHONY: eco2 eco2-src eco2-lane-synth eco2-lane eco2-lane-abstract eco2-top-synth eco2-top \
-  eco2-equiv eco2-lane-equiv eco2-top-equiv eco2-sim eco2-sim-reset eco2-sim-scan
+  eco2-equiv eco2-lane-equiv eco2-top-equiv eco2-sim eco2-sim-reset eco2-sim-scan eco2-designs
 
 eco2: eco2-lane eco2-top
 
@@ -94,3 +94,101 @@ $(ECO2_LANE)/bgs_lane_tt.lib: $(ECO2_LANE)/final.odb $(ECO2_LANE)/abstract.sdc
 
 $(ECO2_LANE)/bgs_lane_ff.lib: $(ECO2_LANE)/final.odb $(ECO2_LANE)/abstract.sdc
 	$(call layout,bgs_lane,abstract,$(abspath $(ECO2_LANE)/abstract.sdc),,$(ECO2_LANE),FF)
+
+# bgs_top
+# The top reads the eco2 lane's views and GDS.
+eco2-top: $(ECO2_TOP)/final.odb $(ECO2_TOP)/final.gds $(ECO2_TOP)/final.png eco2-top-abstract
+eco2-top-abstract: $(ECO2_TOP)/bgs_top.lef $(ECO2_TOP)/bgs_top.lib $(ECO2_TOP)/bgs_top_tt.lib \
+  $(ECO2_TOP)/bgs_top_ff.lib
+
+ECO2_LANE_VIEWS := $(addprefix $(ECO2_LANE)/,bgs_lane.lef bgs_lane.lib bgs_lane_ff.lib scan_chains.tsv)
+
+$(ECO2_TOP)/final.stamp: $(ECO2_LANE_VIEWS) FORCE
+	@$(call stamp,$@,$(addprefix $(ECO2_BASE_TOP)/,final.odb final.spef scan_chains.tsv) $(ECO2_LANE_VIEWS) \
+	  flow/eco/eco2_top.tcl $(ECO2_LIB) $(FLOW_LIB) flow/bgs_top/setup.tcl constraints/bgs_top.func.sdc $(HOOKS))
+
+$(ECO2_TOP)/final.odb: export ECO_BASE = $(abspath $(ECO2_BASE_TOP))
+$(ECO2_TOP)/final.odb: export ECO_LANE = $(abspath $(ECO2_LANE))
+$(ECO2_TOP)/final.odb: $(ECO2_TOP)/final.stamp
+	$(call layout,eco,eco2_top,constraints/bgs_top.func.sdc,,$(ECO2_TOP))
+
+$(ECO2_TOP)/final.def $(ECO2_TOP)/final.v $(ECO2_TOP)/final.spef $(ECO2_TOP)/final.sdc \
+  $(ECO2_TOP)/scan_chains.tsv: $(ECO2_TOP)/final.odb
+
+$(ECO2_TOP)/final.gds: $(ECO2_TOP)/final.def $(ECO2_LANE)/final.gds $(ECO2_LANE)/bgs_lane.lef flow/lib/def2gds.py
+	$(call stream,$<,$(CELL_LEFS) $(foreach macro,$(TOP_MACROS),$(PLATFORM)/lef/$(macro).lef) $(ECO2_LANE)/bgs_lane.lef,\
+	  $(CELL_GDS) $(ECO2_LANE)/final.gds,$(TOP_MACROS),$@)
+
+$(ECO2_TOP)/final.png: $(ECO2_TOP)/final.def
+	$(call picture,$<,$(foreach macro,$(TOP_MACROS),$(PLATFORM)/lef/$(macro).lef) $(abspath $(ECO2_LANE)/bgs_lane.lef),$@,0.25)
+
+$(ECO2_TOP)/abstract.sdc: constraints/bgs_top.func.sdc
+	mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+$(ECO2_TOP)/bgs_top.lef $(ECO2_TOP)/bgs_top.lib $(ECO2_TOP)/bgs_top_tt.lib $(ECO2_TOP)/bgs_top_ff.lib: \
+  export ECO_LANE = $(abspath $(ECO2_LANE))
+
+$(ECO2_TOP)/bgs_top.lef $(ECO2_TOP)/bgs_top.lib &: $(ECO2_TOP)/final.odb $(ECO2_TOP)/abstract.sdc
+	$(call layout,eco,eco2_top_abstract,$(abspath $(ECO2_TOP)/abstract.sdc),,$(ECO2_TOP))
+
+$(ECO2_TOP)/bgs_top_tt.lib: $(ECO2_TOP)/final.odb $(ECO2_TOP)/abstract.sdc
+	$(call layout,eco,eco2_top_abstract,$(abspath $(ECO2_TOP)/abstract.sdc),,$(ECO2_TOP),TT)
+
+$(ECO2_TOP)/bgs_top_ff.lib: $(ECO2_TOP)/final.odb $(ECO2_TOP)/abstract.sdc
+	$(call layout,eco,eco2_top_abstract,$(abspath $(ECO2_TOP)/abstract.sdc),,$(ECO2_TOP),FF)
+
+# equivalence of both layouts with the patched RTL
+include tools/eqcheck/top_equiv.mk
+
+eco2-equiv: eco2-lane-equiv eco2-top-equiv
+
+eco2-lane-equiv: $(ECO2_LANE)/final.v $(ECO2_LANE)/synth.v
+	@$(call lane_equivalence,$(ECO2_LANE)/final.v,$(STD_LIBS) $(LIB_DIR)/fakeram_256x64.lib,$(ECO2)/equiv/bgs_lane,\
+	  $(ECO2_LANE_RTL),constraints/bgs_lane.func.sdc,$(ECO2_LANE)/synth.v)
+
+eco2-top-equiv: $(ECO2_TOP)/final.v $(ECO2_TOP)/synth.v
+	@$(call top_equivalence,$(ECO2_TOP)/final.v,$(STD_LIBS) $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib),\
+	  $(ECO2)/equiv/bgs_top,$(ECO2_TOP_RTL) $(ECO2_LANE_BOX_RTL),constraints/bgs_top.func.sdc,$(ECO2_TOP)/synth.v)
+
+# gate-level checks on the eco2 netlists
+# The reset check runs the patched RTL, the synthesized and the final netlists of both levels,
+# and the scan shift goes through every chain of the final netlists.
+eco2-sim: eco2-sim-reset eco2-sim-scan
+
+ECO2_LANE_RESET := $(ECO2_LANE_RTL) tb/models/fakeram_256x64.sv $(SEQ_MODEL) tb/gate/bgs_lane_reset_tb.sv
+ECO2_TOP_RESET := $(addprefix $(ECO2_SRC)/,$(COMMON_RTL) $(filter-out $(COMMON_RTL),$(LANE_RTL) $(TOP_RTL))) \
+  $(wildcard tb/models/*.sv) $(SEQ_MODEL) tb/gate/bgs_top_reset_tb.sv
+ECO2_RESET_RUNS := lane_rtl lane_synth lane_final top_rtl top_synth top_final
+
+eco2-sim-reset: $(SIM)/cells/models.f $(ECO2_LANE)/synth.v $(ECO2_TOP)/synth.v $(ECO2_LANE)/final.v $(ECO2_TOP)/final.v
+	@mkdir -p $(ECO2_SIM)/reset
+	@printf '%s\n' $(ECO2_LANE_RESET) > $(ECO2_SIM)/reset/lane_rtl.f
+	@printf '%s\n' $(ECO2_TOP_RESET) > $(ECO2_SIM)/reset/top_rtl.f
+	@for stage in synth final; do \
+	  printf '%s\n' $(ECO2_LANE)/$$stage.v tb/models/fakeram_256x64.sv tb/gate/bgs_lane_reset_tb.sv | \
+	    cat $(SIM)/cells/models.f - > $(ECO2_SIM)/reset/lane_$$stage.f; \
+	  printf '%s\n' $(ECO2_LANE)/$$stage.v $(ECO2_TOP)/$$stage.v $(wildcard tb/models/*.sv) tb/gate/bgs_top_reset_tb.sv | \
+	    cat $(SIM)/cells/models.f - > $(ECO2_SIM)/reset/top_$$stage.f; \
+	done
+	@$(call checked,$(ECO2_SIM)/reset/lane_rtl.log,$(call simulate,$(ECO2_SIM)/reset/lane_rtl.f,bgs_lane_reset_tb))
+	@$(call checked,$(ECO2_SIM)/reset/top_rtl.log,$(call simulate,$(ECO2_SIM)/reset/top_rtl.f,bgs_top_reset_tb))
+	@$(foreach run,lane_synth lane_final,$(call checked,$(ECO2_SIM)/reset/$(run).log,\
+	  $(call simulate,$(ECO2_SIM)/reset/$(run).f,bgs_lane_reset_tb,$(NETLIST_SIM_OPTIONS)));)
+	@$(foreach run,top_synth top_final,$(call checked,$(ECO2_SIM)/reset/$(run).log,\
+	  $(call simulate,$(ECO2_SIM)/reset/$(run).f,bgs_top_reset_tb,$(NETLIST_SIM_OPTIONS)));)
+	@tclsh scripts/sim_summary.tcl eco2-sim-reset RESET-CHECK $(foreach run,$(ECO2_RESET_RUNS),$(ECO2_SIM)/reset/$(run).log)
+
+eco2-sim-scan: $(SIM)/cells/models.f $(ECO2_LANE)/final.v $(ECO2_TOP)/final.v
+	@mkdir -p $(ECO2_SIM)/scan/bgs_lane $(ECO2_SIM)/scan/bgs_top
+	@$(call checked,$(ECO2_SIM)/scan/bgs_lane.log,$(call scan_run,bgs_lane,4,$(ECO2_LANE)/scan_chains.tsv,\
+	  $(ECO2_LANE)/final.v,$(ECO2_SIM)/scan/bgs_lane))
+	@$(call checked,$(ECO2_SIM)/scan/bgs_top.log,$(call scan_run,bgs_top,22,$(ECO2_TOP)/scan_chains.tsv,\
+	  $(ECO2_LANE)/final.v $(ECO2_TOP)/final.v,$(ECO2_SIM)/scan/bgs_top,$(ECO2_LANE)/scan_chains.tsv))
+	@tclsh scripts/sim_summary.tcl eco2-sim-scan SCAN-CHECK $(ECO2_SIM)/scan/bgs_lane.log $(ECO2_SIM)/scan/bgs_top.log
+
+# design files for sign-off, with the sources of the patched copy
+eco2-designs: $(ECO2)/bgs_lane.json $(ECO2)/bgs_top.json
+
+$(ECO2)/%.json: $(ECO2)/src.done eco/eco2/design_paths.py
+	$(PYTHON_EXE) eco/eco2/design_paths.py $(ECO2_SRC)/designs/$*.json $(ECO2_SRC) > $@

@@ -3,6 +3,8 @@
 source flow/lib/scan_stitch.tcl
 
 set eco_new_insts {}
+set eco_removed_insts {}
+set eco_copy_cache [dict create]
 set eco_touched_nets [dict create]
 
 set eco_old_locations [dict create]
@@ -125,14 +127,109 @@ proc input_iterms {inst} {
   return $found
 }
 
-# A copy of a register with the gates in front of its D that serve it alone. The copy reads
-# new_port where the reference reads ref_port, and its own output where the reference reads
-# its own. The gate next to the port is placed at the new port's pin, the others and the
-# flop at the reference.
+# The logic in front of a register's D, back to registers and ports.
+proc d_cone {register} {
+  set cone [dict create]
+  set frontier [list [[$register findITerm D] getNet]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      if {[llength [$net getBTerms]]} continue
+      set driver [net_driver_inst $net]
+      if {$driver eq "" || [is_register $driver] || [dict exists $cone [$driver getName]]} continue
+      dict set cone [$driver getName] $driver
+      foreach iterm [input_iterms $driver] {
+        lappend next [$iterm getNet]
+      }
+    }
+    set frontier $next
+  }
+  return $cone
+}
+
+# Gives target the D logic of reference with some inputs exchanged. substitutions maps the
+# names of nets that the reference's logic reads to the nets that the copy reads instead,
+# the reference's own output among them. Every gate between those nets and the reference's
+# D is copied, the rest is shared. A gate that does not read the reference's own output is
+# copied once for each cache key, so registers that take the same bit share it, and the
+# others go to location when one is given. Returns the net that the copy drives.
+proc copy_d_logic {reference substitutions tag cache_key {location ""}} {
+  set own [[[$reference findITerm QN] getNet] getName]
+  set cone [d_cone $reference]
+
+  # gates that read a substituted net, and whether they read the reference's own output
+  set depends [dict create]
+  set frontier {}
+  foreach name [dict keys $substitutions] {
+    lappend frontier [list [[ord::get_db_block] findNet $name] [expr {$name eq $own}]]
+  }
+  while {[llength $frontier]} {
+    set next {}
+    foreach entry $frontier {
+      lassign $entry net from_own
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        set name [$load getName]
+        if {![dict exists $cone $name]} continue
+        if {[dict exists $depends $name] && ([dict get $depends $name] || !$from_own)} continue
+        dict set depends $name $from_own
+        foreach output [output_nets $load] {
+          lappend next [list $output $from_own]
+        }
+      }
+    }
+    set frontier $next
+  }
+  if {![dict size $depends]} {
+    fail "eco: nothing in front of [$reference getName]/D reads the exchanged nets"
+  }
+
+  set map $substitutions
+  set copies {}
+  dict for {name from_own} $depends {
+    set gate [dict get $cone $name]
+    set key $cache_key:$name
+    set shared [expr {!$from_own && $cache_key ne ""}]
+    if {$shared && [dict exists $::eco_copy_cache $key]} {
+      foreach {net_name copy_net} [dict get $::eco_copy_cache $key] {
+        dict set map $net_name $copy_net
+      }
+      continue
+    }
+    lassign [$gate getLocation] x y
+    if {$from_own && $location ne ""} {
+      lassign $location x y
+    }
+    set copy [new_inst [[$gate getMaster] getName] eco2_${tag}_[string map {\\ ""} $name] $x $y]
+    set outputs {}
+    foreach net [output_nets $gate] {
+      set copy_net [new_net eco2_${tag}_[string map {\\ ""} [$net getName]]]
+      dict set map [$net getName] $copy_net
+      lappend outputs [$net getName] $copy_net
+    }
+    if {$shared} {
+      dict set ::eco_copy_cache $key $outputs
+    }
+    lappend copies $gate $copy
+  }
+  foreach {gate copy} $copies {
+    foreach iterm [$gate getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      set target [expr {[dict exists $map [$net getName]] ? [dict get $map [$net getName]] : $net}]
+      [$copy findITerm [[$iterm getMTerm] getName]] connect $target
+      touch $target
+    }
+  }
+  set d_net [[$reference findITerm D] getNet]
+  return [dict get $map [$d_net getName]]
+}
+
+# A new register with the D logic of reference, reading new_port where the reference reads
+# ref_port. The copied gate next to the port is placed at the new port's pin.
 proc copy_register {reference name ref_port new_port} {
   set block [ord::get_db_block]
-  set ref_output [[$reference findITerm QN] getNet]
-  set ref_port_net [[$block findBTerm $ref_port] getNet]
   set new_bterm [$block findBTerm $new_port]
   if {$new_bterm eq "NULL"} {
     fail "eco: no port $new_port"
@@ -144,80 +241,55 @@ proc copy_register {reference name ref_port new_port} {
   }
   touch $new_port_net
 
-  # gates in front of D that no other logic reads
-  set candidates [dict create]
-  set frontier [list [[$reference findITerm D] getNet]]
-  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+  lassign [$reference getLocation] x y
+  set flop [new_inst [[$reference getMaster] getName] $name $x $y]
+  set tag [string map {\\ "" [ _ ] "" . _ $ ""} $new_port]
+  set output [new_net eco2_$tag]
+  [$flop findITerm QN] connect $output
+  set substitutions [dict create [[[$reference findITerm QN] getNet] getName] $output \
+    [[[$block findBTerm $ref_port] getNet] getName] $new_port_net]
+  set first [llength $::eco_new_insts]
+  [$flop findITerm D] connect [copy_d_logic $reference $substitutions $tag ""]
+  foreach inst [lrange $::eco_new_insts $first end] {
+    foreach iterm [input_iterms $inst] {
+      if {[$iterm getNet] eq $new_port_net} {
+        lassign [$new_bterm getFirstPinLocation] found pin_x pin_y
+        $inst setLocation $pin_x $pin_y
+      }
+    }
+  }
+  puts "eco: [$flop getName] takes the D logic of [$reference getName], reading $new_port"
+  return $flop
+}
+
+# Removes gates left without a load, back from net.
+proc remove_unloaded_logic {net} {
+  set removed 0
+  set frontier [list $net]
+  while {[llength $frontier]} {
     set next {}
     foreach net $frontier {
       if {[llength [$net getBTerms]]} continue
-      set driver [net_driver_inst $net]
-      if {$driver eq "" || [is_register $driver] || [dict exists $candidates [$driver getName]]} continue
-      dict set candidates [$driver getName] $driver
+      set loaded 0
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { set loaded 1 }
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$loaded || $driver eq "" || [is_register $driver]} continue
       foreach iterm [input_iterms $driver] {
         lappend next [$iterm getNet]
+        touch [$iterm getNet]
       }
+      dict unset ::eco_touched_nets [$net getName]
+      lappend ::eco_removed_insts [$driver getName]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
     }
     set frontier $next
   }
-  set changed 1
-  while {$changed} {
-    set changed 0
-    dict for {gate_name gate} $candidates {
-      foreach net [output_nets $gate] {
-        foreach iterm [$net getITerms] {
-          if {![$iterm isInputSignal]} continue
-          set load [$iterm getInst]
-          set own_d [expr {$load eq $reference && [[$iterm getMTerm] getName] eq "D"}]
-          if {!$own_d && ![dict exists $candidates [$load getName]]} {
-            dict unset candidates $gate_name
-            set changed 1
-            break
-          }
-        }
-        if {$changed} break
-      }
-      if {$changed} break
-    }
-  }
-  if {![dict size $candidates]} {
-    fail "eco: no gate in front of [$reference getName]/D serves it alone"
-  }
-
-  # the copy
-  lassign [$reference getLocation] ref_x ref_y
-  set flop [new_inst [[$reference getMaster] getName] $name $ref_x $ref_y]
-  set flop_output [new_net eco2_[string map {\\ "" [ _ ] "" . _ $ ""} $name]]
-  [$flop findITerm QN] connect $flop_output
-  set tag [string map {\\ "" [ _ ] "" . _ $ ""} $new_port]
-  set map [dict create [$ref_output getName] $flop_output [$ref_port_net getName] $new_port_net]
-  set copies {}
-  dict for {gate_name gate} $candidates {
-    lassign [$gate getLocation] x y
-    set copy [new_inst [[$gate getMaster] getName] eco2_${tag}_[string map {\\ ""} $gate_name] $x $y]
-    foreach net [output_nets $gate] {
-      dict set map [$net getName] [new_net eco2_${tag}_[string map {\\ ""} [$net getName]]]
-    }
-    lappend copies $gate $copy
-  }
-  foreach {gate copy} $copies {
-    foreach iterm [$gate getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-      set pin [[$iterm getMTerm] getName]
-      set target [expr {[dict exists $map [$net getName]] ? [dict get $map [$net getName]] : $net}]
-      [$copy findITerm $pin] connect $target
-      touch $target
-      if {$target eq $new_port_net} {
-        lassign [$new_bterm getFirstPinLocation] found pin_x pin_y
-        $copy setLocation $pin_x $pin_y
-      }
-    }
-  }
-  set d_net [[$reference findITerm D] getNet]
-  [$flop findITerm D] connect [dict get $map [$d_net getName]]
-  puts "eco: [$flop getName] copies [$reference getName] with [dict size $candidates] gates, reading $new_port"
-  return $flop
+  return $removed
 }
 
 # Points the logic that a set of registers reads from source_nets at replacement_nets.
@@ -493,7 +565,8 @@ proc set_cut_layer_resistances {} {
   }
 }
 
-# Worst setup and hold slack of each group of touched paths, with the worst path in full.
+# Worst setup and hold slack of each group of touched paths, over every path group, with the
+# worst path of each group in full.
 # groups: {label from_pins to_pins ...}, an empty list standing for any.
 proc report_touched_paths {file revision groups} {
   set handle [open $file w]
@@ -507,6 +580,11 @@ proc report_touched_paths {file revision groups} {
         fail "eco: no $delay path for $label"
       }
       set path [lindex $paths 0]
+      foreach candidate $paths {
+        if {[get_property $candidate slack] < [get_property $path slack]} {
+          set path $candidate
+        }
+      }
       set slack [get_property $path slack]
       set line [format "%s %s %s: slack %.1f ps, %s to %s" $revision $label [expr {$delay eq "max" ? "setup" : "hold"}] \
         $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
@@ -547,6 +625,7 @@ proc report_eco_counts {file} {
   puts $handle "cells $cells"
   puts $handle "added $added"
   puts $handle "moved $moved"
+  puts $handle "removed [llength $::eco_removed_insts]"
   puts $handle "nets_rerouted [dict size $::eco_touched_nets]"
   puts $handle [format "share_pct %.3f" [expr {100.0 * ($added + $moved) / $cells}]]
   foreach inst $::eco_new_insts {
