@@ -92,13 +92,15 @@ $(ECO1_LANE)/bgs_lane_ff.lib: $(ECO1_LANE)/final.odb $(ECO1_LANE)/abstract.sdc
 	$(call layout,bgs_lane,abstract,$(abspath $(ECO1_LANE)/abstract.sdc),,$(ECO1_LANE),FF)
 
 # bgs_top
-# The top keeps the base layout. Its GDS is streamed again from the base DEF with the eco1
-# lane's abstract and layout, and its other views are the base's.
+# The top keeps the base layout and synthesis. Its GDS is streamed again from the base DEF
+# with the eco1 lane's abstract and layout, and its other views are the base's.
 ECO1_TOP_LEFS := $(CELL_LEFS) $(foreach macro,$(TOP_MACROS),$(PLATFORM)/lef/$(macro).lef) $(ECO1_LANE)/bgs_lane.lef
 
-eco1-top: $(ECO1_TOP)/final.gds $(addprefix $(ECO1_TOP)/,final.def final.v final.spef final.sdc scan_chains.tsv)
+ECO1_TOP_VIEWS := $(addprefix $(ECO1_TOP)/,synth.v final.def final.v final.spef final.sdc scan_chains.tsv)
 
-$(addprefix $(ECO1_TOP)/,final.def final.v final.spef final.sdc scan_chains.tsv): $(ECO1_TOP)/%: $(ECO1_BASE_TOP)/%
+eco1-top: $(ECO1_TOP)/final.gds $(ECO1_TOP_VIEWS)
+
+$(ECO1_TOP_VIEWS): $(ECO1_TOP)/%: $(ECO1_BASE_TOP)/%
 	mkdir -p $(dir $@)
 	cp $< $@
 

@@ -56,9 +56,10 @@ set neighbor_net [push_net $neighbor_registers]
 puts "eco1: own background on [$own_net getName] to [llength $own_registers] registers, neighbor background on [$neighbor_net getName]"
 
 # touched paths
-# Into the flags FIFO from the two flag registers of the tree, out of it through the entry
-# select into the update stage's output registers, and from it into bg_ptr of the written
-# model. Scan shift paths (SI) are left out, since scan_en is held at 0 here.
+# Into the own and neighbor bits of the flags FIFO from the two flag registers of the tree,
+# out of the FIFO through the entry select into the update stage's output registers, and
+# from it into bg_ptr of the written model. Scan shift paths (SI) are left out, since
+# scan_en is held at 0 here.
 proc sta_pins {registers pin} {
   set pins {}
   foreach inst $registers {
@@ -81,13 +82,14 @@ proc pointer_registers {} {
   return $found
 }
 
-proc report_touched {tag registers} {
+proc report_touched {tag own_registers neighbor_registers} {
   global out_dir
   set report $out_dir/eco1_lane.$tag.rpt
   set handle [open $report w]
-  set clock_pins [sta_pins $registers CLK]
+  set clock_pins [sta_pins [concat $own_registers $neighbor_registers] CLK]
   set groups [list \
-    into [list -to [sta_pins $registers D]] \
+    own [list -to [sta_pins $own_registers D]] \
+    neighbor [list -to [sta_pins $neighbor_registers D]] \
     out [list -from $clock_pins] \
     bg_ptr [list -from $clock_pins -to [sta_pins [pointer_registers] D]]]
   foreach {group arguments} $groups {
@@ -105,7 +107,7 @@ proc report_touched {tag registers} {
       if {$worst eq ""} {
         fail "eco1: no $check path for $group of the flags FIFO"
       }
-      set line [format "%s %-6s %s %s worst %6.1f ps over %3d endpoints, at %s" $tag $group \
+      set line [format "%s %-8s %s %s worst %6.1f ps over %3d endpoints, at %s" $tag $group \
         $check $corner [get_property $worst slack] $count [get_full_name [get_property $worst endpoint]]]
       puts $line
       puts $handle $line
@@ -120,8 +122,7 @@ proc report_touched {tag registers} {
   }
 }
 
-set flag_registers [concat $own_registers $neighbor_registers]
-report_touched before $flag_registers
+report_touched before $own_registers $neighbor_registers
 
 # placement and wires of the base
 set placed {}
@@ -279,4 +280,4 @@ check_constraints final
 report_clock_tree final clk
 report_stage_timing final
 run_hook final_reports
-report_touched after $flag_registers
+report_touched after $own_registers $neighbor_registers
