@@ -22,7 +22,7 @@ COMMON_RTL := $(sort $(wildcard rtl/common/*_pkg.sv)) $(filter-out %_pkg.sv,$(so
 LANE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/lane/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/lane/*.sv)))
 TOP_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/top/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/top/*.sv)))
 LANE_BOX_RTL := $(sort $(wildcard rtl/lane/*_pkg.sv)) rtl/lane/bgs_lane.sv
-FLOW_LIB := flow/lib/flow.tcl flow/lib/scan_swap.tcl flow/lib/scan_stitch.tcl flow/lib/clock_tree.tcl
+FLOW_LIB := flow/lib/flow.tcl flow/lib/scan_swap.tcl flow/lib/scan_stitch.tcl flow/lib/clock_tree.tcl flow/lib/repair.tcl
 
 LANE := build/bgs_lane
 TOP := build/bgs_top
@@ -49,8 +49,8 @@ stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } > $(1).new && \
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
 .PHONY: all lane-synth lane-floorplan lane-pdn lane-place lane-scan lane-clock lane-hold lane-groute \
-  lane-route lane-final lane-abstract top-synth top-floorplan \
-  top-pdn top-place top-scan top-clock top-hold top-groute top-route top-final top-abstract handoff \
+  lane-route lane-repair lane-final lane-abstract top-synth top-floorplan \
+  top-pdn top-place top-scan top-clock top-hold top-groute top-route top-repair top-final top-abstract handoff \
   signoff own-checks ci-flow clean-flow FORCE
 
 all: lane-place top-place
@@ -65,6 +65,7 @@ lane-clock: $(LANE)/clock.odb
 lane-hold: $(LANE)/hold.odb
 lane-groute: $(LANE)/groute.odb
 lane-route: $(LANE)/route.odb
+lane-repair: $(LANE)/repair.odb
 lane-final: $(LANE)/final.odb $(LANE)/final.gds $(LANE)/final.png
 lane-abstract: $(LANE)/bgs_lane.lef $(LANE)/bgs_lane.lib $(LANE)/bgs_lane_tt.lib $(LANE)/bgs_lane_ff.lib
 
@@ -83,12 +84,12 @@ $(LANE)/pdn.stamp: $(LANE)/floorplan.odb FORCE
 	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_lane/setup.tcl flow/bgs_lane/pdn.tcl)
 
 $(LANE)/place.stamp: $(LANE)/pdn.odb FORCE
-	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_lane/setup.tcl flow/bgs_lane/eco.tcl flow/bgs_lane/place.tcl constraints/bgs_lane.func.sdc $(HOOKS))
+	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_lane/setup.tcl flow/bgs_lane/eco.tcl flow/bgs_lane/place.tcl constraints/bgs_lane.func.sdc constraints/bgs_lane.shift.sdc $(HOOKS))
 
 $(LANE)/scan_chains.tsv: $(LANE)/scan.odb
 
 $(LANE)/scan.stamp: $(LANE)/place.odb FORCE
-	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_lane/setup.tcl flow/bgs_lane/scan.tcl constraints/bgs_lane.func.sdc)
+	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_lane/setup.tcl flow/bgs_lane/scan.tcl constraints/bgs_lane.func.sdc constraints/bgs_lane.shift.sdc)
 
 $(LANE)/clock.stamp: $(LANE)/scan.odb FORCE
 	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_lane/setup.tcl flow/bgs_lane/clock.tcl constraints/bgs_lane.func.sdc)
@@ -102,8 +103,11 @@ $(LANE)/groute.stamp: $(LANE)/hold.odb FORCE
 $(LANE)/route.stamp: $(LANE)/groute.odb FORCE
 	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_lane/setup.tcl flow/bgs_lane/route.tcl)
 
-$(LANE)/final.stamp: $(LANE)/route.odb FORCE
-	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_lane/setup.tcl flow/bgs_lane/final.tcl constraints/bgs_lane.func.sdc $(HOOKS))
+$(LANE)/repair.stamp: $(LANE)/route.odb FORCE
+	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_lane/setup.tcl flow/bgs_lane/repair.tcl constraints/bgs_lane.func.sdc constraints/bgs_lane.shift.sdc)
+
+$(LANE)/final.stamp: $(LANE)/repair.odb FORCE
+	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_lane/setup.tcl flow/bgs_lane/final.tcl constraints/bgs_lane.func.sdc constraints/bgs_lane.shift.sdc $(HOOKS))
 
 $(LANE)/abstract.stamp: $(LANE)/final.odb FORCE
 	@$(call stamp,$@,$< $(LANE)/final.spef $(FLOW_LIB) flow/bgs_lane/setup.tcl flow/bgs_lane/abstract.tcl constraints/bgs_lane.func.sdc)
@@ -152,6 +156,7 @@ top-clock: $(TOP)/clock.odb
 top-hold: $(TOP)/hold.odb
 top-groute: $(TOP)/groute.odb
 top-route: $(TOP)/route.odb
+top-repair: $(TOP)/repair.odb
 top-final: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.png
 top-abstract: $(TOP)/bgs_top.lef $(TOP)/bgs_top.lib $(TOP)/bgs_top_tt.lib $(TOP)/bgs_top_ff.lib
 
@@ -171,10 +176,10 @@ $(TOP)/pdn.stamp: $(TOP)/floorplan.odb FORCE
 	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_top/setup.tcl flow/bgs_top/pdn.tcl)
 
 $(TOP)/place.stamp: $(TOP)/pdn.odb FORCE
-	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_top/setup.tcl flow/bgs_top/place.tcl constraints/bgs_top.func.sdc $(HOOKS))
+	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_top/setup.tcl flow/bgs_top/place.tcl constraints/bgs_top.func.sdc constraints/bgs_top.shift.sdc $(HOOKS))
 
 $(TOP)/scan.stamp: $(TOP)/place.odb $(LANE)/scan_chains.tsv FORCE
-	@$(call stamp,$@,$< $(LANE)/scan_chains.tsv $(FLOW_LIB) flow/bgs_top/setup.tcl flow/bgs_top/scan.tcl constraints/bgs_top.func.sdc)
+	@$(call stamp,$@,$< $(LANE)/scan_chains.tsv $(FLOW_LIB) flow/bgs_top/setup.tcl flow/bgs_top/scan.tcl constraints/bgs_top.func.sdc constraints/bgs_top.shift.sdc)
 
 $(TOP)/clock.stamp: $(TOP)/scan.odb FORCE
 	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_top/setup.tcl flow/bgs_top/clock.tcl constraints/bgs_top.func.sdc)
@@ -188,8 +193,11 @@ $(TOP)/groute.stamp: $(TOP)/hold.odb FORCE
 $(TOP)/route.stamp: $(TOP)/groute.odb FORCE
 	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_top/setup.tcl flow/bgs_top/route.tcl)
 
-$(TOP)/final.stamp: $(TOP)/route.odb FORCE
-	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_top/setup.tcl flow/bgs_top/final.tcl constraints/bgs_top.func.sdc $(HOOKS))
+$(TOP)/repair.stamp: $(TOP)/route.odb FORCE
+	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_top/setup.tcl flow/bgs_top/repair.tcl constraints/bgs_top.func.sdc constraints/bgs_top.shift.sdc)
+
+$(TOP)/final.stamp: $(TOP)/repair.odb FORCE
+	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_top/setup.tcl flow/bgs_top/final.tcl constraints/bgs_top.func.sdc constraints/bgs_top.shift.sdc $(HOOKS))
 
 $(TOP)/%.odb: $(TOP)/%.stamp
 	$(call layout,bgs_top,$*,constraints/bgs_top.func.sdc,$(abspath $(TOP)/synth.v),$(TOP))
@@ -247,15 +255,25 @@ $(HANDOFF)/%:
 handoff: $(HANDOFF_FILES)
 
 # sign-off
-# Both levels are built to GDS first. The two runs go one after the other because each
-# takes the machine's share of threads.
+# Both levels are built to GDS first. The whole runs go one after the other because each
+# takes the machine's share of threads, and the project's own scripts follow on the same
+# layouts. Every step runs, and the target fails at the end if any of them failed.
+# RECORD=--record writes the runs' figures into runs/signoff.csv.
 SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+RECORD ?=
 OWN_CHECKS = $(sort $(wildcard scripts/check_*.sh scripts/check_*.py))
+SIGNOFF_SCRIPTS := own-checks sim-scan sim-reset report-flat report-clocks
 
-signoff: lane-final top-final handoff
-	$(SIGNOFF) run signoff/bgs_lane.toml --out build/signoff/bgs_lane -j 4
-	$(SIGNOFF) run signoff/bgs_top.toml --out build/signoff/bgs_top -j 4
-	$(MAKE) own-checks
+signoff: lane-final lane-abstract top-final handoff
+	@failed=; \
+	for level in bgs_lane bgs_top; do \
+	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_JOBS) $(RECORD) || failed="$$failed $$level"; \
+	done; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$script || failed="$$failed $$script"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every run passed"
 
 # The project's own checks, each with an output folder of its own. Tcl checks are run by
 # these scripts and are not called directly.

@@ -110,7 +110,8 @@ report-flat:
 # bad inputs
 # Each check is run on inputs that it must reject: a lane whose res_valid has no reset, a
 # chain table one flop short, a chain with a cut link, a placed lane without a clock tree,
-# a clock slew limit below what the lane's tree gives and a lane SPEF that is missing. The small stitched stand-in also
+# a clock slew limit below what the lane's tree gives, a lane SPEF that is missing, and
+# clock reports with a port window of 1 ps, a window that is not a number or no layout. The small stitched stand-in also
 # runs once as it is, so that a pass of the scan check is seen as well.
 CASES := tests/cases
 RESET_CASE_RTL := $(patsubst rtl/lane/bgs_lane_result.sv,$(CASES)/sim_reset_no_valid_reset/bgs_lane_result.sv,$(LANE_RESET_RTL))
@@ -141,3 +142,4 @@ sim-cases: $(SIM)/cells/models.f
 	  '$(SIM)/cases/clocks_slew.log:fail:over the limit of 20'
 	@tclsh scripts/sim_summary.tcl sim-cases-flat FLAT-TIMING '$(SIM)/cases/flat_no_lane_spef.log:fail:not found: .*no_such.spef' \
 	  '$(SIM)/cases/flat_half_lane_spef.log:fail:drivers without parasitics'
+	@bash $(CASES)/clock_port_window/run.sh $(SIM)/cases/clock_port_window

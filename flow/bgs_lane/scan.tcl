@@ -22,12 +22,18 @@ write_chain_table $out_dir/scan_chains.tsv $rows
 global_connect
 
 # scan enable tree and chain wires
-# The chains' return wires to the port edge and scan_en's loads get their buffers here.
+# The chains' return wires to the port edge and the trees of scan_en and test_mode get
+# their buffers here. The trees keep a margin for the routed wires.
 estimate_parasitics -placement
-repair_design -case_ports
+free_case_ports
+repair_design
+hold_case_ports
+repair_case_trees $case_slew_margin
 detailed_placement
 check_placement -verbose
 report_scan_enable
+estimate_parasitics -placement
+report_case_nets scan
 
 # checks and reports
 estimate_parasitics -placement

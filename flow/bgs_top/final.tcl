@@ -6,7 +6,7 @@ source flow/$level/setup.tcl
 
 read_corner_libraries $macro_lefs $macro_libs $fast_macro_libs
 set ::clock_tree_built 1
-open_stage route
+open_stage repair
 
 # The database and DEF are written before extraction, which drops the router's patches.
 save_stage final
@@ -15,13 +15,11 @@ write_sdc $out_dir/final.sdc
 
 # parasitics
 # The extraction rules hold one process corner, so both timing corners read the same SPEF.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/final.spef
-read_spef -corner slow $out_dir/final.spef
-read_spef -corner fast $out_dir/final.spef
+extract_to $out_dir/final.spef
 
 # checks and reports
 check_constraints final
+report_case_nets final
 report_clock_tree final {clk hclk}
 report_lane_clock_pins final
 report_stage_timing final

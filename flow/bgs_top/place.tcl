@@ -68,9 +68,11 @@ global_placement -timing_driven -density 0.65
 buffer_ports -buffer_cell $port_buffer_cell
 
 # repair and legalization
-# scan_en is held by case analysis, so its net is buffered only on request.
+# The ports held by case analysis are freed for the repair, so their nets get trees too.
 estimate_parasitics -placement
-repair_design -case_ports
+free_case_ports
+repair_design
+hold_case_ports
 detailed_placement
 
 # setup repair

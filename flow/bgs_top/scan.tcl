@@ -45,11 +45,19 @@ write_chain_table $out_dir/scan_chains.tsv $rows
 global_connect
 
 # scan enable tree and chain wires
+# Each lane's scan_en and test_mode pins get a buffer beside them, and the trees keep a
+# margin for the routed wires.
+buffer_block_case_pins $port_buffer_cell
 estimate_parasitics -placement
-repair_design -case_ports
+free_case_ports
+repair_design
+hold_case_ports
+repair_case_trees $case_slew_margin
 detailed_placement
 check_placement -verbose
 report_scan_enable
+estimate_parasitics -placement
+report_case_nets scan
 
 # checks and reports
 estimate_parasitics -placement

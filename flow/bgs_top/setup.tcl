@@ -24,8 +24,20 @@ set sram_masters {fakeram_256x128 fakeram7_64x256}
 # window stays under the 30 ps that the port budgets allow.
 set port_clock_window 25
 
+# scan
+# Extracted wires carry about four times the capacitance of the placement estimate. At the
+# top the scan_en tree, built 30% under its limits on placed wires, read up to 2.5 times its
+# placed slew once routed (579 ps against 320), so these trees are built 60% under.
+set case_slew_margin 60
+
 # hold
 set hold_margin 2
+
+# repair on the routed database
+# The flow extracts as sign-off does, via resistances included, so the margins are small.
+set routed_hold_margin 1
+set routed_slew_margin 10
+set routed_setup_margin 3
 
 # routing and filler
 # Extracted wires read the top's setup about 25 ps worse than its global routes, so the

@@ -100,6 +100,201 @@ proc hold_scan_enable {} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# Ports held by case analysis in any mode of the level, with their value in the flow's SDC
+proc case_ports {} {
+  global level
+  set ports {}
+  foreach sdc [lsort [glob constraints/$level.*.sdc]] {
+    set handle [open $sdc]
+    foreach line [split [read $handle] \n] {
+      if {[regexp {^\s*set_case_analysis\s+[01]\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} $line -> port]} {
+        lappend ports [string trim $port]
+      }
+    }
+    close $handle
+  }
+  if {![llength $ports]} {
+    fail "no port under case analysis in constraints/$level.*.sdc"
+  }
+  return [lsort -unique $ports]
+}
+
+# The repair leaves nets under case analysis alone, so their trees are repaired with the
+# case taken off and the flow's SDC values put back after.
+proc free_case_ports {} {
+  foreach port [case_ports] {
+    unset_case_analysis [get_ports $port]
+  }
+}
+
+proc hold_case_ports {} {
+  set handle [open $::env(FLOW_SDC)]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*set_case_analysis\s} $line]} {
+      uplevel #0 $line
+    }
+  }
+  close $handle
+}
+
+# A buffer beside each block pin on a net held by case analysis
+# The block's pin limit comes from its own tree, and a top tree that ends a long wire away
+# from the pin breaks it once routed.
+proc buffer_block_case_pins {cell} {
+  set added 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach port [case_ports] {
+      set iterm [$inst findITerm $port]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [llength [$net getITerms]] == 2 &&
+          [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell $cell -load_pins [get_pins [$inst getName]/$port] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name [$inst getName]_${port}_buf -net_name [$inst getName]_${port}
+      incr added
+    }
+  }
+  puts "case pins: $added block pin buffers added"
+}
+
+# nets of a port's tree through buffers and inverters
+proc case_tree_nets {port} {
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set found [dict create]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {[dict exists $found [$net getName]]} continue
+      dict set found [$net getName] $net
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+          set output [$inst findITerm Y]
+          if {[$output getNet] ne "NULL"} { lappend next [$output getNet] }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [dict values $found]
+}
+
+# Trees of the ports under case analysis, repaired alone
+# Every other net is held by dont_touch, so the margin reaches these trees only. On the
+# top's routed wires they read up to 2.5 times their placed slew.
+proc repair_case_trees {slew_margin} {
+  set tree {}
+  foreach port [case_ports] {
+    foreach net [case_tree_nets $port] {
+      dict set tree [$net getName] 1
+    }
+  }
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [dict exists $tree [$net getName]] || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  free_case_ports
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  hold_case_ports
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+
+# worst slew on the trees of the ports under case analysis, at the slow corner
+# The limits are read from the violator report, since a pin's own limit is not a property.
+proc report_case_nets {stage} {
+  global out_dir
+  free_case_ports
+  set violators $out_dir/$stage.slew_violators.rpt
+  report_check_types -max_slew -violators > $violators
+  set over_limit [dict create]
+  set handle [open $violators]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+      dict set over_limit $pin $limit
+    }
+  }
+  close $handle
+
+  set handle [open $out_dir/$stage.case_nets.rpt w]
+  foreach port [case_ports] {
+    set worst 0.0
+    set worst_pin ""
+    set pins 0
+    set over 0
+    foreach net [case_tree_nets $port] {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set slew [get_property [get_pins $name] slew_max]
+        incr pins
+        if {$slew > $worst} {
+          set worst $slew
+          set worst_pin $name
+        }
+        set plain [string map {\\ ""} $name]
+        if {[dict exists $over_limit $plain]} {
+          incr over
+          puts $handle [format "over  %-60s %7.1f ps  limit %7.1f ps" $plain $slew [dict get $over_limit $plain]]
+        }
+      }
+    }
+    set line [format "%s: %s tree, %d pins, %d over their limit, worst %.1f ps at %s" \
+      $stage $port $pins $over $worst $worst_pin]
+    puts $line
+    puts $handle $line
+  }
+  close $handle
+  hold_case_ports
+  return [dict size $over_limit]
+}
+
+# Via resistances for extraction
+# The technology LEF gives the cuts no resistance, so the platform's figures (setRC.tcl, in
+# kohm) are set on the cut layers first. Without them the extracted clock tree at FF read
+# 20 to 28 ps faster than sign-off's, which hid hold misses at the top.
+proc set_cut_resistances {} {
+  global platform
+  set tech [ord::get_db_tech]
+  set count 0
+  set handle [open $platform/setRC.tcl]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kohm]} {
+      set layer [$tech findLayer $via]
+      if {$layer eq "NULL"} {
+        fail "setRC.tcl names the unknown cut layer $via"
+      }
+      $layer setResistance [expr {$kohm * 1000.0}]
+      incr count
+    }
+  }
+  close $handle
+  if {!$count} {
+    fail "no via resistance found in $platform/setRC.tcl"
+  }
+}
+
+# extraction to SPEF, read by both timing corners
+proc extract_to {spef} {
+  global platform
+  set_cut_resistances
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
 proc dont_use_cells {} {
   set_dont_use {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7* ICGx*DC_*}
 }

@@ -1,0 +1,90 @@
+# Repair on the routed database
+# Setup, hold and slew are judged on extracted wires, as sign-off judges them, and only what
+# misses is repaired: setup and hold paths, and the trees of the ports under case analysis.
+# Other nets are left to the stages before, since a repair of every net here rebuilt
+# thousands. The new and changed cells are legalized with every other cell locked, the nets
+# on their pins are routed again, and the rest of the routing stays.
+proc repair_routed {setup_margin hold_margin slew_margin filler_cells} {
+  global out_dir
+  set setup [worst_slack -max]
+  free_scan_enable
+  set hold [worst_slack -min]
+  hold_scan_enable
+  free_case_ports
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  hold_case_ports
+  puts [format "routed: worst setup slack %.1f ps, worst hold slack %.1f ps, %d slew and %d capacitance violations" \
+    $setup $hold $slews $caps]
+  if {$setup >= 0 && $hold >= $hold_margin && !$slews && !$caps} {
+    puts "routed: nothing to repair"
+    return 0
+  }
+
+  # cells as routed
+  set block [ord::get_db_block]
+  remove_fillers
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  }
+
+  # repair
+  global_route -start_incremental
+  repair_case_trees $slew_margin
+  if {$setup < 0} {
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  free_scan_enable
+  repair_timing -hold -hold_margin $hold_margin
+  hold_scan_enable
+
+  # legalize the changed cells alone
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master location status
+      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+        if {$status ne "LOCKED" && $status ne "FIRM"} {
+          $inst setPlacementStatus LOCKED
+          lappend locked $inst $status
+        }
+        continue
+      }
+    }
+    lappend changed $inst
+  }
+  detailed_placement
+  foreach {inst status} $locked {
+    $inst setPlacementStatus $status
+  }
+
+  # nets on the changed cells' pins
+  set nets [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "routed: [llength $changed] cells added or changed, [dict size $nets] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $out_dir/repair.drc.rpt -verbose 1
+  check_route_violations $out_dir/repair.drc.rpt
+
+  # filler
+  unset_dont_use $filler_cells
+  filler_placement $filler_cells
+  global_connect
+  check_placement -verbose
+  return [llength $changed]
+}
