@@ -56,7 +56,7 @@ $(ECO2_TOP)/synth.v: $(ECO2_TOP)/synth.stamp
 # copy of them, taken while the base is being rebuilt.
 ECO2_BASE_LANE ?= $(LANE)
 ECO2_BASE_TOP ?= $(TOP)
-ECO2_LIB := flow/eco/eco2_lib.tcl
+ECO2_LIB := flow/eco/eco2_lib.tcl flow/lib/flow.tcl flow/lib/clock_tree.tcl flow/lib/scan_stitch.tcl
 
 # bgs_lane
 eco2-lane: $(ECO2_LANE)/final.odb $(ECO2_LANE)/final.gds $(ECO2_LANE)/final.png eco2-lane-abstract
@@ -65,7 +65,7 @@ eco2-lane-abstract: $(ECO2_LANE)/bgs_lane.lef $(ECO2_LANE)/bgs_lane.lib $(ECO2_L
 
 $(ECO2_LANE)/final.stamp: FORCE
 	@$(call stamp,$@,$(addprefix $(ECO2_BASE_LANE)/,final.odb final.spef scan_chains.tsv) \
-	  flow/eco/eco2_lane.tcl $(ECO2_LIB) $(FLOW_LIB) flow/bgs_lane/setup.tcl constraints/bgs_lane.func.sdc $(HOOKS))
+	  flow/eco/eco2_lane.tcl $(ECO2_LIB) flow/bgs_lane/setup.tcl constraints/bgs_lane.func.sdc $(HOOKS))
 
 $(ECO2_LANE)/final.odb: export ECO_BASE = $(abspath $(ECO2_BASE_LANE))
 $(ECO2_LANE)/final.odb: $(ECO2_LANE)/final.stamp
@@ -105,7 +105,7 @@ ECO2_LANE_VIEWS := $(addprefix $(ECO2_LANE)/,bgs_lane.lef bgs_lane.lib bgs_lane_
 
 $(ECO2_TOP)/final.stamp: $(ECO2_LANE_VIEWS) FORCE
 	@$(call stamp,$@,$(addprefix $(ECO2_BASE_TOP)/,final.odb final.spef scan_chains.tsv) $(ECO2_LANE_VIEWS) \
-	  flow/eco/eco2_top.tcl $(ECO2_LIB) $(FLOW_LIB) flow/bgs_top/setup.tcl constraints/bgs_top.func.sdc $(HOOKS))
+	  flow/eco/eco2_top.tcl $(ECO2_LIB) flow/bgs_top/setup.tcl constraints/bgs_top.func.sdc $(HOOKS))
 
 $(ECO2_TOP)/final.odb: export ECO_BASE = $(abspath $(ECO2_BASE_TOP))
 $(ECO2_TOP)/final.odb: export ECO_LANE = $(abspath $(ECO2_LANE))
@@ -143,13 +143,15 @@ include tools/eqcheck/top_equiv.mk
 
 eco2-equiv: eco2-lane-equiv eco2-top-equiv
 
+ECO2_TOP_LIBS := $(STD_LIBS) $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib)
+
 eco2-lane-equiv: $(ECO2_LANE)/final.v $(ECO2_LANE)/synth.v
 	@$(call lane_equivalence,$(ECO2_LANE)/final.v,$(STD_LIBS) $(LIB_DIR)/fakeram_256x64.lib,$(ECO2)/equiv/bgs_lane,\
 	  $(ECO2_LANE_RTL),constraints/bgs_lane.func.sdc,$(ECO2_LANE)/synth.v)
 
 eco2-top-equiv: $(ECO2_TOP)/final.v $(ECO2_TOP)/synth.v
-	@$(call top_equivalence,$(ECO2_TOP)/final.v,$(STD_LIBS) $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib),\
-	  $(ECO2)/equiv/bgs_top,$(ECO2_TOP_RTL) $(ECO2_LANE_BOX_RTL),constraints/bgs_top.func.sdc,$(ECO2_TOP)/synth.v)
+	@$(call top_equivalence,$(ECO2_TOP)/final.v,$(ECO2_TOP_LIBS),$(ECO2)/equiv/bgs_top,\
+	  $(ECO2_TOP_RTL) $(ECO2_LANE_BOX_RTL),constraints/bgs_top.func.sdc,$(ECO2_TOP)/synth.v)
 
 # gate-level checks on the eco2 netlists
 # The reset check runs the patched RTL, the synthesized and the final netlists of both levels,

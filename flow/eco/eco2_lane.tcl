@@ -36,7 +36,8 @@ set luma_pins [lmap inst $luma_registers { get_pins [$inst getName]/CLK }]
 set scale_pins [lmap inst $scale_registers { get_pins [$inst getName]/D }]
 set capture_pins [lmap inst $capture_references { get_pins [$inst getName]/D }]
 report_touched_paths $out_dir/eco2_lane.before.rpt base [list \
-  luma_to_scale $luma_pins $scale_pins luma_to_any $luma_pins {} capture {} $capture_pins]
+  luma_to_scale $luma_pins $scale_pins luma_to_any $luma_pins {} capture {} $capture_pins \
+  whole_lane {} {}]
 
 # Fillers go first, so that the new cells find free sites. The incremental global route
 # then follows every change of the netlist.
@@ -147,5 +148,5 @@ set floor_pins [lmap inst $floor_registers { get_pins [$inst getName]/D }]
 set floor_clock_pins [lmap inst $floor_registers { get_pins [$inst getName]/CLK }]
 report_touched_paths $out_dir/eco2_lane.after.rpt eco2 [list \
   luma_to_scale $luma_pins $scale_pins luma_to_any $luma_pins {} capture {} $capture_pins \
-  floor_capture {} $floor_pins floor_to_scale $floor_clock_pins $scale_pins]
+  floor_capture {} $floor_pins floor_to_scale $floor_clock_pins $scale_pins whole_lane {} {}]
 report_eco_counts $out_dir/eco2_lane.counts
