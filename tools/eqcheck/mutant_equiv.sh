@@ -3,6 +3,7 @@
 # usage: mutant_equiv.sh TOP SDC MUTANT_RTL_DIR OUT_DIR "LIBERTY FILES" RTL_FILES...
 # RTL_FILES are paths below rtl/, read from the project and from MUTANT_RTL_DIR alike.
 # MUTANT_MODE is replace (any power-up) or reset, with MUTANT_RESET_CYCLES ticks of rst_n low.
+# MUTANT_SIDES picks the jobs: golden (the claim) and mutant (the netlist against its own RTL).
 set -euo pipefail
 
 top=$1
