@@ -71,7 +71,124 @@ ever. The lane netlist has no load on ``cfg_bw_floor[3:0]``::
     lane netlist: 0 loads on cfg_bw_floor[3:0]
 
 All 16 software-visible flops of the field already exist in the base, on hclk leaves and on
-the hclk chain 21. The register block therefore needs no new flop, only the write decode into
-the staged flops and the read-back mux. The four new flops of the ECO are the lane's own
-capture of ``cfg_bw_floor`` at the frame start, in the same way as the lane takes every other
-``cfg_`` input, because the lane must ignore its ``cfg_`` inputs once a frame has started.
+the hclk chain 21, and synthesis of the patched RTL keeps the top at 12,470 registers. The
+register block therefore needs no new flop, only the write decode into the staged flops and
+the read-back mux. The four new flops of the ECO are the lane's own capture of
+``cfg_bw_floor`` at the frame start, as the lane takes every other ``cfg_`` input, because a
+lane must ignore its ``cfg_`` inputs once a frame has started (the lane bench changes them
+then). Synthesis of the patched lane names them ``u_ctrl.bw_floor[3:0]`` and counts 6,354
+registers against 6,350.
+
+What was run
+------------
+
+Both levels were built with ``make eco2 eco2-sim THREADS=2`` on a snapshot of the routed base
+taken at the start (lane 20:10, top 20:22, the pair that run 003's flow gave), through
+``ECO2_BASE_LANE`` and ``ECO2_BASE_TOP``, because the base was being rebuilt at the time. The
+lane stage took 8 s and the top stage 3 min 40 s, detailed routing included.
+
+Lane: the BW_FLOOR flops copy the D logic of the BW_INIT_C flops (port buffer, hold buffer,
+the AO32 enable mux) with ``cfg_bw_floor`` in place of ``cfg_bw_init_c``, and join the leaf
+``clknet_leaf_26_clk`` of those flops and chain 0 behind ``u_update.mdl_wr_data[201]``. The
+clamp is 25 LVT cells on the QN outputs of ``own_model[199:192]``. Of the 101 gates of the
+scale table that read those flops, 24 also feed the bandwidth update and were copied for the
+table, and 130 pins were moved onto the clamp. A first clamp with a ripple of majority
+gates missed setup on ``bw_floor`` to ``scale_y`` by 49.3 ps (the scale registers sit behind
+the pipeline clock gate, 54 ps early), so the borrow is now formed in two levels.
+
+Top: each staged floor flop takes a copy of the D logic of the BW_INIT_Y flop of the same
+lane and bit, reading ``hwdata_q[24 + k]`` for ``hwdata_q[8 + k]``. The read data registers
+``ahb_hrdata[27:24]`` get an OR of the addressed lane's floor bit, qualified by the read
+phase and the MODE address, which read zero in the base. The old hold logic of the staged
+flops stays, because the commit logic reads it too.
+
+===========================  ===============  ===============
+                             bgs_lane         bgs_top
+===========================  ===============  ===============
+cells (fillers left out)     32,996           84,924
+cells added                  67 (4 flops)     98 (no flop)
+cells moved or removed       0                0
+nets rerouted                109              168
+router violations            0                0
+sign-off goal (1% of synth)  267              329
+===========================  ===============  ===============
+
+Slack of the touched paths, from the stages' reports (``eco2_lane.before.rpt`` and
+``.after.rpt``, ``eco2_top.before.rpt`` and ``.after.rpt`` in ``build/eco2``). Setup is at
+SS and hold at FF, both on extracted wires. The base figures are read from the base database
+with its SPEF, the eco2 figures after extraction of the ECO layout.
+
+==================================================  =============  =============
+path                                                base (ps)      eco2 (ps)
+==================================================  =============  =============
+lane: ``own_model[199:192]`` to ``scale_y``, setup  +246.9         +94.1
+lane: same, hold                                    +44.7          +61.3
+lane: ``own_model[199:192]`` to any, hold           +19.9          +22.1
+lane: ``cfg_bw_init_c`` to its flops, setup / hold  +143.5 / +21.9 +146.0 / +20.3
+lane: ``cfg_bw_floor`` to its flops, setup / hold   n/a            +109.3 / +31.2
+lane: ``bw_floor`` to ``scale_y``, setup / hold     n/a            +63.3 / +94.5
+lane: whole lane, setup / hold                      +21.7 / +7.3   +21.7 / +7.3
+top: writes into the staged floor flops, setup      +1132.2        +501.8
+top: same, hold                                     +41.9          +64.8
+top: from the staged floor flops, setup / hold      +1874.9 / +16.3 +1600.3 / +47.4
+top: ``ahb_hrdata`` read data, setup / hold         +1464.6 / +51.8 +1259.8 / +72.7
+top: from ``hwdata_q[27:24]``, setup / hold         +1895.0 / +23.8 +1345.6 / +30.3
+top: frame copies to the lane pins, setup / hold    untimed        +225.5 / +86.2
+top: whole top, setup / hold                        +15.1 / +2.1   +14.1 / +3.1
+==================================================  =============  =============
+
+The top's base figures were read with the eco2 lane's timing views loaded, as the stage
+loads them once. The whole top moved by 1 ps on paths the ECO does not touch
+(``g_lane[3].u_rd.limit``), which the new extraction with via resistances explains; we did
+not trace it further. The clock trees kept their figures: the lane's clk sinks span 238.3 to
+267.4 ps at SS with 6,362 sinks (four more than the base), the top's 609.1 to 692.7 ps.
+
+Equivalence and gate-level checks
+---------------------------------
+
+``make eco2-equiv`` proves both final netlists equal to the patched RTL, with hints from a
+synthesis of that RTL that is byte-identical to ``eco2-lane-synth`` and ``eco2-top-synth``.
+Both proofs end equivalent, the lane in 26 s and the top in 12 s. The claim is the one of the
+base lane proof (functional mode with ``scan_en`` at 0, registers free, every power-up of the
+netlist acting as one of the RTL). The top is proved whole, with the four lanes as black
+boxes compared at their pins and both clocks listed, so glitches on clocks and resets are not
+looked for there (the script and its settings are described in ``tools/README.rst``). Both
+proofs were seen to fail on a bad input: each eco2 netlist against the unpatched RTL is
+found different, at ``ahb_hrdata[26]`` for the top and ``mdl_wr_data[10]`` for the lane.
+
+``make eco2-sim`` passes. The reset check runs the patched RTL, the synthesized and the final
+netlists of both levels (``RESET-CHECK PASS`` in all six runs), and the scan shift goes
+through every chain of the final netlists with the new chain tables::
+
+    bgs_lane  PASS: SCAN-CHECK PASS bgs_lane: 4 chains shifted, longest 1592 flops
+    bgs_top   PASS: SCAN-CHECK PASS bgs_top: 22 chains shifted, longest 2190 flops
+
+The eco2 lane netlist with the base lane's chain table fails the shift, as it must
+(``SCAN-CHECK FAIL bgs_lane: 1 of 4 chains wrong``).
+
+Benches
+-------
+
+All 12 lane runs and 13 top runs of the design files pass in the simulator on the patched
+copy, the new ``floor`` test among them. On the base RTL with the patched benches, the
+``floor`` test fails with 4 MODE read-back errors and 1,881 model writes and further result
+beats that differ in the low-light frames, the ``registers`` test fails on the MODE mask,
+and the lane runs ``frames`` and ``random`` fail because their frames now carry random
+floors.
+
+Sign-off, ``--only`` runs
+-------------------------
+
+Runs of ``signoff/bgs_lane_eco2.toml`` with ``-D base`` set to the snapshot, each with its own
+``--out`` under the scratch folder::
+
+    PASS  lock, size, placement, structure (9 unread inputs listed), design, macros
+    PASS  frozen       6 of 6 items passed  (clock_tree: frozen.except allows 4 changes)
+    PASS  crossings, routing, equiv (6 of 6), bench (15 of 15), exceptions, constrained, sdc
+    N/A   antenna      the kit has no antenna rules
+    figures: synth_cells=27040 eco_cells=67 bench_cycles_per_pixel=3
+
+``goals`` ended ``ERROR`` in both lane runs, because each ``--only`` run measures only some of
+the goals' figures: ``eco_cells`` (67 of 267) and the die area came from the first run,
+``bench_cycles_per_pixel`` (3) from the second. A run of ``goals`` with ``bench``,
+``frozen`` and ``placement`` together was not made.

@@ -1,0 +1,64 @@
+ECO 2: luma bandwidth floor
+===========================
+
+Revision ``eco2`` is the base with a luma bandwidth floor. Each lane's MODE register gets the
+field BW_FLOOR (MODE[27:24], reset value 0), and a lane scores every pixel of a frame with
+the luma bandwidth ``max(bw_y, 16 * BW_FLOOR)`` instead of ``bw_y``. The model keeps its own
+bandwidth. With BW_FLOOR at 0 the revision behaves as the base.
+
+The change
+----------
+
+The field's path already runs through the base: the staged, committed and send copies in the
+register block (hclk), the clk side of the handshake, each lane's frame copy and the lane
+pins ``cfg_bw_floor[3:0]``. Only the staged flops were held at 0, because nothing wrote
+them, and the lane left its pins unread. ``runs/011-eco2.rst`` traces that path in the base
+netlists, flop for flop.
+
+===========  ==============================================================================
+level        change
+===========  ==============================================================================
+bgs_top      BW_FLOOR of each lane is written by a MODE write and read back in MODE[27:24].
+             The 16 staged flops exist in the base, so no flop is added.
+bgs_lane     ``cfg_bw_floor`` is taken into four flops with the frame's first pixel, as the
+             other ``cfg_`` inputs are, and a clamp in front of the scale table raises the
+             luma scale index to ``16 * BW_FLOOR``.
+===========  ==============================================================================
+
+The four new flops are the lane's, not the register block's, because a lane must ignore its
+``cfg_`` inputs once it holds a frame's configuration (the lane bench changes them then).
+
+Files
+-----
+
+=============================  ==============================================================
+file                           contents
+=============================  ==============================================================
+``eco/eco2/patch.diff``        RTL, reference model, specification and bench changes, applied
+                               by make to a copy in ``build/eco2/src``
+``eco/eco2.mk``                the revision's make rules (``eco2-src``, ``eco2-lane-synth``,
+                               ``eco2-top-synth``, ``eco2-lane``, ``eco2-top``,
+                               ``eco2-equiv``, ``eco2-sim``, ``eco2-designs``)
+``flow/eco/eco2_lane.tcl``     the lane's ECO stage on the routed base lane
+``flow/eco/eco2_top.tcl``      the top's ECO stage on the routed base top, with the eco2 lane
+``flow/eco/eco2_lib.tcl``      steps both stages share: copying a register's D logic,
+                               moving a cone's inputs, chain and clock-leaf insertion,
+                               legalizing with the other cells locked, reports
+``eco/eco2/floor_path.py``     the trace of the floor's path in the base netlists
+``eco/eco2/design_paths.py``   writes the sign-off design files of the patched copy
+``signoff/*_eco2.toml``        sign-off of both levels of the revision
+=============================  ==============================================================
+
+Building
+--------
+
+``make eco2`` builds both levels to GDS and views from the routed base databases in
+``build/bgs_lane`` and ``build/bgs_top``. ``ECO2_BASE_LANE`` and ``ECO2_BASE_TOP`` name a copy
+of them instead, for a base that is being rebuilt. ``make eco2-equiv`` proves both final
+netlists against the patched RTL, and ``make eco2-sim`` runs the reset check and the scan
+shift on them. Both stages find the registers by name and everything else by query, so they
+run unchanged on a rebuilt base.
+
+The stages keep the base's clock trees, pins and outline. New cells are placed beside their
+fan-in and legalized with every other cell locked, and only the nets whose pins changed are
+routed again. Results are in ``runs/011-eco2.rst``.
