@@ -236,7 +236,7 @@ index e37849e..2a2b473 100644
        bgs_cfg_t c;
        c.width = 12'(width);
 diff --git a/tb/top/README.rst b/tb/top/README.rst
-index 0a356e7..e21c0f8 100644
+index 662fbfa..e5df651 100644
 --- a/tb/top/README.rst
 +++ b/tb/top/README.rst
 @@ -106,7 +106,8 @@ frames            back-to-back frames of 16 x 4, 17 x 3, 40 x 3 and 33 x 2, then
@@ -249,7 +249,7 @@ index 0a356e7..e21c0f8 100644
  registers         register map, AHB-Lite responses and pipelined pairs, the queued COMMIT,
                    a staged write that waits for the next commit, the idle flags
  malformed         pixels before any ``tuser``, short rows (also in an initialization
-@@ -134,6 +135,12 @@ reset_both        random inputs with no reset asserted, then both resets; both a
+@@ -135,6 +136,12 @@ reset_both        random inputs with no reset asserted, then both resets; both a
  reset_sweep       ``rst_n`` 0 to 9 ``hclk`` cycles after a COMMIT, and ``hresetn`` 0 to 7
                    cycles after one, each followed by frames that show the group in force
                    (after ``hresetn`` the reset group first, then a new commit)
@@ -261,9 +261,9 @@ index 0a356e7..e21c0f8 100644
 +                  run of its own
  ================  ==========================================================================
  
- Every reset is followed by an access in the first cycle after its release: an ID read on
+ The lone-pixel frames put a pixel alone in lane 3's pixel FIFO while it waits for its right
 diff --git a/tb/top/bgs_top_tb.sv b/tb/top/bgs_top_tb.sv
-index 02b0454..681b7ee 100644
+index c762c82..6ae72c1 100644
 --- a/tb/top/bgs_top_tb.sv
 +++ b/tb/top/bgs_top_tb.sv
 @@ -270,10 +270,15 @@ module bgs_top_tb;
@@ -283,7 +283,7 @@ index 02b0454..681b7ee 100644
        luma = 8'(60 + x / 3 + 4 * y + 29 * lane + $urandom_range(6));
        cb = 8'(64 + 16 * ((x / 16 + y) % 4) + $urandom_range(20));
 diff --git a/tb/top/bgs_top_tb_tests.svh b/tb/top/bgs_top_tb_tests.svh
-index a18339b..9540606 100644
+index aa83581..1b09330 100644
 --- a/tb/top/bgs_top_tb_tests.svh
 +++ b/tb/top/bgs_top_tb_tests.svh
 @@ -219,6 +219,66 @@
@@ -353,7 +353,7 @@ index a18339b..9540606 100644
    endtask
  
    //----------------------------------------------------------------------------------------
-@@ -819,6 +879,7 @@
+@@ -869,6 +929,7 @@
        "reset_fabric": test_reset_fabric();
        "reset_both": test_reset_both();
        "reset_sweep": test_reset_sweep();
