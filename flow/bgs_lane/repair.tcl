@@ -6,7 +6,7 @@ source flow/$level/setup.tcl
 
 read_corner_libraries $macro_lefs $macro_libs $macro_libs
 set ::clock_tree_built 1
-open_stage route
+open_stage route 0
 set_routing_layers -signal $signal_layers
 
 # extracted wires

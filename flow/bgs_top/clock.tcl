@@ -25,7 +25,7 @@ read_constraints
 
 # port registers on global routes
 # The SDC is read again afterwards, so the port budgets take the new mean arrival.
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 balance_port_registers {clk hclk} $port_clock_window
 read_constraints
 estimate_parasitics -placement

@@ -96,7 +96,7 @@ set core_outline_area [expr {$width * $height - ($width - $arm_width) * ($height
 
 initialize_floorplan -site asap7sc7p5t -die_area $die_outline -core_area $core_outline
 source $platform/openRoad/make_tracks.tcl
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # lane array
 # Lane 1 west and lane 0 east in the lower row, mirrored so that their port edges face the

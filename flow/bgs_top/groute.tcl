@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 open_stage hold
 
 # global route
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -congestion_report_file $out_dir/groute.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing groute_before_repair

@@ -6,8 +6,8 @@ source flow/$level/setup.tcl
 
 read_corner_libraries $macro_lefs $macro_libs $fast_macro_libs
 set ::clock_tree_built 1
-open_stage route
-set_routing_layers -signal $signal_layers
+open_stage route 0
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # extracted wires
 extract_to $out_dir/repair_before.spef

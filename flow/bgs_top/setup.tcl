@@ -9,6 +9,9 @@ set macro_libs [list $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/f
 set macro_orients {bgs_lane {MX R0} fakeram_256x128 {MY R0} fakeram7_64x256 {MY R0}}
 
 set signal_layers M2-M7
+# The clock is estimated on M5. Left on every layer, the trunk to the upper lanes was routed
+# on 100 um of wire for a 37 um span and reached them 100 ps after the lower ones.
+set clock_layers M5-M7
 set fast_macro_libs [list $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram7_64x256.lib $lane_dir/bgs_lane_ff.lib]
 
 # port buffers

@@ -286,11 +286,18 @@ proc set_cut_resistances {} {
 }
 
 # extraction to SPEF, read by both timing corners
+# The port budgets count from the register nearest the mean clock arrival, which the SDC
+# picks when it is read. It is read on the extracted wires, then the SPEF once more, as
+# sign-off does. With the SDC read on placed wires the reference came out 40 ps early, and
+# the flow read setup 20 ps better than sign-off.
 proc extract_to {spef} {
   global platform
   set_cut_resistances
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  read_constraints
   read_spef -corner slow $spef
   read_spef -corner fast $spef
 }
@@ -306,13 +313,18 @@ proc save_stage {stage} {
   write_def $out_dir/$stage.def
 }
 
-proc open_stage {stage} {
+# A stage that extracts leaves the SDC until the SPEF is read. Once the SDC has picked the
+# port budgets' reference register on estimated wires, reading the SDC again on extracted
+# wires kept a reference 42 ps late at SS.
+proc open_stage {stage {constraints 1}} {
   global out_dir
   if {[file exists $out_dir/outline.tcl]} {
     uplevel #0 [list source $out_dir/outline.tcl]
   }
   read_db $out_dir/$stage.odb
-  read_constraints
+  if {$constraints} {
+    read_constraints
+  }
   dont_use_cells
 }
 

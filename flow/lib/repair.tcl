@@ -4,6 +4,17 @@
 # Other nets are left to the stages before, since a repair of every net here rebuilt
 # thousands. The new and changed cells are legalized with every other cell locked, the nets
 # on their pins are routed again, and the rest of the routing stays.
+# the nets on an instance's signal pins, in pin order
+proc instance_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    lappend nets [[$iterm getMTerm] getName] [$net getName]
+  }
+  return $nets
+}
+
 proc repair_routed {setup_margin hold_margin slew_margin filler_cells} {
   global out_dir
   set setup [worst_slack -max]
@@ -26,7 +37,8 @@ proc repair_routed {setup_margin hold_margin slew_margin filler_cells} {
   remove_fillers
   set before [dict create]
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+      [$inst getPlacementStatus] [instance_nets $inst]]
   }
 
   # repair
@@ -39,14 +51,25 @@ proc repair_routed {setup_margin hold_margin slew_margin filler_cells} {
   repair_timing -hold -hold_margin $hold_margin
   hold_scan_enable
 
-  # legalize the changed cells alone
+  # legalize the new and changed cells alone
+  set block [ord::get_db_block]
   set changed {}
   set locked {}
+  set rewired [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name]} {
-      lassign [dict get $before $name] master location status
+      lassign [dict get $before $name] master location status nets
       if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+        set now [instance_nets $inst]
+        if {$nets ne $now} {
+          dict for {pin net} $now {
+            if {![dict exists $nets $pin] || [dict get $nets $pin] ne $net} {
+              dict set rewired $net 1
+              if {[dict exists $nets $pin]} { dict set rewired [dict get $nets $pin] 1 }
+            }
+          }
+        }
         if {$status ne "LOCKED" && $status ne "FIRM"} {
           $inst setPlacementStatus LOCKED
           lappend locked $inst $status
@@ -61,16 +84,16 @@ proc repair_routed {setup_margin hold_margin slew_margin filler_cells} {
     $inst setPlacementStatus $status
   }
 
-  # nets on the changed cells' pins
-  set nets [dict create]
+  # nets on the pins of new and changed cells, and nets whose pins changed
+  set nets $rewired
   foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      dict set nets [$net getName] $net
+    foreach {pin net} [instance_nets $inst] {
+      dict set nets $net 1
     }
   }
-  dict for {name net} $nets {
+  dict for {name flag} $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
