@@ -2,9 +2,9 @@
 // A column starts when its pixel (or nothing, for the tail of a short row), its own
 // model and the model of its right neighbor are at hand and the update stage has a
 // free entry, and then occupies the evaluators for SLOTS cycles. The last column never
-// waits for a right model, and neither does a pixel with a cut marker behind it,
-// because the top stops reading then. A cut issues a token that flushes the result row
-// and closes the model stream.
+// waits for a right model. A pixel with a cut marker behind it still waits, because the
+// top delivers the right model of the last pixel passed before a cut. A cut issues a
+// token that flushes the result row and closes the model stream.
 module bgs_lane_ctrl
   import bgs_pkg::*;
 (
@@ -133,7 +133,7 @@ module bgs_lane_ctrl
   assign room = allocated < 4'(PENDING_DEPTH);
 
   assign right_needed = !column_last;
-  assign right_known = !right_needed || model_valid || (next_valid && next_cut);
+  assign right_known = !right_needed || model_valid;
   assign right_present = right_needed && model_valid && model_usable;
 
   assign scored_ready = frame_active && !pass_mode && !skip_row && pixel_valid && !pixel_cut && (init || (right_valid && right_known)) && room;

@@ -149,7 +149,8 @@ module bgs_top_frame
   // Models the lane uses
   // A cut frame still needs the models of every pixel already passed: WIDTH for each
   // finished row, since short rows are completed and long rows trimmed, and one for each
-  // pixel of the open row up to WIDTH. The sum takes two register stages, so the cut
+  // pixel of the open row up to WIDTH, plus the right neighbor of the last one unless it
+  // ends the row. The sum takes two register stages, so the cut
   // reaches the read side one cycle after the marker leaves. Each finished row is added
   // one cycle late, which the same delay covers.
   logic [23:0] row_base;
@@ -181,7 +182,7 @@ module bgs_top_frame
   end
 
   always_ff @(posedge clk) begin
-    row_models <= (row_pixels < frame_cfg.width) ? row_pixels : frame_cfg.width;
+    row_models <= (row_pixels < frame_cfg.width) ? row_pixels + 12'(row_pixels != 12'd0) : frame_cfg.width;
     cut_models <= row_base + 24'(row_models);
   end
 
