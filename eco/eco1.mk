@@ -56,7 +56,7 @@ eco1-lane: $(ECO1_LANE)/final.odb $(ECO1_LANE)/final.gds $(ECO1_LANE)/final.png 
 eco1-lane-abstract: $(ECO1_LANE)/bgs_lane.lef $(ECO1_LANE)/bgs_lane.lib $(ECO1_LANE)/bgs_lane_tt.lib \
   $(ECO1_LANE)/bgs_lane_ff.lib
 
-$(ECO1_LANE)/final.stamp: FORCE
+$(ECO1_LANE)/final.stamp: $(ECO1_BASE_LANE)/final.odb $(ECO1_BASE_LANE)/final.spef FORCE
 	@$(call stamp,$@,$(addprefix $(ECO1_BASE_LANE)/,final.odb final.spef) \
 	  flow/eco/eco1_lane.tcl $(FLOW_LIB) flow/bgs_lane/setup.tcl constraints/bgs_lane.func.sdc $(HOOKS))
 
