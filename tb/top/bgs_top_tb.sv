@@ -301,6 +301,18 @@ module bgs_top_tb;
     return word;
   endfunction
 
+  // twelve equal samples, usable, bandwidths 16 and 2
+  function automatic logic [255:0] flat_model(logic [15:0] value);
+    logic [255:0] word = '0;
+    for (int i = 0; i < 12; i++)
+      word[16 * i +: 16] = value;
+    word[199:192] = 8'd16;
+    word[203:200] = 4'd2;
+    word[207:204] = 4'd2;
+    word[214] = 1'b1;
+    return word;
+  endfunction
+
   function automatic void preload(int lane, logic [39:0] base, int models, int invalid_pct);
     for (int i = 0; i < models; i++) begin
       longint index = longint'(base >> 5) + i;
@@ -409,6 +421,17 @@ module bgs_top_tb;
     return value;
   endfunction
 
+  // Hand-set pixels: the next frame built for fixed_lane takes its first pixels from
+  // fixed_values, which are used up on the way.
+  int fixed_lane = -1;
+  logic [23:0] fixed_values [$];
+
+  function automatic logic [23:0] fixed_pixel(int lane, logic [23:0] value);
+    if (lane != fixed_lane || fixed_values.size() == 0)
+      return value;
+    return fixed_values.pop_front();
+  endfunction
+
   // A frame can be split: its first split_count beats go to the source at once and the
   // rest wait in split_rest for release_split.
   int split_lane = -1;
@@ -431,7 +454,7 @@ module bgs_top_tb;
       int count = rows[r] < 0 ? -rows[r] : rows[r];
       for (int x = 0; x < count; x++) begin
         pix_beat_t beat;
-        beat.data = lone_pixel(lane, x, y, pixel_value(lane, x, y, number));
+        beat.data = fixed_pixel(lane, lone_pixel(lane, x, y, pixel_value(lane, x, y, number)));
         beat.user = (r == 0 && x == 0 && !no_user);
         beat.last = (x == count - 1 && rows[r] > 0);
         feed(lane, beat);

@@ -387,6 +387,7 @@
     wait_drained();
     check_status("after cuts");
     lone_pixel_frames();
+    right_neighbor_cut();
   endtask
 
   // Lane 3: an initialization frame, a scored frame cut after its first pixel, and a frame
@@ -436,6 +437,80 @@
     wait_drained();
     smooth = 0;
     check_status("after the lone pixel");
+  endtask
+
+  // Lane 0: a frame cut after its third pixel, which only its right neighbor makes
+  // background. Every pixel has the near sample, models 0 to 2 hold the far one and model 3
+  // the near one, so the flags are 1, 1 and 0 whatever the seed. The four beats up to the
+  // next tuser are offered back to back, so the cut follows the frame start by a few cycles,
+  // before the frame's first read. R is then stalled after models 0 to 2, so the third
+  // pixel waits with the cut marker behind it until model 3 arrives.
+  task automatic right_neighbor_cut();
+    lane_cfg_t cfg = reset_cfg();
+    logic [15:0] near = 16'h8C6B;
+    logic [15:0] far = 16'h706B;
+    logic [255:0] models [4];
+    longint first;
+    int own_sum;
+    int left_sum;
+    int right_sum;
+    int reads;
+    int cycles = 0;
+    cfg.base = 40'h01_2000_0000;
+    cfg.width = 12'd32;
+    cfg.height = 12'd3;
+    cfg.t_own = 12'd1000;
+    cfg.t_nb = 10'd500;
+    cfg.init = 0;
+    models[0] = flat_model(far);
+    models[1] = flat_model(far);
+    models[2] = flat_model(far);
+    models[3] = flat_model(near);
+
+    // the case as the reference scores it
+    own_sum = bgs_ref_pkg::own_score(near, models[2]);
+    left_sum = bgs_ref_pkg::neighbor_score_model(near, models[2], models[1]);
+    right_sum = bgs_ref_pkg::neighbor_score_model(near, models[2], models[3]);
+    $display("right-neighbor cut: pixel 2 scores own %0d, left %0d, right %0d", own_sum,
+             left_sum, right_sum);
+    if (own_sum >= int'(cfg.t_own) || left_sum >= int'(cfg.t_nb) || right_sum < int'(cfg.t_nb))
+      fail("right-neighbor cut: pixel 2 is not background through its right neighbor alone");
+
+    first = longint'(cfg.base >> 5);
+    foreach (models[i]) begin
+      u_mem.mem[first + i] = models[i];
+      model_preload(0, first + i, models[i]);
+    end
+    preload(0, cfg.base + 40'd128, 92, 10);
+    write_lane(0, cfg);
+    commit();
+
+    reads = u_mem.read_history[0].size();
+    u_pix0.gap_pct = 0;
+    set_hold(0, 1);
+
+    // pixel data {Cr, Cb, Y} with the near sample
+    fixed_lane = 0;
+    fixed_values = '{24'hB26A8C, 24'hB26A8C, 24'hB26A8C};
+    queue_frame(0, '{-3}, 93);
+    fixed_lane = -1;
+    queue_plain(0, 94);
+    set_hold(0, 0);
+
+    // The third beat is already offered when the second is taken, so it still lands.
+    while (u_mem.read_history[0].size() < reads + 2 && cycles < 5000) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (cycles >= 5000)
+      fail("lane 0 read no models for the right-neighbor cut");
+    u_mem.stall = 1;
+    repeat (300)
+      @(posedge clk);
+    u_mem.stall = 0;
+    wait_drained();
+    u_pix0.gap_pct = 20;
+    check_status("after the right-neighbor cut");
   endtask
 
   //----------------------------------------------------------------------------------------
