@@ -387,10 +387,12 @@ The top decides frame starts and cuts, because it alone sees the next ``tuser`` 
 the lane is still busy. It counts the rows (``tlast``) that it has passed to the lane in the
 open frame. A ``tuser`` pixel that reaches the head of its input while fewer than HEIGHT
 rows have passed makes the top send a ``pix_cut`` marker and stop the frame's reads. The
-lane still needs the models of the pixels that were passed to it before the marker, so the
-top goes on delivering models up to the end of the open row (``rows * WIDTH + WIDTH``
-models in all, or the frame's end) and drops every model beyond that, in its buffer or
-still arriving. It then waits until all model credits of the lane have come back, which
+lane still needs the models of the pixels that were passed to it before the marker, and the
+right neighbor of the last of them, so the top goes on delivering models up to that one
+(``rows * WIDTH + passed + 1`` models in all, where ``passed`` pixels of the open row went
+to the lane, at most ``rows * WIDTH + WIDTH`` and at most the frame's end) and drops every
+model beyond that, in its buffer or still arriving. With no pixel of the open row passed,
+the count is ``rows * WIDTH``. It then waits until all model credits of the lane have come back, which
 shows that the lane has used or discarded every model that was sent. The top passes the ``tuser`` pixel on only after the cut frame's
 ``mdl_wr_end`` and its write responses, and after it has latched the next frame's
 configuration. The lane therefore sees at most one open frame at a time, and no model of an

@@ -639,8 +639,8 @@ module bgs_lane_tb;
   endtask
 
 
-  // After a cut the top still delivers the models up to the end of the open row and drops
-  // the rest.
+  // After a cut the supplier delivers the models up to the end of the open row, more than
+  // the top sends, and drops the rest.
   task automatic cut_frame(int unsigned row_end);
     phase = "cut";
     send_beat(24'(stim.rand32()), 1'b0, 1'b0, 1'b1);
