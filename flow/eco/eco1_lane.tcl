@@ -125,7 +125,6 @@ proc report_touched {tag own_registers neighbor_registers} {
 report_touched before $own_registers $neighbor_registers
 
 # placement and wires of the base
-set placed {}
 foreach inst [$block getInsts] {
   set placed_at([$inst getName]) [$inst getLocation]
 }
