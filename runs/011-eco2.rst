@@ -169,26 +169,46 @@ The eco2 lane netlist with the base lane's chain table fails the shift, as it mu
 Benches
 -------
 
-All 12 lane runs and 13 top runs of the design files pass in the simulator on the patched
-copy, the new ``floor`` test among them. On the base RTL with the patched benches, the
-``floor`` test fails with 4 MODE read-back errors and 1,881 model writes and further result
-beats that differ in the low-light frames, the ``registers`` test fails on the MODE mask,
-and the lane runs ``frames`` and ``random`` fail because their frames now carry random
-floors.
+All 12 lane runs and 12 top runs of the design files pass in the simulator on the patched
+copy. The floor test runs at the end of the top's ``registers`` run, because sign-off takes at
+most 12 runs of a bench (a first version with a ``floor`` run of its own failed ``design``
+with ``bench/runs: 13 runs (at most 12)``). On the base RTL with the patched benches both
+fail as they must::
+
+    floor:     BENCH FAIL: 2028 errors (4 MODE read-backs, 1881 model writes, 143 result beats)
+    registers: BENCH FAIL: 1902 errors (8 MODE read-backs, 1734 model writes, 155 result beats)
+
+The lane runs ``frames`` and ``random`` also fail on the base RTL, because their frames now
+carry random floors that the model applies.
 
 Sign-off, ``--only`` runs
 -------------------------
 
-Runs of ``signoff/bgs_lane_eco2.toml`` with ``-D base`` set to the snapshot, each with its own
-``--out`` under the scratch folder::
+Runs of ``signoff/bgs_lane_eco2.toml`` and ``signoff/bgs_top_eco2.toml`` with ``-D base`` set
+to the snapshot, each with its own ``--out`` under the scratch folder. No whole run was made,
+and ``drc``, ``lvs``, ``coverage``, ``mutants``, ``gatesim``, ``rtl``, ``grid``, ``power``,
+``ir``, ``rebuilt``, ``levels``, ``faults`` and ``record`` were not run at either level.
 
-    PASS  lock, size, placement, structure (9 unread inputs listed), design, macros
+Lane::
+
+    PASS  lock, size, design, structure (9 unread inputs listed), macros, placement
     PASS  frozen       6 of 6 items passed  (clock_tree: frozen.except allows 4 changes)
     PASS  crossings, routing, equiv (6 of 6), bench (15 of 15), exceptions, constrained, sdc
+    PASS  parasitics, electrical (13 of 13), slack (36 of 36), corners, clocks (10 of 10)
+    PASS  goals        3 of 3 items passed
     N/A   antenna      the kit has no antenna rules
-    figures: synth_cells=27040 eco_cells=67 bench_cycles_per_pixel=3
+    figures: bench_cycles_per_pixel=3 setup_slack_ns=0.025335 hold_slack_ns=0.006466 eco_cells=67
 
-``goals`` ended ``ERROR`` in both lane runs, because each ``--only`` run measures only some of
-the goals' figures: ``eco_cells`` (67 of 267) and the die area came from the first run,
-``bench_cycles_per_pixel`` (3) from the second. A run of ``goals`` with ``bench``,
-``frozen`` and ``placement`` together was not made.
+Top::
+
+    PASS  lock, size, structure (6 unread inputs listed), macros (15 of 15), placement
+    PASS  design (14 of 14), bench (16 of 16), equiv (6 of 6), crossings (8 of 8)
+    PASS  frozen       5 of 5 items passed
+    PASS  goals        3 of 3 items passed
+    figures: bench_pixels_per_cycle=0.782 eco_cells=98
+
+Sign-off's own timing of the lane gives +25.3 ps of setup and +6.5 ps of hold, against the
+flow's +21.7 and +7.3 ps. ``goals`` ended ``ERROR`` in the first runs of both levels because
+those runs measured only some of the goals' figures, and the top's first ``design`` failed on
+the 13th bench run (see Benches). Both passed when run again with the checks that give their
+figures.
