@@ -40,8 +40,14 @@ set rows [expr {int(ceil((4 * $macro_height + 3 * $macro_gap + $macro_pitch) / $
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {($cell_area / $utilization + $macro_area) / $core_height}]
 set sites [expr {int(ceil($core_width / $site_width))}]
-puts [format "lane core: %.1f um2 of cells, %d rows x %d sites (%.2f x %.2f um)" \
+puts [format "lane core: %.1f um2 of cells want %d rows x %d sites (%.2f x %.2f um)" \
   $cell_area $rows $sites [expr {$sites * $site_width}] $core_height]
+
+# The outline was frozen at RTL freeze, so later changes of the cell area move the
+# utilization and leave the outline.
+set sites $frozen_sites
+puts [format "lane core: frozen at %d sites (%.2f um), %.1f%% starting utilization" $sites \
+  [expr {$sites * $site_width}] [expr {100.0 * $cell_area / ($sites * $site_width * $core_height - $macro_area)}]]
 
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $core_space
 source $platform/openRoad/make_tracks.tcl

@@ -9,6 +9,8 @@ set macro_orients {fakeram_256x64 {MY R0}}
 
 set signal_layers M2-M6
 set utilization 0.46
+# outline at RTL freeze, 92.45 x 170.64 um
+set frozen_sites 1692
 
 # port buffers
 set port_buffer_cell BUFx4f_ASAP7_75t_R

@@ -10,6 +10,9 @@ open_stage groute
 # detailed route
 # ASAP7's technology LEF has no antenna rules, so there is nothing for antenna repair.
 detailed_route -output_drc $out_dir/route.drc.rpt -verbose 1
+if {[route_violations $out_dir/route.drc.rpt]} {
+  detailed_route -output_drc $out_dir/route.drc.rpt -verbose 1
+}
 check_route_violations $out_dir/route.drc.rpt
 check_antennas -report_file $out_dir/route.antenna.rpt
 

@@ -524,6 +524,21 @@ proc point_in_polygon {x y polygon} {
 }
 
 # Violations left by the detailed router, counted from its report
+# The router stops once its count of violations no longer falls, and a second call goes on
+# from its wires. One top build closed its last 113 so.
+proc route_violations {report} {
+  if {![file exists $report]} {
+    fail "route: no violation report $report"
+  }
+  set handle [open $report]
+  set count [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  if {$count} {
+    puts "route: $count violations after the first call, routing again"
+  }
+  return $count
+}
+
 proc check_route_violations {report} {
   global out_dir
   if {![file exists $report]} {

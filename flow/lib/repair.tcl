@@ -102,6 +102,9 @@ proc repair_routed {setup_margin hold_margin slew_margin filler_cells} {
   puts "routed: [llength $changed] cells added or changed, [dict size $nets] nets routed again"
   global_route -end_incremental
   detailed_route -output_drc $out_dir/repair.drc.rpt -verbose 1
+  if {[route_violations $out_dir/repair.drc.rpt]} {
+    detailed_route -output_drc $out_dir/repair.drc.rpt -verbose 1
+  }
   check_route_violations $out_dir/repair.drc.rpt
 
   # filler
