@@ -233,26 +233,69 @@ $(TOP)/bgs_top_ff.lib: $(TOP)/abstract.stamp $(TOP)/abstract.sdc
 
 # hand-off views
 # The extraction rules hold one process corner, so the SPEF of every corner is the same
-# extraction under the corner's name.
-# $(call handoff_views,LEVEL)
-define handoff_views
-$(HANDOFF)/$(1)/$(1).gds: build/$(1)/final.gds
-$(HANDOFF)/$(1)/$(1).lef: build/$(1)/$(1).lef
-$(HANDOFF)/$(1)/$(1)_ss.lib: build/$(1)/$(1).lib
-$(HANDOFF)/$(1)/$(1)_tt.lib: build/$(1)/$(1)_tt.lib
-$(HANDOFF)/$(1)/$(1)_ff.lib: build/$(1)/$(1)_ff.lib
-$(HANDOFF)/$(1)/$(1).v: build/$(1)/final.v
-$(HANDOFF)/$(1)/$(1)_ss.spef $(HANDOFF)/$(1)/$(1)_tt.spef $(HANDOFF)/$(1)/$(1)_ff.spef: build/$(1)/final.spef
-$(HANDOFF)/$(1)/$(1).sdc: build/$(1)/final.sdc
-HANDOFF_FILES += $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef _ss.lib _tt.lib _ff.lib .v _ss.spef _tt.spef _ff.spef .sdc)
+# extraction under the corner's name. The SDC of each mode goes as written, beside the SDC
+# of the final session.
+HANDOFF_VIEWS := .gds .lef _ss.lib _tt.lib _ff.lib .v _ss.spef _tt.spef _ff.spef .sdc .func.sdc .shift.sdc
+
+# $(call handoff_source,LEVEL,BUILD_DIR,VIEW)
+handoff_source = $(strip \
+  $(if $(filter .gds,$(3)),$(2)/final.gds) \
+  $(if $(filter .lef,$(3)),$(2)/$(1).lef) \
+  $(if $(filter _ss.lib,$(3)),$(2)/$(1).lib) \
+  $(if $(filter _tt.lib _ff.lib,$(3)),$(2)/$(1)$(3)) \
+  $(if $(filter .v,$(3)),$(2)/final.v) \
+  $(if $(filter %.spef,$(3)),$(2)/final.spef) \
+  $(if $(filter .sdc,$(3)),$(2)/final.sdc) \
+  $(if $(filter .func.sdc .shift.sdc,$(3)),constraints/$(1)$(3)))
+
+# $(call handoff_file,FILE,SOURCE)
+define handoff_file
+$(1): $(2)
+HANDOFF_SOURCE.$(1) := $(2)
 endef
-$(eval $(call handoff_views,bgs_lane))
-$(eval $(call handoff_views,bgs_top))
+
+# $(call handoff_views,LEVEL,BUILD_DIR,HANDOFF_DIR,VIEWS)
+define handoff_views
+$(foreach view,$(4),$(eval $(call handoff_file,$(3)/$(1)$(view),$(call handoff_source,$(1),$(2),$(view)))))
+$(3)/MANIFEST: $(addprefix $(3)/$(1),$(4))
+HANDOFF_FILES += $(addprefix $(3)/$(1),$(4)) $(3)/MANIFEST
+HANDOFF_MANIFESTS += $(3)/MANIFEST
+endef
+
+# base levels, rebuilt first where out of date
+$(foreach level,bgs_lane bgs_top,$(eval $(call handoff_views,$(level),build/$(level),$(HANDOFF)/$(level),$(HANDOFF_VIEWS))))
+
+# revisions
+# A revision level is handed off only once its own build exists (make eco1, make eco2), so
+# the base's hand-off from a clean checkout never waits on an ECO stage. From then on its
+# views are kept up to date by its own rules, as the base's are. The eco1 top keeps the base
+# layout, and its rules write no LEF or timing model. Every view that is not there is listed
+# when the hand-off ends.
+# $(call handoff_built,LEVEL,BUILD_DIR)
+handoff_built = $(foreach view,$(HANDOFF_VIEWS),$(if $(wildcard $(call handoff_source,$(1),$(2),$(view))),$(view)))
+
+# $(call handoff_revision,REVISION,LEVEL,VIEWS)
+define handoff_revision
+$(call handoff_views,$(2),build/$(1)/$(2),$(HANDOFF)/$(1)/$(2),$(3))
+HANDOFF_MISSING += $(foreach view,$(filter-out $(3),$(HANDOFF_VIEWS)),$(call handoff_source,$(2),build/$(1)/$(2),$(view)))
+endef
+
+$(foreach revision,eco1 eco2,$(foreach level,bgs_lane bgs_top,\
+  $(eval HANDOFF_BUILT := $(call handoff_built,$(level),build/$(revision)/$(level)))\
+  $(if $(filter-out .func.sdc .shift.sdc,$(HANDOFF_BUILT)),\
+    $(eval $(call handoff_revision,$(revision),$(level),$(HANDOFF_BUILT))),\
+    $(eval HANDOFF_MISSING += build/$(revision)/$(level)))))
 
 $(HANDOFF)/%:
 	install -D -m 644 $< $@
 
+# One line a file: name, SHA-256, size in bytes and the file it was copied from
+$(HANDOFF_MANIFESTS): %/MANIFEST:
+	@set -e; { $(foreach file,$^,hash=$$(sha256sum < $(file)); size=$$(stat -c %s $(file)); \
+	  printf '%s\t%s\t%s\t%s\n' $(notdir $(file)) $${hash%% *} $$size $(HANDOFF_SOURCE.$(file));) } > $@
+
 handoff: $(HANDOFF_FILES)
+	@$(foreach missing,$(HANDOFF_MISSING),echo "handoff: not built, left out: $(missing)";) true
 
 # sign-off
 # Both levels are built to GDS first. The whole runs go one after the other because each
