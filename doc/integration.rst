@@ -163,8 +163,8 @@ Port budgets
 ------------
 
 The SDCs give each interface the part of the cycle that lies outside the block. Every
-budget counts from the mean clock arrival at the block's registers, so the chip's launch and
-capture registers must be clocked near that mean for the budgets to hold. Every port is
+budget but ``rst_n``'s counts from the mean clock arrival at the block's registers, so the
+chip's launch and capture registers must be clocked near that mean for the budgets to hold. Every port is
 timed with a ``BUFx2_ASAP7_75t_R`` driver and 5 fF of load, with 5% derates.
 
 =========================  ======  ======================  ======================  ===========
@@ -216,8 +216,26 @@ and ``rready`` included. While ``hresetn`` is low ``ahb_hreadyout`` is high and
 Sign-off figures
 ----------------
 
-Run 005's sign-off reports had not been written when this was last updated, so its power,
-drop and slack figures are left out here.
+The lane passed its whole sign-off in run 005 (``SIGNOFF PASS``, 28 checks passed and six
+not applicable). Power is at TT on the bench's workload run. Slack is sign-off's worst, with
+the SDCs' uncertainty and derates.
+
+==================================  ==============================================
+figure                              bgs_lane, run 005
+==================================  ==============================================
+power on the workload (TT)          52.75 mW, of which 40.06 mW in the SRAMs
+static drop, VDD / VSS              0.451% / 0.409% (limit 0.5%), 3.15 mV worst
+setup, func, SS / TT / FF           +28.2 / +161.1 / +217.1 ps
+hold, func, SS / TT / FF            +25.1 / +14.8 / +6.8 ps
+setup, shift, SS                    +4,725.6 ps
+hold, shift, FF                     +6.8 ps
+mean clock arrival, SS / TT / FF    240.7 / 177.0 / 141.6 ps
+port-register skew, SS              8.7 ps (limit 47.15 ps)
+==================================  ==============================================
+
+The top's sign-off report of run 005 had not been written when this was last updated, so
+the top's verdict, power, drop and slack are left out here. The drop limits add up over the
+levels: 0.5% in a lane and 1.5% in the top, 2% per rail in all.
 
 SRAM views
 ----------
@@ -249,11 +267,12 @@ help and in the notes of its reports:
   the block's pins by rules of its own.
 - DRC runs the flow's KLayout deck, since the kit has no sign-off deck. It reads a sample of
   the die (36 windows of 10 um, or a fifth of them if that is more) and does not judge the
-  rules that stock blocks break too, which it only counts (``drc_stock_markers``). No
-  density rule is run, and the flow adds no metal fill.
-- LVS extracts no device. It holds each cell's layout to its library's, traces the GDS's
-  metal and vias to every pin, supplies included, and checks that every n-well reaches a
-  tap.
+  rules that stock blocks break too, which it only counts. In run 005 the lane's check read
+  36 of its 180 windows and left 25,078 markers in 11 such rules unjudged. No density rule
+  is run, and the flow adds no metal fill.
+- LVS extracts no device, since the kit has no LVS deck. It holds each cell's layout to its
+  library's, traces the GDS's metal and vias to every pin, supplies included, and checks
+  that every n-well reaches a tap.
 - The SRAMs are black boxes in DRC and LVS, seen as their LEF pins.
 - One set of RC rules serves the slow and the fast corner, so the corners differ in their
   cells only.
@@ -261,8 +280,11 @@ help and in the notes of its reports:
   the top). Current density is not judged.
 - Power comes from a workload run without cell delays, so glitch power is left out.
 - The equivalence and RTL checks compare with ``scan_en`` and ``test_mode`` at 0 and leave
-  the scan outputs out. Where the RTL proof is incomplete, the rest rests on random cycles.
-- The crossing search does not cover the shift mode.
+  the scan outputs out. Where the RTL proof is incomplete, the rest rests on random cycles
+  (333 of the lane's 19,994 compare points in run 005).
+- The crossing search does not cover the shift mode, and it takes every input that the SDC
+  times against a clock as synchronous to that clock. The chip must deliver each port on
+  the clock of its budget.
 - Neither Liberty nor the SDCs limit fanout, so fanout is not judged.
 - At the top the lanes are timed by their Liberty views. Sign-off does not judge flat timing
   across the hierarchy, the lane's Liberty against its layout, or whether the two levels'
