@@ -167,7 +167,14 @@ The top is now held against the base's final netlist. A further run,
     pass die_area_um2: 1.8169e+05 (at most 1.817e+05)
     pass eco_cells: 0 (at most 329)
 
-In that run the top's bench (built by Verilator) passed all twelve runs of the patched
+Last, ``--only layout`` (57 minutes) passed placement, grid, macros, routing, power and
+static drop, with antenna not applicable::
+
+    SIGNOFF PARTIAL bgs_top_eco1 (not signed off): 6 passed; not applicable: antenna; ...
+    pass total: 95.94 mW on the run test=workload, mode func, corner TT
+    pass drop/VDD: 0.776 % (at most 1.5), 5.43 mV at clkbuf_2_1_0__15932_ (316.926, 123.39)
+
+In the logic run the top's bench (built by Verilator) passed all twelve runs of the patched
 bench on the patched RTL, the ``neighbor`` frames at the end of both ``frames`` runs among
 them::
 
