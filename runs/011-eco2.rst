@@ -207,8 +207,67 @@ Top::
     PASS  goals        3 of 3 items passed
     figures: bench_pixels_per_cycle=0.782 eco_cells=98
 
+A third top run (``parasitics``, ``electrical``, ``slack``, ``corners``, with ``sdc``,
+``constrained``, ``exceptions``, ``clocks`` and ``routing`` still at work when it was
+stopped) failed two checks::
+
+    PASS  parasitics   3 of 3 items passed
+    FAIL  electrical   1 of 13 items passed
+          fail slew/func/SS: 259 pins over; worst eco2_floor_2_1__46754_/B2 1.138 ns (at most 0.32)
+          fail capacitance/func/SS: 2 pins over; worst _46748_/Y 60.39 fF (at most 46.08),
+               eco2_floor_0_0_rebuffer24507/Y 100 fF (at most 92.16)
+    FAIL  slack        34 of 36 items passed
+          fail hold/func/FF: -0.00226 ns (at least 0), u_lane3/sts_frames[14] to
+               u_link.lane_frames_q[62]$_DFF_P_/D; 3 of 28529 endpoints miss, by 0.00363 ns in all
+    PASS  corners      11 of 11 items passed
+
+Setup passed at every corner. The hold miss is on a path the ECO does not touch (a lane's
+status pin into the link's capture flops), and the base top has the same kind of miss open
+(4.3 ps on 3 endpoints in run 003); we did not time the snapshot base with sign-off to
+compare, so it is listed here as not shown to be the base's.
+
+The slew and capacitance misses are the ECO's own. Placement had left the 16 staged floor
+flops, which held a constant in the base, up to 200 um from the rest of the register block,
+beside the lanes (``staged[0]`` at 204.6, 106.4 um, against the BW_INIT_Y pattern flops near
+100, 200 um). The stage puts each flop's copied write logic beside the flop, so the shared
+write enable (a BUFx2 with ten loads) and the copied data gates now drive wires of up to
+200 um to the far lanes' flops. Three fixes were tried on the snapshot in the scratch folder
+and none is in the committed script:
+
+- a chain of BUFx4f every 60 um on the straight line: one buffer came to lie against
+  ``u_lane2`` and the router left a short on M6 at the lane's edge (x = 202.2 um);
+- the copied logic beside the pattern flops and one BUFx12f driving each far D wire: 1 to 3
+  shorts on M6 at the edges of ``u_lane0`` and ``u_lane2``, which three rounds of rerouting
+  the named nets did not clear;
+- the copied logic beside the flops and a BUFx12f at the driver of every far input: the
+  router took 1,416 s and left 4 violations, and the run was stopped.
+
+The fix still to make is to move the 16 staged floor flops (and so their committed and
+send copies' wires) next to the register block, or to keep the new wires off the lanes'
+edges by routing them on M7 through a waypoint in the channels. Until then the eco2 top
+fails ``electrical`` on these wires.
+
 Sign-off's own timing of the lane gives +25.3 ps of setup and +6.5 ps of hold, against the
 flow's +21.7 and +7.3 ps. ``goals`` ended ``ERROR`` in the first runs of both levels because
 those runs measured only some of the goals' figures, and the top's first ``design`` failed on
 the 13th bench run (see Benches). Both passed when run again with the checks that give their
 figures.
+
+Not done
+--------
+
+- The eco2 top fails sign-off's ``electrical`` check on the ECO's long write wires (above),
+  so revision eco2 is not ready for its whole sign-off run at the top. The lane passed every
+  group that was run.
+- No whole sign-off run was made at either level. The top's ``sdc``, ``constrained``,
+  ``exceptions``, ``clocks`` and ``routing`` were not finished, and ``rtl``, ``gatesim``,
+  ``coverage``, ``mutants``, ``grid``, ``power``, ``ir``, ``drc`` and ``lvs`` were not run at
+  either level.
+- The stages ran on the snapshot of the base. They find everything by name and query, but
+  they were not yet run on the rebuilt base (lane rebuilt at 22:54 with the new repair stage;
+  the top was still being rebuilt).
+- The project's clock report and flat timing (``report-clocks``, ``report-flat``) were not run
+  on the eco2 layouts, and ``runs/README.rst`` has no row for this run yet.
+- ``build/bgs_top/synth.v`` of the snapshot differs from a synthesis of the current top RTL
+  (found while setting up the bad-input equivalence run); the eco2 proofs use their own
+  synthesis, so they are not affected, but the cause was not looked into.
