@@ -62,3 +62,12 @@ run unchanged on a rebuilt base.
 The stages keep the base's clock trees, pins and outline. New cells are placed beside their
 fan-in and legalized with every other cell locked, and only the nets whose pins changed are
 routed again. Results are in ``runs/011-eco2.rst``.
+
+Status
+------
+
+Both levels are routed with no router violation, and both final netlists are proved equal
+to the patched RTL. The lane passes every sign-off group that was run. The top fails
+``electrical``: the copied write logic of the 16 staged floor flops drives wires of up to
+200 um, because placement left those flops, which held a constant in the base, beside the
+lanes. ``runs/011-eco2.rst`` gives the figures and the fixes that were tried.
