@@ -298,23 +298,34 @@ handoff: $(HANDOFF_FILES)
 	@$(foreach missing,$(HANDOFF_MISSING),echo "handoff: not built, left out: $(missing)";) true
 
 # sign-off
-# Both levels are built to GDS first. The whole runs go one after the other because each
-# takes the machine's share of threads, and the project's own scripts follow on the same
-# layouts. Every step runs, and the target fails at the end if any of them failed.
-# RECORD=--record writes the runs' figures into runs/signoff.csv.
+# Every level of every revision is built to GDS first: the base, then eco1 and eco2 on the
+# routed base. The whole runs go one after the other because each takes the machine's share
+# of threads, and the project's own scripts follow on the same layouts, for the revisions
+# with LANE and TOP pointing at their builds. Every step runs, and the target fails at the
+# end if any of them failed. RECORD=--record writes the runs' figures into
+# runs/signoff.csv.
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 RECORD ?=
+REVISIONS := eco1 eco2
+SIGNOFF_CONFIGS := bgs_lane bgs_top $(foreach revision,$(REVISIONS),bgs_lane_$(revision) bgs_top_$(revision))
 OWN_CHECKS = $(sort $(wildcard scripts/check_*.sh scripts/check_*.py))
 SIGNOFF_SCRIPTS := own-checks sim-scan sim-reset report-flat report-clocks
+REVISION_SCRIPTS := sim-scan sim-reset report-flat report-clocks
 
-signoff: lane-final lane-abstract top-final handoff
+signoff: lane-final lane-abstract top-final handoff $(REVISIONS) $(addsuffix -equiv,$(REVISIONS))
 	@failed=; \
-	for level in bgs_lane bgs_top; do \
-	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_JOBS) $(RECORD) || failed="$$failed $$level"; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml --out build/signoff/$$config -j $(SIGNOFF_JOBS) $(RECORD) || failed="$$failed $$config"; \
 	done; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) --no-print-directory $$script || failed="$$failed $$script"; \
+	done; \
+	for revision in $(REVISIONS); do \
+	  for script in $(REVISION_SCRIPTS); do \
+	    $(MAKE) --no-print-directory $$script SIM=build/sims/$$revision LANE=build/$$revision/bgs_lane \
+	      TOP=build/$$revision/bgs_top || failed="$$failed $$revision:$$script"; \
+	  done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every run passed"
 
