@@ -1,0 +1,65 @@
+Zebulon-BGS ECOs
+================
+
+Two functional changes came after netlist freeze. Each is a script on the routed base
+database and ships as its own revision, so either can be taken without the other:
+
+==========  ==========================================================  ====================================
+revision    content                                                     levels changed
+==========  ==========================================================  ====================================
+``base``    the frozen design                                           none
+``eco1``    base plus ECO 1, background update on neighbor background   lane (the top keeps the base layout)
+``eco2``    base plus ECO 2, luma bandwidth floor                       lane and top
+==========  ==========================================================  ====================================
+
+Each revision's RTL, reference-model, specification and test changes are one patch,
+``eco/<revision>/patch.diff``, that make applies to a copy of the sources under
+``build/<revision>/src``. The base sources stay as they are, so make still rebuilds the base
+database. The ECO scripts are in ``flow/eco/`` and find registers by name and everything else
+by query, so they run unchanged on a rebuilt base. Clock trees, macro and partition
+placement, pins, pin order and the outline stay as in the base, and sign-off's ``frozen``
+check holds each revision to that. The details and figures are in ``eco/eco1/README.rst``,
+``eco/eco2/README.rst``, ``runs/010-eco1.rst`` and ``runs/011-eco2.rst``.
+
+ECO 1: background update on neighbor background
+-----------------------------------------------
+
+A pixel replaces its background sample at ``bg_ptr`` also when only its best neighbor finds
+background, not only when its own model does. The flag of such a pixel stays 0, so the
+result stream is unchanged and only the written models and line-buffer words differ.
+
+The update stage keeps the classifier's two flags in a five-entry FIFO. The patch stores
+``own || neighbor`` in the bit that the replacement reads, and the result flag, which reads
+both bits, comes out as before. In the netlist that is one ``OR2x2`` between the two push
+nets and the five D pins of that bit. ``flow/eco/eco1_lane.tcl`` finds the nets through the
+FIFO's register names, places the gate at the mean of its drivers and loads with every other
+cell locked, and routes the three touched nets again. The eco1 top is the base top's layout,
+streamed again with the eco1 lane's GDS and timed with its views.
+
+ECO 2: luma bandwidth floor
+---------------------------
+
+A 4-bit field BW_FLOOR in each lane's MODE register (MODE[27:24], reset 0) sets a floor on
+the luma bandwidth, and the lane scores with ``max(bw_y, 16 * BW_FLOOR)``. With the field at
+0 the revision behaves as the base. The field's path through the register block, the
+handshake, the committed and per-lane copies and the lane pins exists in the base, where the
+staged flops are held at 0. ``flow/eco/eco2_top.tcl`` adds their write and read-back logic,
+and ``flow/eco/eco2_lane.tcl`` adds four flops that take ``cfg_bw_floor`` with the frame's
+first pixel, on an existing ``clk`` leaf and in scan chain 0, and the clamp ahead of the
+scale table.
+
+Figures
+-------
+
+=====================================  ==========================  ==========================
+figure                                 eco1                        eco2
+=====================================  ==========================  ==========================
+cells added, lane                      1                           67 (4 flops)
+cells added, top                       0                           98
+cells moved                            0                           0
+nets routed again, lane / top          3 / 0                       109 / 168
+equivalence with the patched RTL       lane proved                 lane and top proved
+=====================================  ==========================  ==========================
+
+These figures come from the ECO runs on the base build before run 005 (``runs/010-eco1.rst``,
+``runs/011-eco2.rst``). Their sign-off state on the base of run 005 is given in the README.
