@@ -62,3 +62,57 @@ not exist for that run. Each run has a record beside this file.
      - 0
      - 0 (stock classes only)
      - 32,916 synthesized
+   * - `004 <004-closure.rst>`_
+     - 4534d02 and route change
+     - bgs_top
+     - GDS, partial sign-off
+     - +2.3 / 0 (flow, extracted)
+     - +7.1 (flow), +8.6 (sign-off, fe84d2a)
+     - 0
+     - 0 (router)
+     - 33,034 synthesized
+   * - `005 <005-signoff.rst>`_
+     - 5b51bb4
+     - bgs_lane
+     - GDS, whole sign-off, signed off
+     - +28.2 / 0
+     - +6.8
+     - 0
+     - 0
+     - 27,183 synthesized
+   * - `005 <005-signoff.rst>`_
+     - 5b51bb4
+     - bgs_top
+     - GDS, whole sign-off
+     - +20.8 / 0
+     - +5.9
+     - 0
+     - 0 (stock classes only)
+     - 33,034 synthesized
+   * - `010 <010-eco1.rst>`_
+     - 3d61b0b
+     - eco1 lane
+     - GDS, partial sign-off
+     - +40.0 / 0
+     - +4.6
+     - n/r
+     - 0 (router)
+     - 1 cell added
+   * - `011 <011-eco2.rst>`_
+     - 3433124
+     - eco2 lane and top
+     - GDS, partial sign-off
+     - +25.3 / 0 (lane)
+     - +6.5 (lane)
+     - n/r
+     - 0 (router)
+     - 67 and 98 cells added
+   * - `006 <006-slew-attempts.rst>`_
+     - 5b51bb4 with one change each
+     - bgs_top
+     - repair stage; global route
+     - -111.9 / -124.2 (flow); -4.7 at global route
+     - +8.1 (flow); -16.1 at global route
+     - 0
+     - 0 (router)
+     - 1,330 and 34,987 cells added or changed

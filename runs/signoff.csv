@@ -1,14 +1,28 @@
 name,figure,value
 bgs_lane,bench_cycles_per_pixel,3
-bgs_lane,cell_area_um2,4965.19
+bgs_lane,cell_area_um2,4944.94
 bgs_lane,core_area_um2,9137.93
 bgs_lane,die_area_um2,15775.3
 bgs_lane,excepted_endpoints,0
 bgs_lane,exceptions,4
-bgs_lane,hold_slack_ns,0.006466
+bgs_lane,hold_slack_ns,0.006769
 bgs_lane,period_ns,0.943
-bgs_lane,power_mw,52.7681
-bgs_lane,setup_slack_ns,0.023521
-bgs_lane,synth_cells,26785
+bgs_lane,power_mw,52.7469
+bgs_lane,setup_slack_ns,0.028227
+bgs_lane,synth_cells,27183
 bgs_lane,timed_endpoints,27430
-bgs_lane,wire_length_um,214352
+bgs_lane,wire_length_um,218907
+bgs_top,bench_pixels_per_cycle,0.784
+bgs_top,cell_area_um2,10919.6
+bgs_top,core_area_um2,179853
+bgs_top,die_area_um2,181690
+bgs_top,excepted_endpoints,2606
+bgs_top,exceptions,14
+bgs_top,hold_slack_ns,0.005935
+bgs_top,max_delays_ns,10.943
+bgs_top,period_ns,0.943
+bgs_top,power_mw,307.79
+bgs_top,setup_slack_ns,0.020802
+bgs_top,synth_cells,33018
+bgs_top,timed_endpoints,57959
+bgs_top,wire_length_um,1.73551e+06
