@@ -155,8 +155,8 @@ u_lane3/clk   354.7 / 403.5 ps     232.0 / 263.3 ps
 ============  ===================  ===================
 
 The chip's tree can treat ``bgs_top`` the same way. Its ``clk`` pin wants the clock about
-610 ps (SS) ahead of the chip registers that exchange data with the block, and its ``hclk``
-pin about 330 ps ahead. A chip tree that reads the top's Liberty views finds these delays
+640 ps (SS, sign-off's mean arrival in run 005) ahead of the chip registers that exchange
+data with the block, and its ``hclk`` pin about 350 ps ahead. A chip tree that reads the top's Liberty views finds these delays
 there.
 
 Port budgets
@@ -216,26 +216,36 @@ and ``rready`` included. While ``hresetn`` is low ``ahb_hreadyout`` is high and
 Sign-off figures
 ----------------
 
-The lane passed its whole sign-off in run 005 (``SIGNOFF PASS``, 28 checks passed and six
-not applicable). Power is at TT on the bench's workload run. Slack is sign-off's worst, with
-the SDCs' uncertainty and derates.
+Run 005 ran the whole sign-off of both levels. The lane passed (``SIGNOFF PASS``, 28 checks
+passed and six not applicable). The top failed one check, ``electrical``, and passed 28. At
+SS 53 pins exceed the 320 ps slew limit, the worst (``rebuffer5056/A``) at 617.2 ps, so the
+base is not signed off. Power is at TT on the bench's workload run. Slack is sign-off's
+worst, with the SDCs' uncertainty and derates.
 
-==================================  ==============================================
-figure                              bgs_lane, run 005
-==================================  ==============================================
-power on the workload (TT)          52.75 mW, of which 40.06 mW in the SRAMs
-static drop, VDD / VSS              0.451% / 0.409% (limit 0.5%), 3.15 mV worst
-setup, func, SS / TT / FF           +28.2 / +161.1 / +217.1 ps
-hold, func, SS / TT / FF            +25.1 / +14.8 / +6.8 ps
-setup, shift, SS                    +4,725.6 ps
-hold, shift, FF                     +6.8 ps
-mean clock arrival, SS / TT / FF    240.7 / 177.0 / 141.6 ps
-port-register skew, SS              8.7 ps (limit 47.15 ps)
-==================================  ==============================================
+==================================  ==========================  ==========================
+figure                              bgs_lane, run 005           bgs_top, run 005
+==================================  ==========================  ==========================
+verdict                             SIGNOFF PASS                SIGNOFF FAIL (slew)
+power on the workload (TT)          52.75 mW, 40.06 mW of it    307.8 mW, 283.5 mW of it
+                                    in the SRAMs                in the lanes and SRAMs
+static drop, VDD / VSS              0.451% / 0.409%             1.113% / 1.107%
+drop limit                          0.5%                        1.5%
+setup, func, SS / TT / FF           +28.2 / +161.1 / +217.1 ps  +20.8 / +121.6 / +175.2 ps
+hold, func, SS / TT / FF            +25.1 / +14.8 / +6.8 ps     +26.1 / +13.1 / +5.9 ps
+setup, shift, SS                    +4,725.6 ps                 +4,221.8 ps
+hold, shift, FF                     +6.8 ps                     +5.9 ps
+mean ``clk`` arrival, SS / TT / FF  240.7 / 177.0 / 141.6 ps    641.1 / 500.9 / 420.3 ps
+mean ``hclk`` arrival, SS to FF     n/a                         349.1 / 273.0 / 229.5 ps
+port-register skew, SS              8.7 ps (limit 47.15 ps)     21.2 ps on ``clk`` (limit
+                                                                47.15), 17.8 ps on ``hclk``
+                                                                (limit 125)
+==================================  ==========================  ==========================
 
-The top's sign-off report of run 005 had not been written when this was last updated, so
-the top's verdict, power, drop and slack are left out here. The drop limits add up over the
-levels: 0.5% in a lane and 1.5% in the top, 2% per rail in all.
+The top counts each lane with the 52.75 mW of the lane's own run. The drop limits add up
+over the levels (0.5% in a lane and 1.5% in the top, 2% per rail), and the worst top drop
+lies over ``u_lane3``. The two worst slew pins are inputs of the top's own repair buffers
+(``rebuffer5056``, ``rebuffer5016``), and the miss must be mended before the base can be
+signed off.
 
 SRAM views
 ----------
@@ -268,12 +278,14 @@ help and in the notes of its reports:
 - DRC runs the flow's KLayout deck, since the kit has no sign-off deck. It reads a sample of
   the die (36 windows of 10 um, or a fifth of them if that is more) and does not judge the
   rules that stock blocks break too, which it only counts. In run 005 the lane's check read
-  36 of its 180 windows and left 25,078 markers in 11 such rules unjudged. No density rule
-  is run, and the flow adds no metal fill.
+  36 of its 180 windows and left 25,078 markers in 11 such rules unjudged, and the top's
+  read 379 of 1,892 windows and left 353,767 markers in 15 rules. No density rule is run,
+  and the flow adds no metal fill.
 - LVS extracts no device, since the kit has no LVS deck. It holds each cell's layout to its
   library's, traces the GDS's metal and vias to every pin, supplies included, and checks
   that every n-well reaches a tap.
-- The SRAMs are black boxes in DRC and LVS, seen as their LEF pins.
+- The SRAMs are black boxes in DRC and LVS, seen as their LEF pins. The top's LVS traces
+  the lanes to their pins only, and each lane is checked inside in its own run.
 - One set of RC rules serves the slow and the fast corner, so the corners differ in their
   cells only.
 - The IR drop is static, with ideal supplies at the level's own pins (M6 in the lane, M9 at
@@ -284,7 +296,8 @@ help and in the notes of its reports:
   (333 of the lane's 19,994 compare points in run 005).
 - The crossing search does not cover the shift mode, and it takes every input that the SDC
   times against a clock as synchronous to that clock. The chip must deliver each port on
-  the clock of its budget.
+  the clock of its budget. The ``rst_n`` bypass is listed with a reason and not verified,
+  and the handshakes are checked for structure only.
 - Neither Liberty nor the SDCs limit fanout, so fanout is not judged.
 - At the top the lanes are timed by their Liberty views. Sign-off does not judge flat timing
   across the hierarchy, the lane's Liberty against its layout, or whether the two levels'
@@ -300,8 +313,8 @@ revision is handed off in its own folder (``build/handoff/<level>/`` for the bas
 =========  ===========================================  ==============================================
 revision   change                                       state
 =========  ===========================================  ==============================================
-base       as specified, with ``cfg_bw_floor``          whole sign-off in run 005 (above)
-           unread and MODE[27:24] reading zero
+base       as specified, with ``cfg_bw_floor``          whole sign-off in run 005 (above), lane
+           unread and MODE[27:24] reading zero          passed, top failed on slew
 eco1       a pixel also replaces its background sample  1 gate in the lane, top layout unchanged
            when only its best neighbor finds            (run 010). Lane groups passed with ``--only``.
            background. Flags and result stream stay     The top failed setup (-32.0 ps at
@@ -335,5 +348,6 @@ What was not run
 - We have not placed the block in a chip. No chip-level timing, no chip wire over the block
   and no connection of a chip grid to the M9 pins has been tried.
 - No LEF abstract with the notch cut out has been made.
+- The base is not signed off: the top's slew miss of run 005 is open.
 - The revisions have not been rebuilt on run 005's base, and neither has had a whole
   sign-off run at either level. The eco1 top has no LEF or timing model.
