@@ -48,3 +48,23 @@ slew at SS (sign-off)       33 pins, worst 0.390 ns at       53 pins, worst 0.61
                                                              trees
 sdc, crossings              failed                           pass
 ==========================  ===============================  ===============================
+
+Project scripts
+---------------
+
+The same ``make signoff`` then ran the project's own scripts on these layouts::
+
+    own-checks: floorplan and scan checks pass at both levels (start utilization 46.36%,
+      channels 10.80 um, 22 chains hold all 12466 scan flops of the top)
+    sim-scan: PASS (2 runs), 4 lane chains and 22 top chains shifted
+    sim-reset: PASS (4 runs), no control output unknown after reset
+    report-clocks: PASS (4 runs), top port registers from the mean clk ss -14.5/+18.1 ps
+    report-flat: FAIL (2 of 4 runs not as expected)
+      FLAT-TIMING PASS func slow: setup WNS 23.1 ps, hold WNS 25.1 ps
+      FLAT-TIMING FAIL func fast: setup WNS 156.7 ps, hold WNS -8.3 ps (1 failing)
+
+The flat hold miss is one output, ``axi_awaddr[2]``. Flat timing takes the port budgets'
+reference register among the lanes' registers too (443.3 ps at FF), where the top's own
+sign-off counts from the top's registers and passes output hold. The clock report passes
+now that the top's clock is routed on M5 to M7, so its open item is closed.
+
