@@ -116,3 +116,12 @@ not exist for that run. Each run has a record beside this file.
      - 0
      - 0 (router)
      - 1,330 and 34,987 cells added or changed
+   * - `007 <007-eco1-lane.rst>`_
+     - fc9b613
+     - eco1 lane
+     - GDS, whole sign-off, signed off
+     - +28.2 / 0
+     - +6.8
+     - 0
+     - 0
+     - 1 cell added

@@ -12,6 +12,20 @@ bgs_lane,setup_slack_ns,0.028227
 bgs_lane,synth_cells,27183
 bgs_lane,timed_endpoints,27430
 bgs_lane,wire_length_um,218907
+bgs_lane_eco1,bench_cycles_per_pixel,3
+bgs_lane_eco1,cell_area_um2,4945.03
+bgs_lane_eco1,core_area_um2,9137.93
+bgs_lane_eco1,die_area_um2,15775.3
+bgs_lane_eco1,eco_cells,1
+bgs_lane_eco1,excepted_endpoints,0
+bgs_lane_eco1,exceptions,4
+bgs_lane_eco1,hold_slack_ns,0.006768
+bgs_lane_eco1,period_ns,0.943
+bgs_lane_eco1,power_mw,52.7489
+bgs_lane_eco1,setup_slack_ns,0.028227
+bgs_lane_eco1,synth_cells,26652
+bgs_lane_eco1,timed_endpoints,27430
+bgs_lane_eco1,wire_length_um,218907
 bgs_top,bench_pixels_per_cycle,0.784
 bgs_top,cell_area_um2,10919.6
 bgs_top,core_area_um2,179853
