@@ -125,3 +125,12 @@ not exist for that run. Each run has a record beside this file.
      - 0
      - 0
      - 1 cell added
+   * - `008 <008-eco2-lane.rst>`_
+     - fc9b613
+     - eco2 lane
+     - GDS, whole sign-off, signed off
+     - +28.2 / 0
+     - +6.8
+     - 0
+     - 0
+     - 63 cells added

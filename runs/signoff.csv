@@ -26,6 +26,20 @@ bgs_lane_eco1,setup_slack_ns,0.028227
 bgs_lane_eco1,synth_cells,26652
 bgs_lane_eco1,timed_endpoints,27430
 bgs_lane_eco1,wire_length_um,218907
+bgs_lane_eco2,bench_cycles_per_pixel,3
+bgs_lane_eco2,cell_area_um2,4951.03
+bgs_lane_eco2,core_area_um2,9137.93
+bgs_lane_eco2,die_area_um2,15775.3
+bgs_lane_eco2,eco_cells,63
+bgs_lane_eco2,excepted_endpoints,0
+bgs_lane_eco2,exceptions,4
+bgs_lane_eco2,hold_slack_ns,0.006783
+bgs_lane_eco2,period_ns,0.943
+bgs_lane_eco2,power_mw,52.7573
+bgs_lane_eco2,setup_slack_ns,0.028227
+bgs_lane_eco2,synth_cells,27330
+bgs_lane_eco2,timed_endpoints,27446
+bgs_lane_eco2,wire_length_um,219556
 bgs_top,bench_pixels_per_cycle,0.784
 bgs_top,cell_area_um2,10919.6
 bgs_top,core_area_um2,179853
