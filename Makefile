@@ -188,7 +188,7 @@ $(TOP)/hold.stamp: $(TOP)/clock.odb $(LANE)/bgs_lane_ff.lib FORCE
 	@$(call stamp,$@,$< $(LANE)/bgs_lane_ff.lib $(FLOW_LIB) flow/bgs_top/setup.tcl flow/bgs_top/hold.tcl constraints/bgs_top.func.sdc)
 
 $(TOP)/groute.stamp: $(TOP)/hold.odb FORCE
-	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_top/setup.tcl flow/bgs_top/groute.tcl constraints/bgs_top.func.sdc)
+	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_top/setup.tcl flow/bgs_top/groute.tcl constraints/bgs_top.func.sdc $(HOOKS))
 
 $(TOP)/route.stamp: $(TOP)/groute.odb FORCE
 	@$(call stamp,$@,$< $(FLOW_LIB) flow/bgs_top/setup.tcl flow/bgs_top/route.tcl)
@@ -205,6 +205,9 @@ $(TOP)/%.odb: $(TOP)/%.stamp
 $(TOP)/place.def: $(TOP)/place.odb
 
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.sdc: $(TOP)/final.odb
+
+# The floorplan writes the L outline for the later sessions.
+$(TOP)/outline.tcl: $(TOP)/floorplan.odb
 
 # The lanes take their layout from the lane's own GDS.
 $(TOP)/final.gds: $(TOP)/final.def $(LANE)/final.gds $(LANE)/bgs_lane.lef flow/lib/def2gds.py
@@ -225,10 +228,10 @@ $(TOP)/abstract.sdc: constraints/bgs_top.func.sdc
 $(TOP)/bgs_top.lef $(TOP)/bgs_top.lib &: $(TOP)/abstract.stamp $(TOP)/abstract.sdc
 	$(call layout,bgs_top,abstract,$(abspath $(TOP)/abstract.sdc),,$(TOP))
 
-$(TOP)/bgs_top_tt.lib: $(TOP)/abstract.stamp $(TOP)/abstract.sdc
+$(TOP)/bgs_top_tt.lib: $(TOP)/abstract.stamp $(TOP)/abstract.sdc $(LANE)/bgs_lane_tt.lib
 	$(call layout,bgs_top,abstract,$(abspath $(TOP)/abstract.sdc),,$(TOP),TT)
 
-$(TOP)/bgs_top_ff.lib: $(TOP)/abstract.stamp $(TOP)/abstract.sdc
+$(TOP)/bgs_top_ff.lib: $(TOP)/abstract.stamp $(TOP)/abstract.sdc $(LANE)/bgs_lane_ff.lib
 	$(call layout,bgs_top,abstract,$(abspath $(TOP)/abstract.sdc),,$(TOP),FF)
 
 # hand-off views
@@ -268,9 +271,8 @@ $(foreach level,bgs_lane bgs_top,$(eval $(call handoff_views,$(level),build/$(le
 # revisions
 # A revision level is handed off only once its own build exists (make eco1, make eco2), so
 # the base's hand-off from a clean checkout never waits on an ECO stage. From then on its
-# views are kept up to date by its own rules, as the base's are. The eco1 top keeps the base
-# layout, and its rules write no LEF or timing model. Every view that is not there is listed
-# when the hand-off ends.
+# views are kept up to date by its own rules, as the base's are. Every view that is not there
+# is listed when the hand-off ends.
 # $(call handoff_built,LEVEL,BUILD_DIR)
 handoff_built = $(foreach view,$(HANDOFF_VIEWS),$(if $(wildcard $(call handoff_source,$(1),$(2),$(view))),$(view)))
 

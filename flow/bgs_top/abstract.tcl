@@ -3,6 +3,13 @@
 source flow/lib/flow.tcl
 source flow/$level/setup.tcl
 
+# Each corner's model reads the lane's model of the same corner. The layout stages read the
+# lane's SS model, which would give the TT and FF models of the top the lane's slow arcs.
+set lane_view [dict get {SS bgs_lane.lib TT bgs_lane_tt.lib FF bgs_lane_ff.lib} [flow_corner]]
+set macro_libs [lmap lib $macro_libs {
+  expr {[file tail $lib] eq "bgs_lane.lib" ? "$lane_dir/$lane_view" : $lib}
+}]
+
 read_libraries $macro_lefs $macro_libs
 set ::clock_tree_built 1
 open_stage final

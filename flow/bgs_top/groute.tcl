@@ -14,7 +14,13 @@ estimate_parasitics -global_routing
 report_stage_timing groute_before_repair
 
 # repair on the routed wires
+# Repeater nets that cross the lane strips are routed round the lanes and the buffer macros,
+# up to three times their span (run 005: 400 um of wire for a 124 um span, 66 fF). The
+# global routes see those detours, and the extracted wires agree with them within 30%, so
+# slew and capacitance are repaired here with a margin for that spread.
+run_hook route_repair
 global_route -start_incremental
+repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin
 free_scan_enable
 repair_timing -hold -hold_margin $hold_margin

@@ -46,4 +46,5 @@ set routed_setup_margin 3
 # Extracted wires read the top's setup about 25 ps worse than its global routes, so the
 # repair on the global routes keeps 30 ps in hand.
 set route_setup_margin 30
+set route_slew_margin 10
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

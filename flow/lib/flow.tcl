@@ -187,15 +187,18 @@ proc case_tree_nets {port} {
   return [dict values $found]
 }
 
-# Trees of the ports under case analysis, repaired alone
-# Every other net is held by dont_touch, so the margin reaches these trees only. On the
-# top's routed wires they read up to 2.5 times their placed slew.
-proc repair_case_trees {slew_margin} {
+# Trees of the ports under case analysis, repaired alone, with the nets named in extra_nets
+# Every other net is held by dont_touch, so the margin reaches these nets only. On the
+# top's routed wires the trees read up to 2.5 times their placed slew.
+proc repair_case_trees {slew_margin {extra_nets {}}} {
   set tree {}
   foreach port [case_ports] {
     foreach net [case_tree_nets $port] {
       dict set tree [$net getName] 1
     }
+  }
+  foreach name $extra_nets {
+    dict set tree $name 1
   }
   set held {}
   foreach net [[ord::get_db_block] getNets] {
@@ -209,6 +212,22 @@ proc repair_case_trees {slew_margin} {
   foreach net $held {
     $net setDoNotTouch 0
   }
+}
+
+# Nets of the pins over their slew or capacitance limit, with the ports under case analysis
+# held, so that the trees of those ports are left to repair_case_trees
+proc limit_violating_nets {report} {
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set nets [dict create]
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
+      dict set nets [$net getName] 1
+    }
+  }
+  close $handle
+  return [dict keys $nets]
 }
 
 # worst slew on the trees of the ports under case analysis, at the slow corner

@@ -1,9 +1,9 @@
 # Repair on the routed database
 # Setup, hold and slew are judged on extracted wires, as sign-off judges them, and only what
-# misses is repaired: setup and hold paths, and the trees of the ports under case analysis.
-# Other nets are left to the stages before, since a repair of every net here rebuilt
-# thousands. The new and changed cells are legalized with every other cell locked, the nets
-# on their pins are routed again, and the rest of the routing stays.
+# misses is repaired: setup and hold paths, the trees of the ports under case analysis and
+# the nets over a slew or capacitance limit. Other nets are held, since a repair of every
+# net here rebuilt thousands. The new and changed cells are legalized with every other cell
+# locked, the nets on their pins are routed again, and the rest of the routing stays.
 # the nets on an instance's signal pins, in pin order
 proc instance_nets {inst} {
   set nets {}
@@ -42,8 +42,12 @@ proc repair_routed {setup_margin hold_margin slew_margin filler_cells} {
   }
 
   # repair
+  # Nets over a limit are repaired with the case trees, and the rest stay held. Repairing
+  # every net here rebuilt thousands of cells (run 006); the stages before leave a few.
+  set violating [limit_violating_nets $out_dir/repair.limit_violators.rpt]
+  puts "routed: [llength $violating] nets over a slew or capacitance limit outside the case trees"
   global_route -start_incremental
-  repair_case_trees $slew_margin
+  repair_case_trees $slew_margin $violating
   if {$setup < 0} {
     repair_timing -setup -setup_margin $setup_margin
   }
