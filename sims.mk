@@ -94,8 +94,8 @@ report-clocks:
 # flat timing
 # The top and four copies of the lane, each from its final netlist and SPEF, in both modes
 # at the slow and the fast corner.
-# $(call flat_run,MODE,CORNER,LANE_SPEF,REPORT)
-flat_run = REPORT_MODE=$(1) REPORT_CORNER=$(2) REPORT_SDC=constraints/bgs_top.$(1).sdc \
+# $(call flat_run,MODE,CORNER,LANE_SPEF,REPORT[,SDC])
+flat_run = REPORT_MODE=$(1) REPORT_CORNER=$(2) REPORT_SDC=$(or $(5),constraints/bgs_top.$(1).sdc) \
   REPORT_TOP_NETLIST=$(TOP_FINAL_NETLIST) REPORT_LANE_NETLIST=$(LANE_FINAL_NETLIST) \
   REPORT_TOP_SPEF=$(TOP_SPEF) REPORT_LANE_SPEF=$(strip $(3)) REPORT_OUT=$(4) \
   $(call timing_session,scripts/report_flat_timing.tcl)
@@ -110,7 +110,8 @@ report-flat:
 # bad inputs
 # Each check is run on inputs that it must reject: a lane whose res_valid has no reset, a
 # chain table one flop short, a chain with a cut link, a placed lane without a clock tree,
-# a clock slew limit below what the lane's tree gives, a lane SPEF that is missing, and
+# a clock slew limit below what the lane's tree gives, a lane SPEF that is missing or half
+# there, an SDC without the port budgets' reference, and
 # clock reports with a port window of 1 ps, a window that is not a number or no layout. The small stitched stand-in also
 # runs once as it is, so that a pass of the scan check is seen as well.
 CASES := tests/cases
@@ -135,11 +136,14 @@ sim-cases: $(SIM)/cells/models.f
 	@awk '/^\*D_NET/ { count++; skip = (count % 2 == 0) } !skip { print } /^\*END/ { skip = 0 }' \
 	  $(LANE)/final.spef > $(SIM)/cases/half_lane.spef
 	@$(call checked,$(SIM)/cases/flat_half_lane_spef.log,$(call flat_run,func,slow,$(SIM)/cases/half_lane.spef,$(SIM)/cases/flat_half_lane_spef.rpt))
+	@$(call checked,$(SIM)/cases/flat_no_reference.log,$(call flat_run,func,slow,$(LANE)/final.spef,$(SIM)/cases/flat_no_reference.rpt,\
+	  $(CASES)/flat_no_reference/bgs_top.func.sdc))
 	@tclsh scripts/sim_summary.tcl sim-cases-reset RESET-CHECK $(SIM)/cases/reset_no_valid_reset.log:fail
 	@tclsh scripts/sim_summary.tcl sim-cases-scan SCAN-CHECK $(SIM)/cases/scan_toy.log \
 	  $(SIM)/cases/scan_toy_short.log:fail $(SIM)/cases/scan_toy_broken.log:fail
 	@tclsh scripts/sim_summary.tcl sim-cases-clocks CLOCK-REPORT '$(SIM)/cases/clocks_no_tree.log:fail:port registers beyond' \
 	  '$(SIM)/cases/clocks_slew.log:fail:over the limit of 20'
 	@tclsh scripts/sim_summary.tcl sim-cases-flat FLAT-TIMING '$(SIM)/cases/flat_no_lane_spef.log:fail:not found: .*no_such.spef' \
-	  '$(SIM)/cases/flat_half_lane_spef.log:fail:drivers without parasitics'
+	  '$(SIM)/cases/flat_half_lane_spef.log:fail:drivers without parasitics' \
+	  '$(SIM)/cases/flat_no_reference.log:fail:has no at_mean_arrival call'
 	@bash $(CASES)/clock_port_window/run.sh $(SIM)/cases/clock_port_window

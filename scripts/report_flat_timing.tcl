@@ -42,19 +42,83 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_64x256} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 
+# Port budgets' reference register
+# The specification counts the top's port budgets from the mean clock arrival at the top's
+# own registers (doc/plan.rst, clocks), which is what sign-off of the top reads with the
+# lanes as blocks. With the lanes flattened, the SDC's at_mean_arrival would take the lanes'
+# registers into the mean as well, and its reference moved 35 ps early at SS and 50 ps late
+# at FF on the layouts of runs 005 and 012. The SDC is therefore read from a copy in which
+# top_mean_arrival, below, picks the reference among the top's registers alone: the
+# rising-edge register whose arrival, midway between early and late, lies nearest their
+# mean. Registers inside the lanes, macros and the gates that drive clocks are left out.
+proc top_mean_arrival {clock} {
+  global lanes
+  set arrivals [dict create]
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[lsearch -exact $lanes [lindex [split $name /] 0]] >= 0} continue
+    set inst [$pin instance]
+    if {[get_property $inst is_macro]} continue
+    set drives_clock 0
+    foreach out [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+      if {[sta::is_clock $out]} { set drives_clock 1 }
+    }
+    if {$drives_clock} continue
+    set text ""
+    with_output_to_variable text [list report_arrival -digits 6 $pin]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.e\]+):(\[-0-9.e\]+)" $text -> early late]} {
+      error "top_mean_arrival: no rising arrival of $clock at $name"
+    }
+    dict set arrivals $pin [expr {($early + $late) / 2.0}]
+  }
+  if {![dict size $arrivals]} {
+    error "top_mean_arrival: no register of the top on $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set best ""
+  dict for {pin time} $arrivals {
+    set gap [expr {abs($time - $mean)}]
+    if {$best eq "" || $gap < $best_gap ||
+        ($gap == $best_gap && [string compare [get_full_name $pin] [get_full_name $best]] < 0)} {
+      set best $pin
+      set best_gap $gap
+    }
+  }
+  puts [format "reference of %s: %s, %.1f ps from the mean of %d top registers (%.1f ps)" \
+    $clock [get_full_name $best] $best_gap [dict size $arrivals] $mean]
+  return [list -clock $clock -reference_pin $best]
+}
+
 # netlists and constraints
 read_verilog $lane_netlist
 read_verilog $top_netlist
 link_design bgs_top
 set ::clock_tree_built 1
-read_sdc $sdc_file
 
-# parasitics
+# parasitics, ahead of the constraints, whose reference register is picked on them as
+# sign-off picks it
 # The lane's SPEF is read once for every copy, under that copy's instance name.
 read_spef $top_spef
 foreach lane $lanes {
   read_spef -path $lane $lane_spef
 }
+
+set handle [open $sdc_file]
+set sdc_text [read $handle]
+close $handle
+# one call a line at most, and none in a comment
+set calls [regsub -all -line {^([^#\n]*)\mat_mean_arrival\M} $sdc_text {\1top_mean_arrival} sdc_text]
+if {!$calls} {
+  finish FAIL "$sdc_file has no at_mean_arrival call to take the reference from"
+}
+set flat_sdc [file rootname $report_file].sdc
+set handle [open $flat_sdc w]
+puts -nonewline $handle $sdc_text
+close $handle
+if {[catch {read_sdc $flat_sdc} message]} {
+  finish FAIL "constraints: $message"
+}
+
 
 set annotation ""
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
@@ -66,7 +130,7 @@ puts $report "top netlist   $top_netlist"
 puts $report "lane netlist  $lane_netlist (four copies: $lanes)"
 puts $report "top SPEF      $top_spef"
 puts $report "lane SPEF     $lane_spef"
-puts $report "constraints   $sdc_file"
+puts $report "constraints   $sdc_file, read as $flat_sdc with the reference among the top's registers"
 puts $report ""
 puts $report $annotation
 
