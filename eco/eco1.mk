@@ -93,12 +93,15 @@ $(ECO1_LANE)/bgs_lane_ff.lib: $(ECO1_LANE)/final.odb $(ECO1_LANE)/abstract.sdc
 
 # bgs_top
 # The top keeps the base layout and synthesis. Its GDS is streamed again from the base DEF
-# with the eco1 lane's abstract and layout, and its other views are the base's.
+# with the eco1 lane's abstract and layout, its LEF and timing models are written by the
+# base's abstract step with the eco1 lane's views, and its other views are the base's.
 ECO1_TOP_LEFS := $(CELL_LEFS) $(foreach macro,$(TOP_MACROS),$(PLATFORM)/lef/$(macro).lef) $(ECO1_LANE)/bgs_lane.lef
 
-ECO1_TOP_VIEWS := $(addprefix $(ECO1_TOP)/,synth.v final.def final.v final.spef final.sdc scan_chains.tsv)
+ECO1_TOP_VIEWS := $(addprefix $(ECO1_TOP)/,synth.v final.odb final.def final.v final.spef final.sdc scan_chains.tsv \
+  outline.tcl)
 
-eco1-top: $(ECO1_TOP)/final.gds $(ECO1_TOP_VIEWS)
+eco1-top: $(ECO1_TOP)/final.gds $(ECO1_TOP_VIEWS) $(addprefix $(ECO1_TOP)/,bgs_top.lef bgs_top.lib bgs_top_tt.lib \
+  bgs_top_ff.lib)
 
 $(ECO1_TOP_VIEWS): $(ECO1_TOP)/%: $(ECO1_BASE_TOP)/%
 	mkdir -p $(dir $@)
@@ -106,6 +109,26 @@ $(ECO1_TOP_VIEWS): $(ECO1_TOP)/%: $(ECO1_BASE_TOP)/%
 
 $(ECO1_TOP)/final.gds: $(ECO1_TOP)/final.def $(ECO1_LANE)/final.gds $(ECO1_LANE)/bgs_lane.lef flow/lib/def2gds.py
 	$(call stream,$<,$(ECO1_TOP_LEFS),$(CELL_GDS) $(ECO1_LANE)/final.gds,$(TOP_MACROS),$@)
+
+# views, one corner a session, from the SDC without the driving cell
+$(ECO1_TOP)/abstract.sdc: constraints/bgs_top.func.sdc
+	mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+$(ECO1_TOP)/bgs_top.lef $(ECO1_TOP)/bgs_top.lib $(ECO1_TOP)/bgs_top_tt.lib $(ECO1_TOP)/bgs_top_ff.lib: \
+  export ECO_LANE = $(abspath $(ECO1_LANE))
+
+ECO1_TOP_ABSTRACT_IN := $(addprefix $(ECO1_TOP)/,final.odb final.spef outline.tcl abstract.sdc) \
+  flow/eco/revision_top_abstract.tcl flow/bgs_top/abstract.tcl
+
+$(ECO1_TOP)/bgs_top.lef $(ECO1_TOP)/bgs_top.lib &: $(ECO1_TOP_ABSTRACT_IN) $(ECO1_LANE)/bgs_lane.lib
+	$(call layout,eco,revision_top_abstract,$(abspath $(ECO1_TOP)/abstract.sdc),,$(ECO1_TOP))
+
+$(ECO1_TOP)/bgs_top_tt.lib: $(ECO1_TOP_ABSTRACT_IN) $(ECO1_LANE)/bgs_lane_tt.lib
+	$(call layout,eco,revision_top_abstract,$(abspath $(ECO1_TOP)/abstract.sdc),,$(ECO1_TOP),TT)
+
+$(ECO1_TOP)/bgs_top_ff.lib: $(ECO1_TOP_ABSTRACT_IN) $(ECO1_LANE)/bgs_lane_ff.lib
+	$(call layout,eco,revision_top_abstract,$(abspath $(ECO1_TOP)/abstract.sdc),,$(ECO1_TOP),FF)
 
 # equivalence of the routed lane with the patched RTL
 eco1-equiv: $(ECO1_LANE)/final.v $(ECO1_LANE)/synth.v

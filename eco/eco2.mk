@@ -56,7 +56,7 @@ $(ECO2_TOP)/synth.v: $(ECO2_TOP)/synth.stamp
 # copy of them, taken while the base is being rebuilt.
 ECO2_BASE_LANE ?= $(LANE)
 ECO2_BASE_TOP ?= $(TOP)
-ECO2_LIB := flow/eco/eco2_lib.tcl flow/lib/flow.tcl flow/lib/clock_tree.tcl flow/lib/scan_stitch.tcl
+ECO2_LIB := flow/eco/eco2_lib.tcl flow/lib/flow.tcl flow/lib/clock_tree.tcl flow/lib/scan_stitch.tcl flow/lib/repair.tcl
 
 # bgs_lane
 eco2-lane: $(ECO2_LANE)/final.odb $(ECO2_LANE)/final.gds $(ECO2_LANE)/final.png eco2-lane-abstract
@@ -130,13 +130,13 @@ $(ECO2_TOP)/bgs_top.lef $(ECO2_TOP)/bgs_top.lib $(ECO2_TOP)/bgs_top_tt.lib $(ECO
   export ECO_LANE = $(abspath $(ECO2_LANE))
 
 $(ECO2_TOP)/bgs_top.lef $(ECO2_TOP)/bgs_top.lib &: $(ECO2_TOP)/final.odb $(ECO2_TOP)/abstract.sdc
-	$(call layout,eco,eco2_top_abstract,$(abspath $(ECO2_TOP)/abstract.sdc),,$(ECO2_TOP))
+	$(call layout,eco,revision_top_abstract,$(abspath $(ECO2_TOP)/abstract.sdc),,$(ECO2_TOP))
 
-$(ECO2_TOP)/bgs_top_tt.lib: $(ECO2_TOP)/final.odb $(ECO2_TOP)/abstract.sdc
-	$(call layout,eco,eco2_top_abstract,$(abspath $(ECO2_TOP)/abstract.sdc),,$(ECO2_TOP),TT)
+$(ECO2_TOP)/bgs_top_tt.lib: $(ECO2_TOP)/final.odb $(ECO2_TOP)/abstract.sdc $(ECO2_LANE)/bgs_lane_tt.lib
+	$(call layout,eco,revision_top_abstract,$(abspath $(ECO2_TOP)/abstract.sdc),,$(ECO2_TOP),TT)
 
-$(ECO2_TOP)/bgs_top_ff.lib: $(ECO2_TOP)/final.odb $(ECO2_TOP)/abstract.sdc
-	$(call layout,eco,eco2_top_abstract,$(abspath $(ECO2_TOP)/abstract.sdc),,$(ECO2_TOP),FF)
+$(ECO2_TOP)/bgs_top_ff.lib: $(ECO2_TOP)/final.odb $(ECO2_TOP)/abstract.sdc $(ECO2_LANE)/bgs_lane_ff.lib
+	$(call layout,eco,revision_top_abstract,$(abspath $(ECO2_TOP)/abstract.sdc),,$(ECO2_TOP),FF)
 
 # equivalence of both layouts with the patched RTL
 include tools/eqcheck/top_equiv.mk

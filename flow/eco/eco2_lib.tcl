@@ -604,23 +604,25 @@ proc report_touched_paths {file revision groups} {
 }
 
 # new and moved cells against the level's cells
+# A cell that the base did not have counts as added, whether the change or a repair after it
+# put it in.
 proc report_eco_counts {file} {
   set cells 0
   set moved 0
-  set new [dict create]
-  foreach inst $::eco_new_insts {
-    dict set new [$inst getName] 1
-  }
+  set added_insts {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
     incr cells
     set name [$inst getName]
-    if {[dict exists $new $name] || ![dict exists $::eco_old_locations $name]} continue
+    if {![dict exists $::eco_old_locations $name]} {
+      lappend added_insts $inst
+      continue
+    }
     if {[dict get $::eco_old_locations $name] ne [concat [$inst getLocation] [$inst getOrient]]} {
       incr moved
     }
   }
-  set added [llength $::eco_new_insts]
+  set added [llength $added_insts]
   set handle [open $file w]
   puts $handle "cells $cells"
   puts $handle "added $added"
@@ -628,7 +630,7 @@ proc report_eco_counts {file} {
   puts $handle "removed [llength $::eco_removed_insts]"
   puts $handle "nets_rerouted [dict size $::eco_touched_nets]"
   puts $handle [format "share_pct %.3f" [expr {100.0 * ($added + $moved) / $cells}]]
-  foreach inst $::eco_new_insts {
+  foreach inst $added_insts {
     puts $handle "new [$inst getName] [[$inst getMaster] getName]"
   }
   close $handle

@@ -2,6 +2,7 @@
 
 source flow/lib/flow.tcl
 source flow/lib/clock_tree.tcl
+source flow/lib/repair.tcl
 set level bgs_top
 set ::env(FLOW_LANE) $::env(ECO_LANE)
 source flow/bgs_top/setup.tcl
@@ -176,6 +177,17 @@ unset_dont_use $filler_cells
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
+check_supply final
+
+# repair on the routed database
+# The read-back gates stand beside the read data registers and the copied write logic beside
+# the staged floor registers, which lie by the lanes, so some new nets cross the die. They
+# are repaired on extracted wires as the base's repair stage does: the nets over a slew or
+# capacitance limit, setup and hold, with every other cell held and only the changed nets
+# routed again.
+extract_to $out_dir/repair_before.spef
+set repaired [repair_routed $routed_setup_margin $routed_hold_margin $routed_slew_margin $filler_cells]
+puts "eco: the repair on the routed database added or changed $repaired cells"
 check_supply final
 
 # final database and netlist
