@@ -49,3 +49,17 @@ lighter than the extracted wires. A fix needs that correlation at its source, fo
 wire capacitance set from the extraction of a routed build, and a whole rebuild and sign-off
 of the top, which did not fit in this run. The miss stays in ``signoff/pending`` with run
 005's figure.
+
+Correction (run 012)
+--------------------
+
+The cause given above is wrong for these nets. On run 005's layout the 53 nets over the
+limit carry 0.7 to 1.3 times the capacitance that the global-route estimate gives them
+(``rebuffer5056/A``: 66.5 fF estimated, 61.6 fF in sign-off's SPEF). They are repeater nets
+routed round the lanes and buffer macros, up to three times their span (402.9 um of wire for
+a 124 um span), which the global routes already show, and the flow ran no repair of slew on
+the global routes. Run 012 adds that repair. Its first build, at a 10% margin, inserted
+29,234 buffers and named 18,637 nets into and over the lanes that it buffered against
+switching neighbours, which no limit asks for; the second attempt above was not logged in
+that detail, but its 20,757 buffers point to the same cause. With that buffering off, the
+repair inserted 253 buffers.
