@@ -151,8 +151,9 @@ proc d_cone {register} {
 # names of nets that the reference's logic reads to the nets that the copy reads instead,
 # the reference's own output among them. Every gate between those nets and the reference's
 # D is copied, the rest is shared. A gate that does not read the reference's own output is
-# copied once for each cache key, so registers that take the same bit share it, and the
-# others go to location when one is given. Returns the net that the copy drives.
+# copied once for each cache key, so registers that take the same bit share it; with an
+# empty key it is copied for each call. Gates that read the reference's own output, and
+# unshared copies, go to location when one is given. Returns the net that the copy drives.
 proc copy_d_logic {reference substitutions tag cache_key {location ""}} {
   set own [[[$reference findITerm QN] getNet] getName]
   set cone [d_cone $reference]
@@ -198,7 +199,7 @@ proc copy_d_logic {reference substitutions tag cache_key {location ""}} {
       continue
     }
     lassign [$gate getLocation] x y
-    if {$from_own && $location ne ""} {
+    if {($from_own || !$shared) && $location ne ""} {
       lassign $location x y
     }
     set copy [new_inst [[$gate getMaster] getName] eco2_${tag}_[string map {\\ ""} $name] $x $y]

@@ -51,14 +51,14 @@ set touched_groups [list floor_write {} $floor_d floor_out $floor_clock {} read_
 report_touched_paths $out_dir/eco2_top.before.rpt base $touched_groups
 
 remove_fillers
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
 
 # writes
 # Each staged floor flop takes a copy of its pattern's D logic that reads hwdata bit 24 + k
-# for 8 + k and its own output for the pattern's. The data gates are copied once a bit and
-# shared by the lanes, and the rest goes beside the flop. The old D logic, which only held the reset value, goes if nothing
-# else reads it.
+# for 8 + k and its own output for the pattern's, all of it beside the flop: the patterns
+# stand where the channels between the lanes cross. The old D logic, which only held the
+# reset value, goes if nothing else reads it.
 set removed 0
 foreach target $floor_registers pattern $pattern_registers {
   regexp {staged\\\[(\d+)\\\]} [$target getName] -> index
@@ -68,7 +68,7 @@ foreach target $floor_registers pattern $pattern_registers {
   set data_to [[[find_register u_regs.hwdata_q [expr {24 + $bit}] {$_DFF_P_}] findITerm QN] getNet]
   set substitutions [dict create [[[$pattern findITerm QN] getNet] getName] [[$target findITerm QN] getNet] \
     [$data_from getName] $data_to]
-  set new_d [copy_d_logic $pattern $substitutions floor_${lane}_$bit data_$bit [$target getLocation]]
+  set new_d [copy_d_logic $pattern $substitutions floor_${lane}_$bit "" [$target getLocation]]
   set old_d [[$target findITerm D] getNet]
   reconnect [$target findITerm D] $new_d
   incr removed [remove_unloaded_logic $old_d]
@@ -91,7 +91,16 @@ proc pin_register {name {index ""}} {
   }
   return [[$inst findITerm QN] getNet]
 }
-lassign [centre_of $read_registers] read_x read_y
+# The read data registers stand where the channels between the lanes cross, the base's most
+# crowded spot, so only the last gate of each bit goes beside them. The address decode goes
+# to the middle of the registers that it reads, and the floor bits' inverters beside the
+# floor registers.
+set literal_registers {}
+foreach {name index} {hsel_q "" htrans_active_q "" hready_q "" hsize_q 1 haddr_q 8 haddr_q 4 hsize_q 0 hsize_q 2
+                      hwrite_q "" haddr_q 11 haddr_q 10 haddr_q 9 haddr_q 5 haddr_q 3 haddr_q 2 haddr_q 6 haddr_q 7} {
+  lappend literal_registers [net_driver_inst [pin_register $name $index]]
+}
+lassign [centre_of $literal_registers] read_x read_y
 
 set high_literals {}
 foreach {name index} {hsel_q "" htrans_active_q "" hready_q "" hsize_q 1 haddr_q 8 haddr_q 4} {
@@ -129,7 +138,8 @@ for {set bit 0} {$bit < 4} {incr bit} {
   set values {}
   for {set lane 0} {$lane < 4} {incr lane} {
     set staged [lindex $floor_registers [expr {4 * $lane + $bit}]]
-    lappend values [eco_gate INVx1_ASAP7_75t_R read_floor_${lane}_$bit [list A [[$staged findITerm QN] getNet]] $x $y]
+    lassign [$staged getLocation] floor_x floor_y
+    lappend values [eco_gate INVx1_ASAP7_75t_R read_floor_${lane}_$bit [list A [[$staged findITerm QN] getNet]] $floor_x $floor_y]
   }
   set lower [eco_gate AO22x1_ASAP7_75t_R read_lower_$bit [list A1 [lindex $lane_selects 0] A2 [lindex $values 0] \
     B1 [lindex $lane_selects 1] B2 [lindex $values 1]] $x $y]
@@ -167,9 +177,32 @@ write_chain_table $out_dir/scan_chains.tsv [concat $chain_rows $top_rows]
 legalize_new_cells
 
 # routing
+# The floor registers stand where the channels between the lanes cross, which global
+# routing puts at 136% of what detailed routing can fill with the change. On the base of
+# run 012 the incremental route of the first version of this script left 1,580 violations
+# there. Where the incremental route does not close, every signal
+# wire is routed again from new global routes, as the base's own route stage did; clock
+# tree cells, places and sinks, pins and outline stay as they are.
 global_route -end_incremental
 destroy_touched_wires
 detailed_route -output_drc $out_dir/eco2_top.drc.rpt -verbose 1
+if {[route_violations $out_dir/eco2_top.drc.rpt]} {
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unrouted
+    }
+  }
+  puts "eco: the incremental route did not close; $unrouted nets routed again in full"
+  global_route -congestion_report_file $out_dir/eco2_top.congestion.rpt -verbose
+  detailed_route -output_drc $out_dir/eco2_top.drc.rpt -verbose 1
+  if {[route_violations $out_dir/eco2_top.drc.rpt]} {
+    detailed_route -output_drc $out_dir/eco2_top.drc.rpt -verbose 1
+  }
+}
 check_route_violations $out_dir/eco2_top.drc.rpt
 
 # filler
@@ -180,14 +213,19 @@ check_placement -verbose
 check_supply final
 
 # repair on the routed database
-# The read-back gates stand beside the read data registers and the copied write logic beside
-# the staged floor registers, which lie by the lanes, so some new nets cross the die. They
-# are repaired on extracted wires as the base's repair stage does: the nets over a slew or
-# capacitance limit, setup and hold, with every other cell held and only the changed nets
-# routed again.
+# The new logic reads registers that lie by the lanes and in the channels, so some new nets
+# cross the die. They are repaired on extracted wires as the base's repair stage does: the
+# nets over a slew or capacitance limit, setup and hold, with every other cell held and only
+# the changed nets routed again, in up to three rounds.
 extract_to $out_dir/repair_before.spef
-set repaired [repair_routed $routed_setup_margin $routed_hold_margin $routed_slew_margin $filler_cells]
-puts "eco: the repair on the routed database added or changed $repaired cells"
+for {set round 1} {$round <= 3} {incr round} {
+  set repaired [repair_routed $routed_setup_margin $routed_hold_margin $routed_slew_margin $filler_cells]
+  puts "eco: repair round $round added or changed $repaired cells"
+  if {!$repaired} {
+    break
+  }
+  extract_to $out_dir/repair.spef
+}
 check_supply final
 
 # final database and netlist

@@ -15,6 +15,28 @@ proc instance_nets {inst} {
   return $nets
 }
 
+# Wires of the signal nets named in a router violation report
+proc destroy_violation_wires {report} {
+  set handle [open $report]
+  set names [dict create]
+  foreach {match name} [regexp -all -inline -line {net:(\S+)} [read $handle]] {
+    dict set names $name 1
+  }
+  close $handle
+  set block [ord::get_db_block]
+  set count 0
+  dict for {name flag} $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  puts "routed: [dict size $names] nets in router violations, $count unrouted"
+}
+
 proc repair_routed {setup_margin hold_margin slew_margin filler_cells} {
   global out_dir
   set setup [worst_slack -max]
@@ -105,8 +127,14 @@ proc repair_routed {setup_margin hold_margin slew_margin filler_cells} {
   }
   puts "routed: [llength $changed] cells added or changed, [dict size $nets] nets routed again"
   global_route -end_incremental
+  # A second call goes on from the first one's wires. Where that leaves violations too (the
+  # eco2 top of run 012: 12 in the crossing of the channels between the lanes), the nets in
+  # them lose their wires for a third.
   detailed_route -output_drc $out_dir/repair.drc.rpt -verbose 1
-  if {[route_violations $out_dir/repair.drc.rpt]} {
+  for {set call 2} {$call <= 3 && [route_violations $out_dir/repair.drc.rpt]} {incr call} {
+    if {$call == 3} {
+      destroy_violation_wires $out_dir/repair.drc.rpt
+    }
     detailed_route -output_drc $out_dir/repair.drc.rpt -verbose 1
   }
   check_route_violations $out_dir/repair.drc.rpt
