@@ -303,8 +303,9 @@ handoff: $(HANDOFF_FILES)
 # Every level of every revision is built to GDS first: the base, then eco1 and eco2 on the
 # routed base. The whole runs go one after the other because each takes the machine's share
 # of threads, and the project's own scripts follow on the same layouts, for the revisions
-# with LANE and TOP pointing at their builds. Every step runs, and the target fails at the
-# end if any of them failed. RECORD=--record writes the runs' figures into
+# with LANE and TOP pointing at their builds. A revision that does not build is reported and
+# its sign-off left out; every other step runs, and the target fails at the end if any step
+# failed. RECORD=--record writes the runs' figures into
 # runs/signoff.csv.
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
@@ -315,11 +316,23 @@ OWN_CHECKS = $(sort $(wildcard scripts/check_*.sh scripts/check_*.py))
 SIGNOFF_SCRIPTS := own-checks sim-scan sim-reset report-flat report-clocks
 REVISION_SCRIPTS := sim-scan sim-reset report-flat report-clocks
 
-signoff: lane-final lane-abstract top-final handoff $(REVISIONS) $(addsuffix -equiv,$(REVISIONS))
+signoff: lane-final lane-abstract top-final
 	@failed=; \
+	for revision in $(REVISIONS); do \
+	  $(MAKE) --no-print-directory $$revision-src $$revision-equiv || failed="$$failed $$revision-equiv"; \
+	done; \
 	for config in $(SIGNOFF_CONFIGS); do \
+	  case $$config in \
+	    bgs_lane_*) build=$${config#bgs_lane_}-lane ;; \
+	    bgs_top_*) build=$${config#bgs_top_}-top ;; \
+	    *) build= ;; \
+	  esac; \
+	  if [ -n "$$build" ] && ! $(MAKE) --no-print-directory $$build; then \
+	    failed="$$failed $$build"; echo "signoff: $$config not run, $$build did not build"; continue; \
+	  fi; \
 	  $(SIGNOFF) run signoff/$$config.toml --out build/signoff/$$config -j $(SIGNOFF_JOBS) $(RECORD) || failed="$$failed $$config"; \
 	done; \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) --no-print-directory $$script || failed="$$failed $$script"; \
 	done; \
