@@ -54,12 +54,22 @@ Figures
 =====================================  ==========================  ==========================
 figure                                 eco1                        eco2
 =====================================  ==========================  ==========================
-cells added, lane                      1                           67 (4 flops)
-cells added, top                       0                           98
+cells added, lane                      1                           63 (4 flops)
+cells added, top                       0                           98 to 135, not built
 cells moved                            0                           0
-nets routed again, lane / top          3 / 0                       109 / 168
-equivalence with the patched RTL       lane proved                 lane and top proved
+nets routed again, lane / top          3 / 0                       102 / not built
+equivalence with the patched RTL       lane proved                 lane proved; top proved on
+                                                                   the base before run 005
+lane sign-off                          SIGNOFF PASS (run 007)      SIGNOFF PASS (run 008)
+top sign-off                           partial run: frozen,        open: not built on run
+                                       electrical, slack, levels   012's base (7 router
+                                       pass (run 013)              violations, run 013)
 =====================================  ==========================  ==========================
 
-These figures come from the ECO runs on the base build before run 005 (``runs/010-eco1.rst``,
-``runs/011-eco2.rst``). Their sign-off state on the base of run 005 is given in the README.
+The lane figures come from runs 007 and 008 on run 005's base lane, which run 012's base
+keeps byte for byte (the revision lanes built on it in run 013 are byte for byte those of
+runs 007 and 008). The eco2 top's ECO stage adds the write and read-back logic in the
+register block, which stands in the channels between the lanes; where those channels cross,
+global routing puts demand at 136% of what detailed routing can fill, and four versions of
+the stage left router violations there (``runs/013-revisions.rst``). The earlier figures of
+both tops, on the base before run 005, are in ``runs/010-eco1.rst`` and ``runs/011-eco2.rst``.

@@ -9,8 +9,15 @@ layout. ``make handoff`` writes every view with a manifest (``flow/README.rst``,
 and sign-off").
 
 Every figure below names the run that made it. Run 005 is the clean build of both levels
-from commit ``5b51bb4`` with the whole sign-off of each level. Runs 010 and 011 are the ECO
-revisions. Coordinates are in um from the block's southwest corner, as in ``final.def``.
+from commit ``5b51bb4`` with the whole sign-off of each level. Run 012 rebuilt the top with
+the slew repair on global routes; its placement, pins and clock tree are run 005's (the DEF
+after hold repair is byte for byte the same), only its routing and the repairs on it differ,
+and the lane is run 005's byte for byte. Figures of the outline, pins and placement
+therefore hold for run 012 as given; the clock arrivals of run 012 lie within 5 ps of run
+005's means (``report-clocks``: ``clk`` 607 ps at SS and 390 ps at FF, against 611 and
+393), and the sign-off figures below are run 012's. Runs 007, 008, 010, 011 and 013 are the
+ECO revisions. Coordinates are in um from the block's southwest corner, as in
+``final.def``.
 
 Outline
 -------
@@ -155,7 +162,7 @@ u_lane3/clk   354.7 / 403.5 ps     232.0 / 263.3 ps
 ============  ===================  ===================
 
 The chip's tree can treat ``bgs_top`` the same way. Its ``clk`` pin wants the clock about
-640 ps (SS, sign-off's mean arrival in run 005) ahead of the chip registers that exchange
+640 ps (SS, sign-off's mean arrival: 641 ps in run 005, 635 ps in run 012) ahead of the chip registers that exchange
 data with the block, and its ``hclk`` pin about 350 ps ahead. A chip tree that reads the top's Liberty views finds these delays
 there.
 
@@ -216,36 +223,36 @@ and ``rready`` included. While ``hresetn`` is low ``ahb_hreadyout`` is high and
 Sign-off figures
 ----------------
 
-Run 005 ran the whole sign-off of both levels. The lane passed (``SIGNOFF PASS``, 28 checks
-passed and six not applicable). The top failed one check, ``electrical``, and passed 28. At
-SS 53 pins exceed the 320 ps slew limit, the worst (``rebuffer5056/A``) at 617.2 ps, so the
-base is not signed off. Power is at TT on the bench's workload run. Slack is sign-off's
-worst, with the SDCs' uncertainty and derates.
+Both levels pass their whole sign-off: the lane in run 005 (``SIGNOFF PASS``, 28 checks
+passed and six not applicable), the top in run 012 (``SIGNOFF PASS``, 29 passed and five
+not applicable). Both are recorded in ``runs/signoff.csv``. Power is at TT on the bench's
+workload run. Slack is sign-off's worst, with the SDCs' uncertainty and derates.
 
 ==================================  ==========================  ==========================
-figure                              bgs_lane, run 005           bgs_top, run 005
+figure                              bgs_lane, run 005           bgs_top, run 012
 ==================================  ==========================  ==========================
-verdict                             SIGNOFF PASS                SIGNOFF FAIL (slew)
-power on the workload (TT)          52.75 mW, 40.06 mW of it    307.8 mW, 283.5 mW of it
+verdict                             SIGNOFF PASS                SIGNOFF PASS
+power on the workload (TT)          52.75 mW, 40.06 mW of it    306.7 mW, 283.6 mW of it
                                     in the SRAMs                in the lanes and SRAMs
-static drop, VDD / VSS              0.451% / 0.409%             1.113% / 1.107%
+static drop, VDD / VSS              0.451% / 0.409%             1.11% / 1.11%
 drop limit                          0.5%                        1.5%
-setup, func, SS / TT / FF           +28.2 / +161.1 / +217.1 ps  +20.8 / +121.6 / +175.2 ps
-hold, func, SS / TT / FF            +25.1 / +14.8 / +6.8 ps     +26.1 / +13.1 / +5.9 ps
-setup, shift, SS                    +4,725.6 ps                 +4,221.8 ps
-hold, shift, FF                     +6.8 ps                     +5.9 ps
-mean ``clk`` arrival, SS / TT / FF  240.7 / 177.0 / 141.6 ps    641.1 / 500.9 / 420.3 ps
-mean ``hclk`` arrival, SS to FF     n/a                         349.1 / 273.0 / 229.5 ps
-port-register skew, SS              8.7 ps (limit 47.15 ps)     21.2 ps on ``clk`` (limit
-                                                                47.15), 17.8 ps on ``hclk``
-                                                                (limit 125)
+setup, func, SS / TT / FF           +28.2 / +161.1 / +217.1 ps  +33.1 / +140.2 / +195.4 ps
+hold, func, SS / TT / FF            +25.1 / +14.8 / +6.8 ps     +28.0 / +16.6 / +9.4 ps
+setup, shift, SS                    +4,725.6 ps                 +4,192.0 ps
+hold, shift, FF                     +6.8 ps                     +9.4 ps
+mean ``clk`` arrival, SS / TT / FF  240.7 / 177.0 / 141.6 ps    634.9 / 495.3 / 415.2 ps
+mean ``hclk`` arrival, SS to FF     n/a                         344.1 / 268.7 / 225.5 ps
+port-register skew, worst           8.7 ps (limit 47.15 ps)     28.0 ps (limit 47.15 ps on
+                                                                ``clk``, 125 ps on ``hclk``)
+worst slew, SS                      within the limits           308 ps at
+                                                                ``g_lane[3].u_wr.model_data
+                                                                [86]`` (limit 320 ps)
 ==================================  ==========================  ==========================
 
 The top counts each lane with the 52.75 mW of the lane's own run. The drop limits add up
-over the levels (0.5% in a lane and 1.5% in the top, 2% per rail), and the worst top drop
-lies over ``u_lane3``. The two worst slew pins are inputs of the top's own repair buffers
-(``rebuffer5056``, ``rebuffer5016``), and the miss must be mended before the base can be
-signed off.
+over the levels (0.5% in a lane and 1.5% in the top, 2% per rail). Run 005's top had 53
+pins over the slew limit at SS; run 012 repairs slew on the global routes, where the
+repeater nets' detours round the lanes already show (``runs/012-top-slew.rst``).
 
 SRAM views
 ----------
@@ -313,34 +320,30 @@ revision is handed off in its own folder (``build/handoff/<level>/`` for the bas
 =========  ===========================================  ==============================================
 revision   change                                       state
 =========  ===========================================  ==============================================
-base       as specified, with ``cfg_bw_floor``          whole sign-off in run 005 (above), lane
-           unread and MODE[27:24] reading zero          passed, top failed on slew
-eco1       a pixel also replaces its background sample  1 gate in the lane, top layout unchanged
-           when only its best neighbor finds            (run 010). Lane groups passed with ``--only``.
-           background. Flags and result stream stay     The top failed setup (-32.0 ps at
-           as they are, and the written models and      ``axi_wready``) and port skew (47.9 ps, limit
-           line-buffer words change                     47.15 ps), both inherited from its base
-eco2       BW_FLOOR (MODE[27:24]) floors the luma       67 cells (4 flops) in the lane and 98 in the
-           bandwidth at ``16 * BW_FLOOR``. With 0 the   top (run 011). Lane groups passed with
-           revision behaves as the base                 ``--only`` (setup +25.3 ps, hold +6.5 ps). The
-                                                        top passed frozen, equiv, bench and goals, and
-                                                        sign-off did not time it
+base       as specified, with ``cfg_bw_floor``          signed off: lane in run 005, top in run 012
+           unread and MODE[27:24] reading zero          (above)
+eco1       a pixel also replaces its background sample  1 gate in the lane (run 007: SIGNOFF PASS);
+           when only its best neighbor finds            the top is run 012's layout with the eco1
+           background. Flags and result stream stay     lanes and passed frozen, electrical, slack
+           as they are, and the written models and      (+33.1 ps setup, +9.4 ps hold) and levels in
+           line-buffer words change                     a partial run (run 013); no whole run
+eco2       BW_FLOOR (MODE[27:24]) floors the luma       63 cells (4 flops) in the lane (run 008:
+           bandwidth at ``16 * BW_FLOOR``. With 0 the   SIGNOFF PASS); the top is not built on run
+           revision behaves as the base                 012's base: its repair leaves 7 router
+                                                        violations where the channels between the
+                                                        lanes cross (run 013)
 =========  ===========================================  ==============================================
 
 We recommend the base unless the customer has released an ECO. ECO 1 waits for the
 customer's approval after the vegetation field trials, and ECO 2 belongs to the low-light
-stepping. No revision carries both ECOs. The eco1 top's DEF is the base's byte for byte,
-and no LEF or timing model of its own is written for it (run 010), so its hand-off folder
-has neither.
+stepping. No revision carries both ECOs. The eco1 top's DEF is the base's byte for byte;
+its LEF and its SS, TT and FF timing models are written from it with the eco1 lane's views
+of the same corner.
 
-All three revisions keep the outline, clock trees and power grid of the base they were made
-from, and sign-off's ``frozen`` check held the ports, pins and outline of each ECO to that
-base (the eco1 top is its base's DEF unchanged). Those bases were built before run 005,
-however, and their pins are not run 005's. Against run 005, 773 of the top's 918 signal
-pins lie elsewhere in eco1 and 756 in eco2 (up to 126 um away, some on another layer), and
-689 of the lane's 706 (up to 52.8 um). The revisions must
-be rebuilt on run 005's base (``make eco1 eco2``) before one chip floorplan can take any of
-the three.
+The eco1 revision is built on run 012's base (run 013): its lane is byte for byte run 007's,
+and its top keeps the base's outline, pins, clock tree and power grid, which sign-off's
+``frozen`` check held (run 013). The eco2 lane built on this base is byte for byte run
+008's, but the eco2 top has no layout on it.
 
 What was not run
 ----------------
@@ -348,6 +351,7 @@ What was not run
 - We have not placed the block in a chip. No chip-level timing, no chip wire over the block
   and no connection of a chip grid to the M9 pins has been tried.
 - No LEF abstract with the notch cut out has been made.
-- The base is not signed off: the top's slew miss of run 005 is open.
-- The revisions have not been rebuilt on run 005's base, and neither has had a whole
-  sign-off run at either level. The eco1 top has no LEF or timing model.
+- The eco1 top has had no whole sign-off run, only the partial run of run 013, and the eco2
+  top is not built on run 012's base. Release 1.0 has not been run with ``--release``.
+- No ``make signoff`` of all three revisions has run from a clean checkout; the base's
+  levels were rebuilt and signed off from the commits that the README names.

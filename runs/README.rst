@@ -134,3 +134,21 @@ not exist for that run. Each run has a record beside this file.
      - 0
      - 0
      - 63 cells added
+   * - `012 <012-top-slew.rst>`_
+     - fb9134b
+     - bgs_top
+     - GDS, whole sign-off, signed off
+     - +33.1 / 0
+     - +9.4
+     - 0
+     - 0
+     - 69,210 placed
+   * - `013 <013-revisions.rst>`_
+     - fb9134b to c42dce7
+     - eco1 and eco2
+     - eco1 top partial sign-off; eco2 top ECO route
+     - +33.1 / 0 (eco1 top)
+     - +9.4 (eco1 top)
+     - 0
+     - 7 (eco2 top, router)
+     - eco1 top 0 cells; eco2 top 135 + 134 repair

@@ -41,16 +41,16 @@ bgs_lane_eco2,synth_cells,27330
 bgs_lane_eco2,timed_endpoints,27446
 bgs_lane_eco2,wire_length_um,219556
 bgs_top,bench_pixels_per_cycle,0.784
-bgs_top,cell_area_um2,10919.6
+bgs_top,cell_area_um2,10108.3
 bgs_top,core_area_um2,179853
 bgs_top,die_area_um2,181690
 bgs_top,excepted_endpoints,2606
 bgs_top,exceptions,14
-bgs_top,hold_slack_ns,0.005935
+bgs_top,hold_slack_ns,0.009402
 bgs_top,max_delays_ns,10.943
 bgs_top,period_ns,0.943
-bgs_top,power_mw,307.79
-bgs_top,setup_slack_ns,0.020802
+bgs_top,power_mw,306.737
+bgs_top,setup_slack_ns,0.033062
 bgs_top,synth_cells,33018
 bgs_top,timed_endpoints,57959
-bgs_top,wire_length_um,1.73551e+06
+bgs_top,wire_length_um,1.6828e+06
