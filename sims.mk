@@ -95,7 +95,7 @@ report-clocks:
 # The top and four copies of the lane, each from its final netlist and SPEF, in both modes
 # at the slow and the fast corner.
 # $(call flat_run,MODE,CORNER,LANE_SPEF,REPORT[,SDC])
-flat_run = REPORT_MODE=$(1) REPORT_CORNER=$(2) REPORT_SDC=$(or $(5),constraints/bgs_top.$(1).sdc) \
+flat_run = REPORT_MODE=$(1) REPORT_CORNER=$(2) REPORT_SDC=$(or $(strip $(5)),constraints/bgs_top.$(1).sdc) \
   REPORT_TOP_NETLIST=$(TOP_FINAL_NETLIST) REPORT_LANE_NETLIST=$(LANE_FINAL_NETLIST) \
   REPORT_TOP_SPEF=$(TOP_SPEF) REPORT_LANE_SPEF=$(strip $(3)) REPORT_OUT=$(4) \
   $(call timing_session,scripts/report_flat_timing.tcl)
