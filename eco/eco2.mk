@@ -103,15 +103,28 @@ eco2-top-abstract: $(ECO2_TOP)/bgs_top.lef $(ECO2_TOP)/bgs_top.lib $(ECO2_TOP)/b
 
 ECO2_LANE_VIEWS := $(addprefix $(ECO2_LANE)/,bgs_lane.lef bgs_lane.lib bgs_lane_ff.lib scan_chains.tsv)
 
-$(ECO2_TOP)/final.stamp: $(ECO2_LANE_VIEWS) FORCE
+# The change and its route, saved as a database, then the closing stage from it, so that a
+# change to the closing stage does not route the change again.
+$(ECO2_TOP)/eco_route.stamp: $(ECO2_LANE_VIEWS) FORCE
 	@$(call stamp,$@,$(addprefix $(ECO2_BASE_TOP)/,final.odb final.spef scan_chains.tsv) $(ECO2_LANE_VIEWS) \
-	  flow/eco/eco2_top.tcl $(ECO2_LIB) flow/bgs_top/setup.tcl constraints/bgs_top.func.sdc $(HOOKS) \
+	  flow/eco/eco2_top.tcl $(ECO2_LIB) flow/bgs_top/setup.tcl constraints/bgs_top.func.sdc $(HOOKS))
+
+$(ECO2_TOP)/eco_route.odb: export ECO_BASE = $(abspath $(ECO2_BASE_TOP))
+$(ECO2_TOP)/eco_route.odb: export ECO_LANE = $(abspath $(ECO2_LANE))
+$(ECO2_TOP)/eco_route.odb: $(ECO2_TOP)/eco_route.stamp
+	$(call layout,eco,eco2_top,constraints/bgs_top.func.sdc,,$(ECO2_TOP))
+
+$(ECO2_TOP)/eco_route.state.tcl: $(ECO2_TOP)/eco_route.odb
+
+$(ECO2_TOP)/final.stamp: $(ECO2_TOP)/eco_route.odb $(ECO2_LANE_VIEWS) FORCE
+	@$(call stamp,$@,$(addprefix $(ECO2_TOP)/,eco_route.odb eco_route.state.tcl) $(ECO2_LANE_VIEWS) \
+	  flow/eco/eco2_top_close.tcl $(ECO2_LIB) flow/bgs_top/setup.tcl constraints/bgs_top.func.sdc $(HOOKS) \
 	  $(ECO_HOOKS))
 
 $(ECO2_TOP)/final.odb: export ECO_BASE = $(abspath $(ECO2_BASE_TOP))
 $(ECO2_TOP)/final.odb: export ECO_LANE = $(abspath $(ECO2_LANE))
 $(ECO2_TOP)/final.odb: $(ECO2_TOP)/final.stamp
-	$(call layout,eco,eco2_top,constraints/bgs_top.func.sdc,,$(ECO2_TOP))
+	$(call layout,eco,eco2_top_close,constraints/bgs_top.func.sdc,,$(ECO2_TOP))
 
 $(ECO2_TOP)/final.def $(ECO2_TOP)/final.v $(ECO2_TOP)/final.spef $(ECO2_TOP)/final.sdc \
   $(ECO2_TOP)/scan_chains.tsv: $(ECO2_TOP)/final.odb

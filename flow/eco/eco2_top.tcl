@@ -1,4 +1,6 @@
 # bgs_top ECO 2: BW_FLOOR (MODE[27:24]) written and read back in the register block
+# This stage makes the change on the routed base and routes it; flow/eco/eco2_top_close.tcl
+# takes it from there to the final database.
 
 source flow/lib/flow.tcl
 source flow/lib/clock_tree.tcl
@@ -7,11 +9,6 @@ set level bgs_top
 set ::env(FLOW_LANE) $::env(ECO_LANE)
 source flow/bgs_top/setup.tcl
 source flow/eco/eco2_lib.tcl
-# The detailed route that takes given nets first comes from a hook (tools/hooks).
-run_hook eco_route_first
-if {[info commands route_first] eq ""} {
-  fail "eco: no route_first procedure from the hook eco_route_first"
-}
 
 # The touched nets over a slew or capacitance limit, repaired on their global routes with
 # every other net held. New and resized cells are legalized with the rest locked, and the
@@ -70,6 +67,24 @@ proc repair_touched_nets {slew_margin} {
     [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance\
     violations after it"
   return [llength $changed]
+}
+
+# State that the closing stage needs besides the database: the nets and cells of the change,
+# the cells that it removed, the base's cell locations (to count moved cells) and the pins of
+# the touched path groups, all by name.
+proc write_eco_state {file groups} {
+  set handle [open $file w]
+  puts $handle "# ECO 2 top: state of the routed change, written by flow/eco/eco2_top.tcl"
+  puts $handle [list set ::eco_state_touched_nets [dict keys $::eco_touched_nets]]
+  puts $handle [list set ::eco_state_new_insts [lmap inst $::eco_new_insts { $inst getName }]]
+  puts $handle [list set ::eco_removed_insts $::eco_removed_insts]
+  puts $handle [list set ::eco_old_locations $::eco_old_locations]
+  set named {}
+  foreach {label from to} $groups {
+    lappend named $label [lmap pin $from { get_full_name $pin }] [lmap pin $to { get_full_name $pin }]
+  }
+  puts $handle [list set ::eco_state_groups $named]
+  close $handle
 }
 
 # The L outline goes with the layout, for the checks of every later session.
@@ -382,61 +397,6 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_touched_nets $route_slew_margin
 
-# nets of the base that the change's routes lengthened
-# The router moves the base's wires to make way for the change and for the repair. In the
-# tenth version of this script a path of the base that crosses the channels' meeting point
-# went from +100.5 ps to -105.7 ps (g_lane[2].u_rd.request to g_lane[3].u_rd.request), and
-# the repair, resizing and buffering in the crossing, left router violations there.
-# Protecting the base's critical nets from the start (eleventh version) left the change's
-# own route with 3 violations. Routing the nets of the failing paths again first, before
-# the repair (twelfth version), took that path back to +34.8 ps, and the repair's route then
-# moved them once more (-171.2 ps). So the base's nets on the paths that miss setup lose
-# their wires and are routed again first, giving way last, in up to two rounds: once the
-# change is routed, and again after each round of the repair, before the next one judges
-# the wires.
-proc reroute_victims {} {
-  global out_dir routed_setup_margin
-  extract_to $out_dir/eco_route.spef
-  for {set round 1} {$round <= 2} {incr round} {
-    set victims [dict create]
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-        -slack_max $routed_setup_margin] {
-      foreach pin [[$path_end path] pins] {
-        set sta_net [get_nets -quiet -of_objects $pin]
-        if {$sta_net eq ""} continue
-        set net [sta::sta_to_db_net $sta_net]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" ||
-            [dict exists $::eco_touched_nets [$net getName]]} continue
-        dict set victims [$net getName] $net
-      }
-    }
-    puts "eco: round $round, worst setup slack [format %.1f [worst_slack -max]] ps;\
-      [dict size $victims] nets of the base on the paths under $routed_setup_margin ps routed again first"
-    if {![dict size $victims]} {
-      break
-    }
-    dict for {name net} $victims {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    set first_nets [dict keys $victims]
-    route_first $out_dir/eco2_top.drc.rpt $first_nets
-    for {set call 2} {$call <= 4 && [route_violations $out_dir/eco2_top.drc.rpt]} {incr call} {
-      # The thirteenth version's calls left one short between a net of the base and a
-      # read-back net of the change, three calls in a row; from the third call on, the nets
-      # in the violations lose their wires first.
-      if {$call >= 3} {
-        destroy_violation_wires $out_dir/eco2_top.drc.rpt
-      }
-      route_first $out_dir/eco2_top.drc.rpt $first_nets
-    }
-    check_route_violations $out_dir/eco2_top.drc.rpt
-    extract_to $out_dir/eco_route.spef
-  }
-}
-
 # routing
 # The pattern registers stand where the channels between the lanes cross, which global
 # routing puts at 136% of what detailed routing can fill with the change. On the base of
@@ -452,49 +412,8 @@ for {set call 2} {$call <= 5 && [route_violations $out_dir/eco2_top.drc.rpt]} {i
   detailed_route -output_drc $out_dir/eco2_top.drc.rpt -verbose 1
 }
 check_route_violations $out_dir/eco2_top.drc.rpt
-reroute_victims
 
-# filler
-unset_dont_use $filler_cells
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-check_supply final
-
-# repair on the routed database
-# The new logic reads registers that lie by the lanes and in the channels, so some new nets
-# cross the die. They are repaired on extracted wires as the base's repair stage does: the
-# nets over a slew or capacitance limit, setup and hold, with every other cell held and only
-# the changed nets routed again, in up to three rounds.
-extract_to $out_dir/repair_before.spef
-for {set round 1} {$round <= 3} {incr round} {
-  set repaired [repair_routed $routed_setup_margin $routed_hold_margin $routed_slew_margin $filler_cells]
-  puts "eco: repair round $round added or changed $repaired cells"
-  if {!$repaired} {
-    break
-  }
-  reroute_victims
-}
-check_supply final
-
-# final database and netlist
-save_stage final
-write_verilog $out_dir/final.v
-write_sdc $out_dir/final.sdc
-
-# parasitics, with the platform's via resistances on the cut layers
-set_cut_layer_resistances
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/final.spef
-read_spef -corner slow $out_dir/final.spef
-read_spef -corner fast $out_dir/final.spef
-
-# reports
-# The lane pins of cfg_bw_floor are timed from here on, since the eco2 lane reads them.
-check_constraints final
-report_clock_tree final {clk hclk}
-report_stage_timing final
-run_hook final_reports
-set lane_pins [get_pins u_lane*/cfg_bw_floor*]
-report_touched_paths $out_dir/eco2_top.after.rpt eco2 [concat $touched_groups [list lane_pins {} $lane_pins]]
-report_eco_counts $out_dir/eco2_top.counts
+# database of the routed change, for the closing stage (flow/eco/eco2_top_close.tcl)
+# The closing stage starts from here, so that a change to it does not route the change again.
+write_db $out_dir/eco_route.odb
+write_eco_state $out_dir/eco_route.state.tcl $touched_groups
