@@ -51,7 +51,7 @@ stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } > $(1).new && \
 .PHONY: all lane-synth lane-floorplan lane-pdn lane-place lane-scan lane-clock lane-hold lane-groute \
   lane-route lane-repair lane-final lane-abstract top-synth top-floorplan \
   top-pdn top-place top-scan top-clock top-hold top-groute top-route top-repair top-final top-abstract handoff \
-  signoff own-checks ci-flow clean-flow FORCE
+  signoff own-checks revision-checks ci-flow clean-flow FORCE
 
 all: lane-place top-place
 
@@ -314,7 +314,7 @@ REVISIONS := eco1 eco2
 SIGNOFF_CONFIGS := bgs_lane bgs_top $(foreach revision,$(REVISIONS),bgs_lane_$(revision) bgs_top_$(revision))
 OWN_CHECKS = $(sort $(wildcard scripts/check_*.sh scripts/check_*.py))
 SIGNOFF_SCRIPTS := own-checks sim-scan sim-reset report-flat report-clocks
-REVISION_SCRIPTS := sim-scan sim-reset report-flat report-clocks
+REVISION_SCRIPTS := revision-checks sim-scan sim-reset report-flat report-clocks
 # The scripts of a revision run with LANE and TOP at its build, so its rules must still take
 # the base from the base's build: without this, the eco1 top's views were copied from
 # themselves, and its synthesized netlist was overwritten by its stamp.
@@ -343,7 +343,7 @@ signoff: lane-final lane-abstract top-final
 	for revision in $(REVISIONS); do \
 	  for script in $(REVISION_SCRIPTS); do \
 	    $(MAKE) --no-print-directory $$script SIM=build/sims/$$revision LANE=build/$$revision/bgs_lane \
-	      TOP=build/$$revision/bgs_top $(REVISION_BASES) || failed="$$failed $$revision:$$script"; \
+	      TOP=build/$$revision/bgs_top REVISION=$$revision $(REVISION_BASES) || failed="$$failed $$revision:$$script"; \
 	  done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every run passed"
@@ -360,6 +360,14 @@ own-checks:
 	    *.py) $(PYTHON_EXE) $$check build/checks/$$name ;; \
 	  esac || { echo "FAIL $$check"; failed=1; }; \
 	done; exit $$failed
+
+# Floorplan and scan checks of a revision's layouts, with LANE and TOP at its build (as make
+# signoff runs the revision scripts); a revision keeps the base lane's floorplan.
+BASE_LANE_FLOORPLAN := build/bgs_lane/floorplan.def
+revision-checks:
+	@test -n "$(REVISION)" || { echo "revision-checks: REVISION is not set"; exit 1; }
+	CHECK_LANE_DIR=$(LANE) CHECK_TOP_DIR=$(TOP) CHECK_LANE_FLOORPLAN=$(BASE_LANE_FLOORPLAN) \
+	  bash scripts/check_all.sh build/checks/$(REVISION)/check_all ""
 
 # CI: the lane through placement with all flow checks, then the netlist for the
 # equivalence check

@@ -1,14 +1,20 @@
 #!/usr/bin/env bash
 # Floorplan and scan checks of both levels, with the open items that are known to fail.
 # usage: check_all.sh OUT_DIR ["OPEN ITEMS (level:check ...)"]
+# The levels' build folders are build/bgs_lane and build/bgs_top unless CHECK_LANE_DIR and
+# CHECK_TOP_DIR name others (a revision's), and CHECK_LANE_FLOORPLAN names the lane's
+# floorplan where that folder has none (a revision keeps the base's).
 set -uo pipefail
 
 out_dir=$1
 open_items=${2:-}
 openroad=${OPENROAD:-openroad}
 platform=$FLOW_HOME/platforms/asap7
+lane_dir=${CHECK_LANE_DIR:-build/bgs_lane}
+top_dir=${CHECK_TOP_DIR:-build/bgs_top}
+lane_floorplan=${CHECK_LANE_FLOORPLAN:-$lane_dir/floorplan.def}
 lane_lefs="$platform/lef/fakeram_256x64.lef"
-top_lefs="$platform/lef/fakeram_256x128.lef $platform/lef/fakeram7_64x256.lef build/bgs_lane/bgs_lane.lef"
+top_lefs="$platform/lef/fakeram_256x128.lef $platform/lef/fakeram7_64x256.lef $lane_dir/bgs_lane.lef"
 mkdir -p "$out_dir"
 
 run() {
@@ -31,18 +37,18 @@ run() {
 last_def() {
   local stage
   for stage in ${CHECK_STAGE:-final route groute hold clock scan place}; do
-    if [[ -f build/$1/$stage.def ]]; then
-      echo "build/$1/$stage.def"
+    if [[ -f $1/$stage.def ]]; then
+      echo "$1/$stage.def"
       return
     fi
   done
-  echo "build/$1/${CHECK_STAGE:-place}.def"
+  echo "$1/${CHECK_STAGE:-place}.def"
 }
 
-lane_def=$(last_def bgs_lane)
-top_def=$(last_def bgs_top)
-echo "checks read build/bgs_lane/floorplan.def, $lane_def and $top_def"
-run lane_floorplan bgs_lane build/bgs_lane/floorplan.def "$lane_lefs" start_utilization
+lane_def=$(last_def "$lane_dir")
+top_def=$(last_def "$top_dir")
+echo "checks read $lane_floorplan, $lane_def and $top_def"
+run lane_floorplan bgs_lane "$lane_floorplan" "$lane_lefs" start_utilization
 run lane_layout bgs_lane "$lane_def" "$lane_lefs" "placed_utilization slvt orientation halo pins layers scan"
 run top_layout bgs_top "$top_def" "$top_lefs" "channels slvt orientation halo pins layers scan"
 
