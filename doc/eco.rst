@@ -55,28 +55,35 @@ Figures
 figure                                 eco1                        eco2
 =====================================  ==========================  ==========================
 cells added, lane                      1                           63 (4 flops)
-cells added, top                       0                           87 and 98 from the repair
-                                                                   on global routes (version
-                                                                   13), not built
-cells moved                            0                           0
-nets routed again, lane / top          3 / 0                       102 / not built
-equivalence with the patched RTL       lane proved                 lane proved; top proved on
-                                                                   the base before run 005
+cells added, top                       0                           155: 87 of the change, 68
+                                                                   buffers of its repair on
+                                                                   global routes (run 016)
+cells moved                            0                           lane 0; top 9, each by one
+                                                                   site, all resized by that
+                                                                   repair
+nets routed again, lane / top          3 / 0                       102 / 242 of the change
+                                                                   and 25 of the base's
+equivalence with the patched RTL       lane proved                 lane and top proved (top:
+                                                                   run 016)
+worst setup / hold of the top, flow    as the base                 +35.2 / +9.4 ps (base
+                                                                   +42.5 / +9.5 ps, same
+                                                                   session)
 lane sign-off                          SIGNOFF PASS (runs 007,     SIGNOFF PASS (runs 008,
                                        014)                        015)
-top sign-off                           SIGNOFF PASS (run 014)      open: not built on run
-                                                                   012's base (1 router
-                                                                   violation, run 015)
+top sign-off                           SIGNOFF PASS (run 014)      SIGNOFF PASS (run 016)
 =====================================  ==========================  ==========================
 
 The lane figures come from runs 007 and 008 on run 005's base lane, which run 012's base
 keeps byte for byte (the revision lanes built on it in run 013 are byte for byte those of
 runs 007 and 008). The eco2 top's ECO stage adds the write and read-back logic in the
 register block, which stands in the channels between the lanes; where those channels cross,
-global routing puts demand at 136% of what detailed routing can fill, and four versions of
-the stage left router violations there (``runs/013-revisions.rst``). Ten more versions
-(``runs/015-eco2-top.rst``) repair the change on its global routes, take the base's own
-decoded write data where it has it, route the change incrementally and reroute first the
-base's nets that the change's routes lengthen; the best leaves one short beside a read data
-register. The earlier figures of
+global routing puts demand at 136% of what detailed routing can fill, and fourteen versions
+of the stage left router violations there (``runs/013-revisions.rst``,
+``runs/015-eco2-top.rst``). The stage is now two scripts with the routed change saved
+between them (``runs/016-eco2-top.rst``). ``flow/eco/eco2_top.tcl`` makes the change, takes
+the base's own decoded write data where it has it, repairs the change on its global routes
+and routes it incrementally. ``flow/eco/eco2_top_close.tcl`` then routes again, first, the
+base's nets that the change's route lengthened: those of the setup paths that fail, then
+those over a slew limit, each in a round of its own. The change then routes clean and
+leaves nothing to repair. The earlier figures of
 both tops, on the base before run 005, are in ``runs/010-eco1.rst`` and ``runs/011-eco2.rst``.

@@ -328,10 +328,10 @@ eco1       a pixel also replaces its background sample  1 gate in the lane; the 
            as they are, and the written models and      +33.1 ps setup, +9.4 ps hold at the top)
            line-buffer words change
 eco2       BW_FLOOR (MODE[27:24]) floors the luma       63 cells (4 flops) in the lane (runs 008 and
-           bandwidth at ``16 * BW_FLOOR``. With 0 the   015: SIGNOFF PASS); the top is not built on
-           revision behaves as the base                 run 012's base: its ECO stage leaves one
-                                                        router violation where the channels between
-                                                        the lanes cross (run 015)
+           bandwidth at ``16 * BW_FLOOR``. With 0 the   015: SIGNOFF PASS); 155 cells added and 9
+           revision behaves as the base                 moved at the top, routed clean on run 012's
+                                                        base (run 016: SIGNOFF PASS,
+                                                        +31.0 ps setup, +9.4 ps hold)
 =========  ===========================================  ==============================================
 
 We recommend the base unless the customer has released an ECO. ECO 1 waits for the
@@ -343,7 +343,10 @@ of the same corner.
 The eco1 revision is built on run 012's base (runs 013 and 014): its lane is byte for byte
 run 007's, and its top keeps the base's outline, pins, clock tree and power grid, which
 sign-off's ``frozen`` check held in its whole run (run 014). The eco2 lane built on this
-base is byte for byte run 008's, but the eco2 top has no layout on it.
+base is byte for byte run 008's, and the eco2 top is built on it by two scripts, the change
+and its route, then the closing steps (run 016); it keeps the base's outline, pins, clock
+tree and power grid (sign-off's ``frozen`` check, run 016). Its LEF and SS, TT and FF timing
+models are written from its own layout with the eco2 lane's views of the same corner.
 
 What was not run
 ----------------
@@ -351,7 +354,7 @@ What was not run
 - We have not placed the block in a chip. No chip-level timing, no chip wire over the block
   and no connection of a chip grid to the M9 pins has been tried.
 - No LEF abstract with the notch cut out has been made.
-- The eco2 top is not built on run 012's base. Release 1.0 has not been run with
-  ``--release``.
+- Release 1.0 is not signed off: the release runs (``--release``) of the configurations are
+  not all run (``README.rst`` lists them).
 - ``make signoff`` has run from a clean checkout for the base and eco1 (run 014), not for
-  eco2.
+  eco2, whose levels were built and signed off in a working copy (runs 008, 015 and 016).

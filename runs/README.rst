@@ -170,3 +170,12 @@ not exist for that run. Each run has a record beside this file.
      - n/r
      - 1 (eco2 top, router, version 13)
      - 87 new cells + 98 repair on global routes
+   * - `016 <016-eco2-top.rst>`_
+     - 1ba9ea3 (ECO stage), 936d0ea (own scripts)
+     - eco2 top
+     - GDS, whole sign-off, signed off
+     - +31.0 / 0 (sign-off); +35.2 (flow)
+     - +9.4 (sign-off, FF)
+     - n/r
+     - 0
+     - 155 added (87 of the change, 68 buffers), 9 moved
