@@ -179,3 +179,12 @@ not exist for that run. Each run has a record beside this file.
      - n/r
      - 0
      - 155 added (87 of the change, 68 buffers), 9 moved
+   * - `017 <017-release.rst>`_
+     - 236d9f5
+     - the three lanes (base, eco1, eco2)
+     - release runs (``--release``), SIGNOFF PASS each
+     - +28.2 / 0
+     - +6.8
+     - n/r
+     - 0
+     - as runs 005, 007 and 008
