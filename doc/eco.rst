@@ -62,7 +62,10 @@ cells moved                            0                           lane 0; top 9
                                                                    site, all resized by that
                                                                    repair
 nets routed again, lane / top          3 / 0                       102 / 242 of the change
-                                                                   and 25 of the base's
+                                                                   and 25 of the base's, by
+                                                                   the scripts; sign-off finds
+                                                                   109 / 1,860 nets whose
+                                                                   wires differ from the base
 equivalence with the patched RTL       lane proved                 lane and top proved (top:
                                                                    run 016)
 worst setup / hold of the top, flow    as the base                 +35.2 / +9.4 ps (base

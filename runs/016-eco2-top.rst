@@ -78,7 +78,11 @@ added and moved, share                    0.19% (the ECO's own count, against th
                                           the 32,910 cells after synthesis)
 nets routed again                         242 of the change; 25 of the base routed again
                                           first (23 on failing setup paths, 2 over the
-                                          slew limit)
+                                          slew limit); sign-off's ``nets_rerouted`` finds
+                                          1,860 nets whose wires differ from the base's;
+                                          the others were moved by the router's calls
+                                          while it made room (no other step of the stage
+                                          rewrites wires)
 router violations                         0
 equivalence with the patched RTL          EQUIVALENT (``make eco2-top-equiv``, 11 s)
 ========================================  ===============================================
