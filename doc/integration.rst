@@ -354,7 +354,7 @@ What was not run
 - We have not placed the block in a chip. No chip-level timing, no chip wire over the block
   and no connection of a chip grid to the M9 pins has been tried.
 - No LEF abstract with the notch cut out has been made.
-- Release 1.0 is not signed off: the three lanes passed their release runs (``--release``,
-  run 017), the three tops have not yet.
+- Release 1.0 is not signed off: the three lanes and the eco2 top passed their release runs
+  (``--release``, run 017); those of the base and eco1 tops have not run yet.
 - ``make signoff`` has run from a clean checkout for the base and eco1 (run 014), not for
   eco2, whose levels were built and signed off in a working copy (runs 008, 015 and 016).

@@ -181,10 +181,10 @@ not exist for that run. Each run has a record beside this file.
      - 155 added (87 of the change, 68 buffers), 9 moved
    * - `017 <017-release.rst>`_
      - 236d9f5
-     - the three lanes (base, eco1, eco2)
+     - the three lanes (base, eco1, eco2) and the eco2 top
      - release runs (``--release``), SIGNOFF PASS each
-     - +28.2 / 0
-     - +6.8
+     - +28.2 / 0 (lanes), +31.0 / 0 (eco2 top)
+     - +6.8 (lanes), +9.4 (eco2 top)
      - n/r
      - 0
      - as runs 005, 007 and 008
