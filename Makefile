@@ -44,14 +44,17 @@ stream = $(call logged,$(basename $(5)).stream.log,\
 
 # Content stamps: a stamp file is rewritten only when the hash of its inputs changes, so a
 # stage reruns on a changed input and never on a touched one.
+# The new stamp is written under a name of the shell's own, so two makes that check the
+# same stamp at once (make signoff runs steps side by side) never remove each other's file.
 # $(call stamp,STAMP,FILES,TEXT)
-stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } > $(1).new && \
-  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } > $(1).new.$$$$ && \
+  if cmp -s $(1).new.$$$$ $(1); then rm $(1).new.$$$$; else mv $(1).new.$$$$ $(1); fi
 
 .PHONY: all lane-synth lane-floorplan lane-pdn lane-place lane-scan lane-clock lane-hold lane-groute \
   lane-route lane-repair lane-final lane-abstract top-synth top-floorplan \
   top-pdn top-place top-scan top-clock top-hold top-groute top-route top-repair top-final top-abstract handoff \
-  signoff own-checks revision-checks ci-flow clean-flow FORCE
+  signoff signoff-steps signoff-handoff signoff-scripts-base own-checks revision-checks ci-flow \
+  clean-flow FORCE
 
 all: lane-place top-place
 
@@ -300,15 +303,19 @@ handoff: $(HANDOFF_FILES)
 	@$(foreach missing,$(HANDOFF_MISSING),echo "handoff: not built, left out: $(missing)";) true
 
 # sign-off
-# Every level of every revision is built to GDS first: the base, then eco1 and eco2 on the
-# routed base. The whole runs go one after the other because each takes the machine's share
-# of threads, and the project's own scripts follow on the same layouts, for the revisions
-# with LANE and TOP pointing at their builds. A revision that does not build is reported and
-# its sign-off left out; every other step runs, and the target fails at the end if any step
-# failed. RECORD=--record writes the runs' figures into
-# runs/signoff.csv.
+# Every level of every revision is built to GDS: the base first, then eco1 and eco2 on the
+# routed base. The whole sign-off runs form one chain, each waiting for the one before
+# (bgs_lane, bgs_top, then each revision's lane and top), so that only one runs at a time
+# and each top finds its lane's run for the levels check. Beside the chain, with at most
+# SIGNOFF_PARALLEL steps at once, the revisions are built, the hand-off is written and the
+# project's own scripts run, for the revisions with LANE and TOP pointing at their builds.
+# Each step writes its log and exit status under build/signoff/steps; a revision that does
+# not build is reported and its sign-off left out, every other step runs, and the target
+# fails at the end if any step failed or left no status. RECORD=--record writes the runs'
+# figures into runs/signoff.csv.
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
+SIGNOFF_PARALLEL ?= 3
 RECORD ?=
 REVISIONS := eco1 eco2
 SIGNOFF_CONFIGS := bgs_lane bgs_top $(foreach revision,$(REVISIONS),bgs_lane_$(revision) bgs_top_$(revision))
@@ -319,34 +326,64 @@ REVISION_SCRIPTS := revision-checks sim-scan sim-reset report-flat report-clocks
 # the base from the base's build: without this, the eco1 top's views were copied from
 # themselves, and its synthesized netlist was overwritten by its stamp.
 REVISION_BASES = ECO1_BASE_LANE=$(LANE) ECO1_BASE_TOP=$(TOP) ECO2_BASE_LANE=$(LANE) ECO2_BASE_TOP=$(TOP)
+STEPS := build/signoff/steps
+# Each step's make runs its rules one at a time, as a plain make does.
+STEP_MAKE = $(MAKE) --no-print-directory -j1
+
+# $(call step,NAME,COMMAND): runs COMMAND with its output in NAME.log, keeps its exit status
+# in NAME.status and prints the status with the log's last line
+step = mkdir -p $(STEPS) && { $(2); } > $(STEPS)/$(1).log 2>&1; status=$$?; \
+  echo $$status > $(STEPS)/$(1).status; \
+  echo "signoff step $(1): exit $$status: $$(tail -n 1 $(STEPS)/$(1).log)"
+
+# The names of every step whose status the target reads at the end
+SIGNOFF_STEP_NAMES := $(SIGNOFF_CONFIGS) handoff $(SIGNOFF_SCRIPTS) \
+  $(foreach revision,$(REVISIONS),$(revision)-equiv $(revision)-lane $(revision)-top \
+    $(addprefix $(revision):,$(REVISION_SCRIPTS)))
+
+# The chain: each whole run waits for the one listed before it, and a revision's runs also
+# wait for its build.
+$(foreach i,$(shell seq 2 $(words $(SIGNOFF_CONFIGS))),\
+  $(eval signoff-run-$(word $(i),$(SIGNOFF_CONFIGS)): signoff-run-$(word $(shell expr $(i) - 1),$(SIGNOFF_CONFIGS))))
+$(foreach revision,$(REVISIONS),\
+  $(eval signoff-run-bgs_lane_$(revision) signoff-run-bgs_top_$(revision): signoff-build-$(revision)))
 
 signoff: lane-final lane-abstract top-final
-	@failed=; \
-	for revision in $(REVISIONS); do \
-	  $(MAKE) --no-print-directory $$revision-src $$revision-equiv || failed="$$failed $$revision-equiv"; \
-	done; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  case $$config in \
-	    bgs_lane_*) build=$${config#bgs_lane_}-lane ;; \
-	    bgs_top_*) build=$${config#bgs_top_}-top ;; \
-	    *) build= ;; \
-	  esac; \
-	  if [ -n "$$build" ] && ! $(MAKE) --no-print-directory $$build; then \
-	    failed="$$failed $$build"; echo "signoff: $$config not run, $$build did not build"; continue; \
-	  fi; \
-	  $(SIGNOFF) run signoff/$$config.toml --out build/signoff/$$config -j $(SIGNOFF_JOBS) $(RECORD) || failed="$$failed $$config"; \
-	done; \
-	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
-	for script in $(SIGNOFF_SCRIPTS); do \
-	  $(MAKE) --no-print-directory $$script || failed="$$failed $$script"; \
-	done; \
-	for revision in $(REVISIONS); do \
-	  for script in $(REVISION_SCRIPTS); do \
-	    $(MAKE) --no-print-directory $$script SIM=build/sims/$$revision LANE=build/$$revision/bgs_lane \
-	      TOP=build/$$revision/bgs_top REVISION=$$revision $(REVISION_BASES) || failed="$$failed $$revision:$$script"; \
-	  done; \
+	@rm -rf $(STEPS)
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) signoff-steps
+	@failed=; for name in $(SIGNOFF_STEP_NAMES); do \
+	  status=$$(cat $(STEPS)/$$name.status 2>/dev/null) || status="no status"; \
+	  [ "$$status" = 0 ] || failed="$$failed $$name($$status)"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every run passed"
+
+signoff-steps: signoff-run-$(lastword $(SIGNOFF_CONFIGS)) signoff-handoff signoff-scripts-base \
+  $(addprefix signoff-scripts-,$(REVISIONS))
+
+# A level's whole run, if its build step left status 0 (the base is built before the chain)
+signoff-run-%:
+	@build=$(patsubst bgs_lane_%,%-lane,$(filter bgs_lane_%,$*))$(patsubst bgs_top_%,%-top,$(filter bgs_top_%,$*)); \
+	if [ -n "$$build" ] && [ "$$(cat $(STEPS)/$$build.status 2>/dev/null)" != 0 ]; then \
+	  echo "signoff: $* not run, $$build did not build"; echo "not built" > $(STEPS)/$*.status; \
+	else \
+	  $(call step,$*,$(SIGNOFF) run signoff/$*.toml --out build/signoff/$* -j $(SIGNOFF_JOBS) $(RECORD)); \
+	fi
+
+# A revision's source copy and equivalence proofs, then its lane and top
+signoff-build-%:
+	@$(call step,$*-equiv,$(STEP_MAKE) $*-src $*-equiv)
+	@$(call step,$*-lane,$(STEP_MAKE) $*-lane)
+	@$(call step,$*-top,$(STEP_MAKE) $*-top)
+
+signoff-handoff: $(addprefix signoff-build-,$(REVISIONS))
+	@$(call step,handoff,$(STEP_MAKE) handoff)
+
+signoff-scripts-base:
+	@$(foreach script,$(SIGNOFF_SCRIPTS),$(call step,$(script),$(STEP_MAKE) $(script));)
+
+signoff-scripts-%: signoff-build-%
+	@$(foreach script,$(REVISION_SCRIPTS),$(call step,$*:$(script),$(STEP_MAKE) $(script) \
+	  SIM=build/sims/$* LANE=build/$*/bgs_lane TOP=build/$*/bgs_top REVISION=$* $(REVISION_BASES));)
 
 # The project's own checks, each with an output folder of its own. Tcl checks are run by
 # these scripts and are not called directly.
