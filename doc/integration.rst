@@ -356,5 +356,6 @@ What was not run
 - No LEF abstract with the notch cut out has been made.
 - Release 1.0 is not signed off: the three lanes and the eco2 top passed their release runs
   (``--release``, run 017); those of the base and eco1 tops have not run yet.
-- ``make signoff`` has run from a clean checkout for the base and eco1 (run 014), not for
-  eco2, whose levels were built and signed off in a working copy (runs 008, 015 and 016).
+- ``make signoff`` ran from a clean checkout for the base and eco1 in run 014; run 018 runs
+  it for all three revisions (commit ``31353bd``) and had not ended when this was written
+  (the eco2 levels' whole runs come last).

@@ -188,3 +188,12 @@ not exist for that run. Each run has a record beside this file.
      - n/r
      - 0
      - as runs 005, 007 and 008
+   * - `018 <018-clean-signoff.rst>`_
+     - 31353bd
+     - every level of base, eco1 and eco2, from a clean checkout
+     - ``make signoff``; SIGNOFF PASS for the base and eco1 levels; eco2 still running when recorded
+     - +28.2 / 0 (lanes), +33.1 / 0 (base and eco1 tops)
+     - +6.8 (lanes), +9.4 (tops)
+     - n/r
+     - 0
+     - layouts byte for byte as runs 005, 007, 012 and 016
