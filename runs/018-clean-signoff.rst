@@ -1,5 +1,5 @@
 018: one ``make signoff`` of all three revisions from a clean checkout (in progress)
-===================================================================================
+====================================================================================
 
 Commit ``31353bd`` was cloned into an empty folder, with ``build/`` a link to an empty
 folder, and built and signed off by one command at six threads::
