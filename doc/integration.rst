@@ -358,4 +358,4 @@ What was not run
   (``--release``, run 017); those of the base and eco1 tops have not run yet.
 - ``make signoff`` ran from a clean checkout for the base and eco1 in run 014; run 018 runs
   it for all three revisions (commit ``31353bd``) and had not ended when this was written
-  (the eco2 levels' whole runs come last).
+  (the eco2 top's whole run comes last).

@@ -11,9 +11,9 @@ while the revisions build, the hand-off is written and the own scripts run besid
 most three steps at once); the design, constraint, flow and sign-off files are those of
 ``236d9f5`` (runs 016 and 017).
 
-This record was written at 04:25 while the command was still running: the eco2 lane's whole
-run (started 04:17) and the eco2 top's, the last two of the chain, had not ended, so the
-command's verdict is not yet known. What had ended is below.
+This record was written at 04:40 while the command was still running: the eco2 top's whole
+run (started 04:34), the last of the chain, had not ended, so the command's verdict is not
+yet known. What had ended is below.
 
 Builds
 ------
@@ -59,6 +59,9 @@ One at a time, in the order of the chain (the run's own log lines)::
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        3 of 3 items passed, 0 s
     SIGNOFF PASS bgs_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+    PASS  frozen       6 of 6 items passed, 153 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS bgs_lane_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 ==============  =========  ==========  ==========  =========  ======  ===============
 level           setup SS   hold FF     power TT    IR drop    cells   whole run
@@ -67,6 +70,7 @@ bgs_lane        +28.2 ps   +6.8 ps     52.7 mW     0.45%      27,183  23:44 to 0
 bgs_top         +33.1 ps   +9.4 ps     306.7 mW    1.11%      33,018  00:05 to 02:06
 bgs_lane_eco1   +28.2 ps   +6.8 ps     52.7 mW     0.45%      26,652  02:06 to 02:22
 bgs_top_eco1    +33.1 ps   +9.4 ps     306.7 mW    1.11%      33,018  02:22 to 04:17
+bgs_lane_eco2   +28.2 ps   +6.8 ps     52.8 mW     0.45%      27,330  04:17 to 04:34
 ==============  =========  ==========  ==========  =========  ======  ===============
 
 (cells: synthesized, as sign-off counts them; 0.784 pixels/cycle at both tops.) ``RECORD=--record`` wrote the same figures
@@ -97,7 +101,7 @@ and on eco1 and eco2 (revision-checks, sim-scan, sim-reset, report-flat, report-
 Not done when this was written
 ------------------------------
 
-- The whole runs of ``bgs_lane_eco2`` (started 04:17) and ``bgs_top_eco2`` were still to
-  end; so was the command's own verdict line. The eco2 levels' last whole runs are run 016
-  (top) and run 015 (lane), with SIGNOFF PASS, on the same layouts byte for byte.
+- The whole run of ``bgs_top_eco2`` (started 04:34) was still to end; so was the command's
+  own verdict line. The eco2 top's last whole run is run 016's, SIGNOFF PASS, on the same
+  layout byte for byte.
 - The release runs of ``bgs_top`` and ``bgs_top_eco1`` (run 017 gave the other four).

@@ -191,7 +191,7 @@ not exist for that run. Each run has a record beside this file.
    * - `018 <018-clean-signoff.rst>`_
      - 31353bd
      - every level of base, eco1 and eco2, from a clean checkout
-     - ``make signoff``; SIGNOFF PASS for the base and eco1 levels; eco2 still running when recorded
+     - ``make signoff``; SIGNOFF PASS for the base and eco1 levels and the eco2 lane; eco2 top still running when recorded
      - +28.2 / 0 (lanes), +33.1 / 0 (base and eco1 tops)
      - +6.8 (lanes), +9.4 (tops)
      - n/r
