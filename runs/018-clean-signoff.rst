@@ -11,7 +11,7 @@ while the revisions build, the hand-off is written and the own scripts run besid
 most three steps at once); the design, constraint, flow and sign-off files are those of
 ``236d9f5`` (runs 016 and 017).
 
-This record was written at 04:40 while the command was still running: the eco2 top's whole
+This record was written at 04:35 while the command was still running: the eco2 top's whole
 run (started 04:34), the last of the chain, had not ended, so the command's verdict is not
 yet known. What had ended is below.
 
