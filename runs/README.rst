@@ -191,9 +191,18 @@ not exist for that run. Each run has a record beside this file.
    * - `018 <018-clean-signoff.rst>`_
      - 31353bd
      - every level of base, eco1 and eco2, from a clean checkout
-     - ``make signoff``; SIGNOFF PASS for the base and eco1 levels and the eco2 lane; eco2 top still running when recorded
+     - ``make signoff``; SIGNOFF PASS for the base and eco1 levels and the eco2 lane; the eco2 top's whole run, stopped in the chain, running again when recorded
      - +28.2 / 0 (lanes), +33.1 / 0 (base and eco1 tops)
      - +6.8 (lanes), +9.4 (tops)
      - n/r
      - 0
      - layouts byte for byte as runs 005, 007, 012 and 016
+   * - `019 <019-release.rst>`_
+     - 31353bd
+     - bgs_top, bgs_top_eco1
+     - release runs (``--release``), SIGNOFF PASS each: release 1.0 with run 017
+     - +33.1 / 0
+     - +9.4
+     - n/r
+     - 0
+     - 33,018 synthesized, as runs 012 and 014
