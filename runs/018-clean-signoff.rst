@@ -1,5 +1,5 @@
-018: one ``make signoff`` of all three revisions from a clean checkout (in progress)
-====================================================================================
+018: one ``make signoff`` of all three revisions from a clean checkout
+======================================================================
 
 Commit ``31353bd`` was cloned into an empty folder, with ``build/`` a link to an empty
 folder, and built and signed off by one command at six threads::
@@ -11,9 +11,14 @@ while the revisions build, the hand-off is written and the own scripts run besid
 most three steps at once); the design, constraint, flow and sign-off files are those of
 ``236d9f5`` (runs 016 and 017).
 
-This record was written at 04:35 while the command was still running: the eco2 top's whole
-run (started 04:34), the last of the chain, had not ended, so the command's verdict is not
-yet known. What had ended is below.
+The eco2 top's whole run, the last of the chain, started at 04:34 and was stopped at 04:38
+with the command, after its design, equivalence and bench checks had passed. It was
+started again alone in the same clone at 09:07, with the command that the chain gives it::
+
+    signoff run signoff/bgs_top_eco2.toml --out build/signoff/bgs_top_eco2 -j 8 --record
+
+so ``make signoff`` itself gave no verdict line in this run. The release runs of the base
+and eco1 tops (run 019) ran in the same clone between the two.
 
 Builds
 ------
@@ -98,10 +103,10 @@ and on eco1 and eco2 (revision-checks, sim-scan, sim-reset, report-flat, report-
     eco2  SCAN-CHECK PASS bgs_lane: 4 chains shifted, longest 1591 flops
     eco2  FLAT-TIMING PASS func fast: setup WNS 200.4 ps ..., hold WNS 7.8 ps
 
-Not done when this was written
-------------------------------
+Not done
+--------
 
-- The whole run of ``bgs_top_eco2`` (started 04:34) was still to end; so was the command's
-  own verdict line. The eco2 top's last whole run is run 016's, SIGNOFF PASS, on the same
-  layout byte for byte.
-- The release runs of ``bgs_top`` and ``bgs_top_eco1`` (run 017 gave the other four).
+- The eco2 top's whole run in this clone, started again at 09:07, had not ended when this
+  was written.
+- ``make signoff`` did not reach its own verdict line, because the chain was stopped in its
+  last step; every other step's status file holds 0.
