@@ -6,7 +6,9 @@ the top's own logic, twelve model-buffer SRAMs and four copies of the hardened l
 ``bgs_lane``, whose layouts are merged into the top's GDS. The chip places ``bgs_top`` alone.
 The lane's own views are handed over as well, for flat timing and for reading the top's
 layout. ``make handoff`` writes every view with a manifest (``flow/README.rst``, "Hand-off
-and sign-off").
+and sign-off"). Release 1.0 is signed off: every level of the base, eco1 and eco2 passed
+its release run (runs 017 and 019, commits ``236d9f5`` and ``31353bd``, which hold the same
+design, constraint, flow and sign-off files).
 
 Every figure below names the run that made it. Run 005 is the clean build of both levels
 from commit ``5b51bb4`` with the whole sign-off of each level. Run 012 rebuilt the top with
@@ -354,8 +356,6 @@ What was not run
 - We have not placed the block in a chip. No chip-level timing, no chip wire over the block
   and no connection of a chip grid to the M9 pins has been tried.
 - No LEF abstract with the notch cut out has been made.
-- Release 1.0 is not signed off: the three lanes and the eco2 top passed their release runs
-  (``--release``, run 017); those of the base and eco1 tops have not run yet.
-- ``make signoff`` ran from a clean checkout for the base and eco1 in run 014; run 018 runs
-  it for all three revisions (commit ``31353bd``) and had not ended when this was written
-  (the eco2 top's whole run comes last).
+- ``make signoff`` ran from a clean checkout for the base and eco1 in run 014, and for all
+  three revisions in run 018 (commit ``31353bd``), where the eco2 top's whole run, the
+  last of the chain, was stopped and run again alone with the same command.
