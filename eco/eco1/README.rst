@@ -78,3 +78,9 @@ plus moved cells to 267 (1% of the lane's cells after synthesis). The top's DEF 
 base's byte for byte, which sign-off refuses as its own start, so the top is held against
 the base's final netlist (ports, netlist, clock tree and logic), with at most 329 cells
 added, removed or resized. ``-D base=FOLDER`` names a copy of the base.
+
+The new rule changes the line-buffer words that later rows read, so random scenes that
+caught a wrong above-left sample on the base no longer did on eco1 (mutant 16 of the top's
+mutant check survived in runs 018 and 019). The patch therefore adds above-left frames to
+the top bench's ``frames`` and ``neighbor`` runs, in which a pixel is background through
+its above-left neighbor alone. The patched copy's ``tb/top/README.rst`` gives the case.

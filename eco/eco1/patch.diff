@@ -1,5 +1,5 @@
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 962e2a1..8881b4c 100644
+index 5cb55fc..68d5ff5 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -35,9 +35,10 @@ bits        field          meaning
@@ -29,7 +29,7 @@ index 962e2a1..8881b4c 100644
  #. Blind set: sample ``6 + bl_ptr`` becomes ``p`` and ``bl_ptr`` steps to
     ``(bl_ptr + 1) mod 6``.
  #. ``valid`` is 1 and the reserved bits are 0.
-@@ -324,7 +325,10 @@ ECO provisions
+@@ -361,7 +362,10 @@ ECO provisions
  --------------
  
  ECO 1 changes one decision in the update stage. The own-background and neighbor-background
@@ -107,10 +107,10 @@ index f8c11de..1f2bbca 100644
      result_close <= beat_close;
      result_last <= row_last;
 diff --git a/tb/lane/README.rst b/tb/lane/README.rst
-index 6b41630..677390e 100644
+index f1a9aa6..eb88d7e 100644
 --- a/tb/lane/README.rst
 +++ b/tb/lane/README.rst
-@@ -73,7 +73,8 @@ plusargs                   contents
+@@ -75,7 +75,8 @@ plusargs                   contents
                             ``FIGURE cycles_per_pixel`` over rows 1 to 5 (goal at most 3.0)
  ``+test=frames``           six back-to-back frames of 48 x 3, 40 x 1, 16 x 6 (twice), 33 x 4
                             and 16 x 1 with new thresholds and bandwidths each time, then a
@@ -120,7 +120,7 @@ index 6b41630..677390e 100644
  ``+test=rows``             short rows (down to one pixel), long rows, a short and a long last
                             row, a ``pix_user`` pixel inside a frame, a long row whose six
                             extra pixels come after an idle gap, and a 2048 x 3 frame with a
-@@ -93,8 +94,17 @@ plusargs                   contents
+@@ -95,8 +96,17 @@ plusargs                   contents
                             pixels, so every 8-bit counter wraps
  ``+test=stalls +seed=2``   twelve random frames with stalls on every interface
  ``+test=random +seed=3``   sixteen random frames with stalls on every interface
@@ -139,7 +139,7 @@ index 6b41630..677390e 100644
  the lane. In the 1900 x 3 frame and in the last row of the 2048 x 3 frame every sample of
  the own model lies 128 away from its pixel in luma, as do those of the left and right
 diff --git a/tb/lane/bgs_lane_tb.sv b/tb/lane/bgs_lane_tb.sv
-index 4b8381f..a39000e 100644
+index f829dd6..d5e7935 100644
 --- a/tb/lane/bgs_lane_tb.sv
 +++ b/tb/lane/bgs_lane_tb.sv
 @@ -805,6 +805,44 @@ module bgs_lane_tb;
@@ -236,7 +236,7 @@ index e37849e..2a2b473 100644
        bgs_cfg_t c;
        c.width = 12'(width);
 diff --git a/tb/top/README.rst b/tb/top/README.rst
-index 662fbfa..e5df651 100644
+index 349c024..c48adbc 100644
 --- a/tb/top/README.rst
 +++ b/tb/top/README.rst
 @@ -106,7 +106,8 @@ frames            back-to-back frames of 16 x 4, 17 x 3, 40 x 3 and 33 x 2, then
@@ -245,11 +245,11 @@ index 662fbfa..e5df651 100644
                    gaps, and last an initialization frame and a scored frame of 1100, 1040,
 -                  1280 and 1300 x 2 (lane 2 reaches the fifth line-buffer bank)
 +                  1280 and 1300 x 2 (lane 2 reaches the fifth line-buffer bank). Last,
-+                  the ``neighbor`` frames
++                  the ``neighbor`` frames and the above-left frames (below)
  registers         register map, AHB-Lite responses and pipelined pairs, the queued COMMIT,
                    a staged write that waits for the next commit, the idle flags
  malformed         pixels before any ``tuser``, short rows (also in an initialization
-@@ -135,6 +136,12 @@ reset_both        random inputs with no reset asserted, then both resets; both a
+@@ -136,6 +137,12 @@ reset_both        random inputs with no reset asserted, then both resets; both a
  reset_sweep       ``rst_n`` 0 to 9 ``hclk`` cycles after a COMMIT, and ``hresetn`` 0 to 7
                    cycles after one, each followed by frames that show the group in force
                    (after ``hresetn`` the reset group first, then a new commit)
@@ -257,21 +257,77 @@ index 662fbfa..e5df651 100644
 +                  lane that is background through its neighbors alone: a checkerboard of
 +                  two lumas 128 apart over models that hold the other luma. The memory
 +                  must then show every model's ``bg_ptr`` stepped and the sample it pointed
-+                  to replaced by the pixel. Also the end of ``frames``, so not a sign-off
-+                  run of its own
++                  to replaced by the pixel. Then the above-left frames. Also the end of
++                  ``frames``, so not a sign-off run of its own
  ================  ==========================================================================
  
  The lone-pixel frames put a pixel alone in lane 3's pixel FIFO while it waits for its right
+@@ -165,6 +172,19 @@ background through its right neighbor alone, and the frame's only result beat mu
+ 0x00000003 (user 1, last 1). A design that scores it without model 3 gives 0x00000007.
+ A full 32 x 3 frame follows on the same models.
+ 
++The above-left frames let the above-left neighbor decide a flag alone, so that a wrong bit
++in one of its samples shows. Every lane gets a 16 x 2 frame with T_OWN 4095 and T_NB 128.
++Every model has bandwidths 1 and twelve samples of 0x105A. Models 0, 3, 6, 9 and 12 of
++row 0 also hold 0x345A as their newest background sample j (1, 2, 3, 4 and 1 again), which
++puts it into slot j - 1 of their line-buffer word. Row 0 and most of row 1 have the sample
++0x805A, which nothing in the frame matches, so row 0 is foreground and its words are
++written as read. Pixels 1, 4, 7, 10 and 13 of row 1 have the sample 0x345A. Each scores
++255 against its above-left word and 0 against its own model and the four other
++neighbors, so it is flagged 0 and replaces background sample ``bg_ptr``. With the luma of
++that one slot 2 away the score is 44, below T_NB, and the pixel is flagged 1. The bench
++computes these scores with the reference's functions and fails if the case no longer
++holds.
++
+ Every reset is followed by an access in the first cycle after its release: an ID read on
+ AHB-Lite after ``hresetn``, and pixels offered on the streams after ``rst_n`` (the memory
+ gives ready in that cycle too). The configuration in force after a reset is checked
+@@ -237,9 +257,9 @@ mutants were added to the caught list by the phases above:
+ ===========================================  ===============  ============================
+ mutant                                       caught by        phase
+ ===========================================  ===============  ============================
+-above-left sample 3, luma bit, lane 0        reset_fabric     its first frames (frames
+-                                                              fails too, at the threshold
+-                                                              steps)
++above-left sample 3, luma bit, lane 0        frames           above-left frames (before
++                                                              ECO 1, reset_fabric's first
++                                                              frames)
+ line-buffer bank 4 data bit 49, lane 2       frames           1280 x 2 frames
+ ``hresetn`` clearing the clk-side link       reset_fabric     frame start held by hresetn
+ read-ahead count bit 8, lane 1               rqueue           full read-ahead buffers
+@@ -262,6 +282,18 @@ valid, so with the fix in place it can no longer change the design's behaviour,
+ can catch it. It is not counted as caught for the fixed RTL, and the mutant check has not
+ been run again since the fix.
+ 
++The above-left mutant holds bit 57 of ``above_left_samples`` in lane 0 at 1, which moves
++the luma of the fourth slot up by 2 wherever its bit 1 is 0. Before ECO 1, ``reset_fabric``
++caught it at one pixel of lane 0's first 32 x 4 frame (row 2, x = 24), whose above-left
++word scored 544 against a T_NB of 548, and 563 with the mutant. With ECO 1 the pixel above
++and left of it is background through a neighbor, so it replaces a background sample and
++enters slot 0 of its own line-buffer word. The same pixel then scores 438, and 457 with
++the mutant, and none of the twelve sign-off runs caught the mutant. The random scenes reach
++the above-left neighbor in every scored frame of two rows or more, but only such a near
++miss at T_NB shows a small error in one slot, so the above-left frames build the case on
++purpose. ``frames`` with seeds 1 and 2 then fails with the mutant at lane 0 result beat
++234 (``got 0000df6d``, ``expected 0000db6d``, pixel 10 of row 1).
++
+ These three survive:
+ 
+ - Mutant 9, lane 1's write credit given while the W fetch reads its writeback buffer. The
 diff --git a/tb/top/bgs_top_tb.sv b/tb/top/bgs_top_tb.sv
-index c762c82..6ae72c1 100644
+index c463b82..c4e59d0 100644
 --- a/tb/top/bgs_top_tb.sv
 +++ b/tb/top/bgs_top_tb.sv
-@@ -270,10 +270,15 @@ module bgs_top_tb;
+@@ -270,10 +270,21 @@ module bgs_top_tb;
    // little noise, so neighbors and samples stay within reach of the kernel.
    bit smooth = 0;
  
 +  // Set for a checkerboard of two lumas 128 apart with the same chroma everywhere.
 +  bit checkerboard = 0;
++
++  // Set for the above-left frames: luma 0x34 in columns 1, 4, 7, 10 and 13 of row 1, luma
++  // 0x80 everywhere else, the same chroma everywhere.
++  bit above_left_pattern = 0;
 +
    function automatic logic [23:0] pixel_value(int lane, int x, int y, int frame);
      logic [7:0] luma;
@@ -279,18 +335,21 @@ index c762c82..6ae72c1 100644
      logic [7:0] cr;
 +    if (checkerboard)
 +      return {8'hA6, 8'h5C, (x + y) % 2 == 1 ? 8'hB4 : 8'h34};
++    if (above_left_pattern)
++      return {8'hA6, 8'h5C, (y == 1 && x % 3 == 1 && x < 14) ? 8'h34 : 8'h80};
      if (smooth) begin
        luma = 8'(60 + x / 3 + 4 * y + 29 * lane + $urandom_range(6));
        cb = 8'(64 + 16 * ((x / 16 + y) % 4) + $urandom_range(20));
 diff --git a/tb/top/bgs_top_tb_tests.svh b/tb/top/bgs_top_tb_tests.svh
-index aa83581..1b09330 100644
+index ec30de9..0dd769f 100644
 --- a/tb/top/bgs_top_tb_tests.svh
 +++ b/tb/top/bgs_top_tb_tests.svh
-@@ -219,6 +219,66 @@
+@@ -219,6 +219,142 @@
      wait_drained(100000);
      smooth = 0;
      check_status("after wide frames");
 +    neighbor_frames();
++    above_left_frames();
 +  endtask
 +
 +  // the neighbor frames alone, after the initialization frame that follows power-on
@@ -303,6 +362,7 @@ index aa83581..1b09330 100644
 +    traffic(0);
 +    wait_drained();
 +    neighbor_frames();
++    above_left_frames();
 +  endtask
 +
 +  // Background through the neighbors alone. Every model holds the other luma of the
@@ -350,10 +410,84 @@ index aa83581..1b09330 100644
 +    end
 +    checkerboard = 0;
 +    check_status("after neighbor frames");
++  endtask
++
++  // Background through the above-left neighbor alone. Every model has luma bandwidth 1 and
++  // samples of luma 0x10, far from both pixel lumas. Models 0, 3, 6, 9 and 12 of row 0 also
++  // hold the pixel luma 0x34 as their newest background sample j (1 to 4, then 1 again), so
++  // it reaches slot j - 1 of their line-buffer word. The pixel below and right of each scores
++  // 255 against that word and 0 against every other neighbor, so it is flagged 0 and, in
++  // this revision, replaces a background sample. A luma off by 2 in that slot drops the
++  // score to 44, below T_NB.
++  task automatic above_left_frames();
++    logic [15:0] far = 16'h105A;
++    logic [15:0] near = 16'h345A;
++    logic [15:0] pixel = 16'h805A;
++    above_left_pattern = 1;
++    for (int lane = 0; lane < 4; lane++) begin
++      lane_cfg_t cfg = small_cfg(lane, 16, 2, 0);
++      logic [255:0] models [32];
++      cfg.t_own = 12'hFFF;
++      cfg.t_nb = 10'd128;
++      for (int i = 0; i < 32; i++) begin
++        longint index = longint'(cfg.base >> 5) + i;
++        int pointer = $urandom_range(5);
++        models[i] = '0;
++        for (int s = 0; s < 12; s++)
++          models[i][16 * s +: 16] = far;
++        if (i < 15 && i % 3 == 0)
++          models[i][16 * ((pointer + 5 - i / 3 % 4) % 6) +: 16] = near;
++        models[i][199:192] = 8'd1;
++        models[i][203:200] = 4'd1;
++        models[i][207:204] = 4'd1;
++        models[i][210:208] = 3'(pointer);
++        models[i][213:211] = 3'($urandom_range(5));
++        models[i][214] = 1'b1;
++        u_mem.mem[index] = models[i];
++        model_preload(lane, index, models[i]);
++      end
++
++      // the case as the reference scores it, with row 0 not background
++      for (int x = 0; x < 16; x++) begin
++        logic [255:0] own = models[16 + x];
++        logic [63:0] word = bgs_ref_pkg::line_word(models[x]);
++        int others = 0;
++        int near_score;
++        int moved_score;
++        if (x > 0)
++          others = bgs_ref_pkg::neighbor_score_model(pixel, models[x], models[x - 1]);
++        if (x < 15)
++          others += bgs_ref_pkg::neighbor_score_model(pixel, models[x], models[x + 1]);
++        if (others >= int'(cfg.t_nb))
++          fail($sformatf("above-left frames: row 0 pixel %0d is background", x));
++        if (x % 3 != 1)
++          continue;
++
++        others = bgs_ref_pkg::own_score(near, own);
++        others += bgs_ref_pkg::neighbor_score_model(near, own, models[16 + x - 1]);
++        others += bgs_ref_pkg::neighbor_score_model(near, own, models[16 + x + 1]);
++        others += bgs_ref_pkg::neighbor_score_line(near, own, word);
++        others += bgs_ref_pkg::neighbor_score_line(near, own, bgs_ref_pkg::line_word(models[x + 1]));
++        word = bgs_ref_pkg::line_word(models[x - 1]);
++        near_score = bgs_ref_pkg::neighbor_score_line(near, own, word);
++        word[16 * (x / 3 % 4) + 8 +: 8] += 8'd2;
++        moved_score = bgs_ref_pkg::neighbor_score_line(near, own, word);
++        if (others != 0 || near_score < int'(cfg.t_nb) || moved_score >= int'(cfg.t_nb))
++          fail($sformatf("above-left frames: row 1 pixel %0d scores %0d elsewhere, %0d above-left and %0d with the luma moved",
++                         x, others, near_score, moved_score));
++      end
++
++      write_lane(lane, cfg);
++    end
++    commit();
++    traffic(23);
++    wait_drained();
++    above_left_pattern = 0;
++    check_status("after above-left frames");
    endtask
  
    //----------------------------------------------------------------------------------------
-@@ -869,6 +929,7 @@
+@@ -944,6 +1080,7 @@
        "reset_fabric": test_reset_fabric();
        "reset_both": test_reset_both();
        "reset_sweep": test_reset_sweep();
