@@ -206,3 +206,12 @@ not exist for that run. Each run has a record beside this file.
      - n/r
      - 0
      - 33,018 synthesized, as runs 012 and 014
+   * - `020 <020-eco1-above-left.rst>`_
+     - b2aeacb
+     - bgs_top_eco1
+     - mutant check alone (``--only mutants``): PASS, mutant 16 now caught
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - layout of run 019
