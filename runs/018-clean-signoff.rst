@@ -107,6 +107,8 @@ Not done
 --------
 
 - The eco2 top's whole run in this clone, started again at 09:07, had not ended when this
-  was written.
+  was written (11:02). Every check that had ended by then passed, among them ``frozen`` 5
+  of 5, ``slack`` 36 of 36, ``lvs`` 7 of 7 and ``ir`` 2 of 2; ``drc`` and ``routing`` were
+  still running.
 - ``make signoff`` did not reach its own verdict line, because the chain was stopped in its
   last step; every other step's status file holds 0.
