@@ -578,9 +578,26 @@ module bgs_top_tb;
       stopped[lane] = committed[lane].stop;
   endtask
 
+  // True when a region of `models` models (32 bytes each) from `base` shares a byte with the
+  // region of the group `other`.
+  function automatic bit regions_overlap(logic [39:0] base, int models, lane_cfg_t other);
+    longint first = longint'(base);
+    longint last = first + 32 * longint'(models);
+    longint other_first = longint'(other.base);
+    longint other_last = other_first + 32 * longint'(other.width) * longint'(other.height);
+    return first < other_last && other_first < last;
+  endfunction
+
+  // The base is drawn again while the region overlaps the lane's committed or staged group:
+  // preload() rewrites the memory and the expected image at once, while a frame that latched
+  // one of those groups may still read and write its region. The first draw is the same as
+  // before, so a seed whose draws never overlap keeps its stimulus.
   function automatic lane_cfg_t small_cfg(int lane, int width, int height, bit init);
     lane_cfg_t cfg = reset_cfg();
-    cfg.base = {8'(lane + 1), 32'h0} + {$urandom_range(255), 20'h0} + {$urandom_range(15), 8'h0};
+    do
+      cfg.base = {8'(lane + 1), 32'h0} + {$urandom_range(255), 20'h0} + {$urandom_range(15), 8'h0};
+    while (regions_overlap(cfg.base, width * height, committed[lane]) ||
+           regions_overlap(cfg.base, width * height, staged[lane]));
     cfg.width = 12'(width);
     cfg.height = 12'(height);
     cfg.t_own = 12'(200 + $urandom_range(2600));
