@@ -58,6 +58,14 @@ Other runs on the changed bench
   Every mutant has the same verdict as in run 019, except mutant 102, which is now
   ``hung`` in ``malformed`` instead of ``caught`` (both count as caught); the test that
   first caught mutants 6, 27, 28 and 101 differs with the order in which the runs ended.
+- The same three checks alone on the eco1 and eco2 tops (patched copies of ``43a318b``):
+  PASS each. eco1: ``bench_pixels_per_cycle=0.784``, survivors 9, 92 and 99 (as in run
+  020). eco2: ``bench_pixels_per_cycle=0.782`` as recorded, and the same six survivors as
+  its release run 017 (9, 12, 22, 92, 99 and 104); every other mutant is caught in both,
+  some as ``hung`` in one run and ``caught`` in the other.
+- The sign-off's ``gatesim`` and ``power`` checks alone on the base top (clean clone of
+  ``43a318b`` with the layouts of run 018, ``--only gatesim,power``, ``-j 4``): PASS, 24 of
+  24 gate-level runs, ``power_mw=306.74`` as in run 019.
 - ``make eco1-sim`` (every sign-off bench run of the eco1 lane and top on the patched
   copy, in the simulator): all 26 runs pass, and ``neighbor`` still fails with the base
   update stage at lane and top, as required.

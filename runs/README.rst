@@ -215,3 +215,21 @@ not exist for that run. Each run has a record beside this file.
      - n/r
      - n/r
      - layout of run 019
+   * - `021 <021-release-eco1-top.rst>`_
+     - 43a318b
+     - bgs_top_eco1
+     - release run (``--release``), SIGNOFF PASS, with the above-left frames and the bench change; mutant 16 caught
+     - +33.1 / 0
+     - +9.4
+     - n/r
+     - 0
+     - layout of run 019 (DEF byte for byte)
+   * - `022 <022-bench-overlap.rst>`_
+     - 43a318b
+     - bgs_top, bgs_top_eco1, bgs_top_eco2
+     - top bench change for the overlapping preload: seed sweeps, sign-off bench commands before and after, and the bench, coverage, mutant, gatesim and power checks alone; all PASS
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - layouts of runs 016 and 019

@@ -84,3 +84,4 @@ caught a wrong above-left sample on the base no longer did on eco1 (mutant 16 of
 mutant check survived in runs 018 and 019). The patch therefore adds above-left frames to
 the top bench's ``frames`` and ``neighbor`` runs, in which a pixel is background through
 its above-left neighbor alone. The patched copy's ``tb/top/README.rst`` gives the case.
+The eco1 top's release run with them (run 021, ``43a318b``) passed and caught mutant 16.
