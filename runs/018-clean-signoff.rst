@@ -109,6 +109,8 @@ Not done
 - The eco2 top's whole run in this clone, started again at 09:07, had not ended when this
   was written (11:02). Every check that had ended by then passed, among them ``frozen`` 5
   of 5, ``slack`` 36 of 36, ``lvs`` 7 of 7 and ``ir`` 2 of 2; ``drc`` and ``routing`` were
-  still running.
+  still running. It was stopped at about 11:05, with every run on the machine, before
+  ``drc`` and ``routing`` ended, so it has no verdict; its log's last line is the ``lvs``
+  PASS. The eco2 top's release run on ``43a318b`` (run 023) passed on the same layout.
 - ``make signoff`` did not reach its own verdict line, because the chain was stopped in its
   last step; every other step's status file holds 0.

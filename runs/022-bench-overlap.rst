@@ -22,9 +22,11 @@ bench                                    before                            after
 base, RTL (sign-off's ``bench`` build)   fail 44, 95, 243, 268             all 300 pass
 base, mutant check's bench (no mutant)   fail 10, 70, 71                   all 300 pass
 eco1, mutant check's bench (no mutant)   fail 10, 70, 71                   all 300 pass
+eco2, RTL (sign-off's ``bench`` build)   fail 133, 284                     all 300 pass
 =======================================  ================================  ==============
 
-The eco2 bench was not swept.
+The eco2 row was added after the commit that adds this record; its "before" is run 017's
+binary (commit ``236d9f5``, the same bench files as before the change).
 
 The sign-off's bench commands, before and after
 -----------------------------------------------

@@ -233,3 +233,12 @@ not exist for that run. Each run has a record beside this file.
      - n/r
      - n/r
      - layouts of runs 016 and 019
+   * - `023 <023-release-eco2-top.rst>`_
+     - 43a318b
+     - bgs_top_eco2
+     - release run (``--release``), SIGNOFF PASS, with the bench change of run 022
+     - +31.0 / 0
+     - +9.4
+     - n/r
+     - 0
+     - layout of runs 016 to 018 (DEF byte for byte); 164 ECO cells
