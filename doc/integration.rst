@@ -8,7 +8,9 @@ The lane's own views are handed over as well, for flat timing and for reading th
 layout. ``make handoff`` writes every view with a manifest (``flow/README.rst``, "Hand-off
 and sign-off"). Release 1.0 is signed off: every level of the base, eco1 and eco2 passed
 its release run (runs 017 and 019, commits ``236d9f5`` and ``31353bd``, which hold the same
-design, constraint, flow and sign-off files).
+design, constraint, flow and sign-off files). Later commits change only the top bench; on
+``43a318b`` the eco1 and eco2 tops passed their release runs again (runs 021 and 023), and
+the base top's bench checks passed alone (run 022).
 
 Every figure below names the run that made it. Run 005 is the clean build of both levels
 from commit ``5b51bb4`` with the whole sign-off of each level. Run 012 rebuilt the top with

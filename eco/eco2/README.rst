@@ -67,7 +67,33 @@ Status
 ------
 
 Both levels are routed with no router violation, and both final netlists are proved equal
-to the patched RTL. The lane passes every sign-off group that was run. The top fails
-``electrical``: the copied write logic of the 16 staged floor flops drives wires of up to
-200 um, because placement left those flops, which held a constant in the base, beside the
-lanes. ``runs/011-eco2.rst`` gives the figures and the fixes that were tried.
+to the patched RTL. Both levels are signed off: the lane passed its whole runs in runs 008,
+015 and 018 and its release run in run 017; the top passed its whole run in run 016 and
+its release runs in runs 017 and 023 (``43a318b``, with the top-bench change of run 022).
+The top's ECO stage is split in two, with the routed change saved between, and routes again
+first the base's nets that the change lengthened (run 016); before that the copied write
+logic of the 16 staged floor flops drove wires of up to 200 um and failed ``electrical``
+(``runs/011-eco2.rst``).
+
+Surviving mutants of the top's mutant check
+-------------------------------------------
+
+The patched RTL gives the mutant check another draw than the base. In runs 017 and 023 it
+caught 27 of 30 mutants (90%) and 17 of 20 control mutants (85%), above the bars of 85% and
+70%. Three survivors are the base top's (9, 92 and 99, ``tb/top/README.rst``). The other
+three have no better test yet and were not traced:
+
+- 12: bit 3 of a partial kernel sum in lane 3's score tree (``bgs_lane_tree.sv:86``)
+  stuck at 0.
+- 22: bit 49 of the write data of lane 2's fifth line-buffer bank stuck at 1. Only lane 2's
+  frames of 1280 pixels or wider reach that bank.
+- 104: the enable of lane 0's new ``bw_floor`` flops inverted, so they follow
+  ``cfg_bw_floor`` except at a frame's first pixel. The top already holds each lane's
+  configuration (``frame_cfg`` in ``bgs_top_frame.sv``) for a frame: it loads it only when
+  a frame starts, which waits for the lane's write side to be idle after the lane's last
+  model, and sends the first pixel at least a cycle later. Read that way, lane 0's pins
+  never change while it has a frame open, so no test at the top's ports can catch the
+  mutant; this is a reading of the RTL, not a proof. The lane bench, which changes
+  ``cfg_`` inputs within a frame, tests the flops at the lane's ports.
+
+Each is listed here until a test catches it or a proof shows that no test can.
