@@ -72,8 +72,11 @@ worst setup / hold of the top, flow    as the base                 +35.2 / +9.4 
                                                                    +42.5 / +9.5 ps, same
                                                                    session)
 lane sign-off                          SIGNOFF PASS (runs 007,     SIGNOFF PASS (runs 008,
-                                       014)                        015)
-top sign-off                           SIGNOFF PASS (run 014)      SIGNOFF PASS (run 016)
+                                       014, 018; release run       015, 018; release run
+                                       017)                        017)
+top sign-off                           SIGNOFF PASS (runs 014,     SIGNOFF PASS (runs 016;
+                                       018; release runs 019,      release runs 017, 023)
+                                       021)
 =====================================  ==========================  ==========================
 
 The lane figures come from runs 007 and 008 on run 005's base lane, which run 012's base
