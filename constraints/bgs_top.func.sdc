@@ -102,11 +102,14 @@ set_input_delay 0 -clock clk [get_ports rst_n]
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# hresetn is released on an hclk edge, as AHB-Lite resets are, and resets the slave's phase
-# registers from the pin so that a transfer in the first cycle after release is answered.
-# It is timed as an AHB-Lite input.
-set_input_delay {*}$fabric -max 1100 [get_ports hresetn]
-set_input_delay {*}$fabric -min 0 [get_ports hresetn]
+# hresetn may fall at any time and enters only the hclk reset synchronizer. It is released
+# at most 1.1 ns after a rising hclk edge, as the fabric's inputs are, and the bound of
+# 1.4 ns makes the release reach the first flop by the next edge, so the register block
+# leaves reset in time for a transfer in the first cycle after release. Hold is not checked
+# because the synchronizer resolves an early edge either way.
+set_input_delay 0 -clock hclk [get_ports hresetn]
+set_max_delay 1400 -ignore_clock_latency -from [get_ports hresetn]
+set_false_path -hold -from [get_ports hresetn]
 
 # clock domain crossings
 # Configuration and status cross in toggle handshakes that hold their data stable until the

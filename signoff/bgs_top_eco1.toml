@@ -50,8 +50,8 @@ stage = "layout"
 reason = "scan flops and chains are added after synthesis; the RTL ties the top's own scan_out bits low"
 
 # resets
-# The synchronizer's test-mode bypass joins rst_n to the input of its second flop. In
-# functional mode test_mode is 0, so that path carries nothing and only the two-flop path
+# Each synchronizer's test-mode bypass joins its reset pin to the input of its second flop.
+# In functional mode test_mode is 0, so that path carries nothing and only the two-flop path
 # remains; the structure search does not apply the case analysis there.
 [[crossing]]
 scheme = "other"
@@ -61,11 +61,25 @@ modes = ["func"]
 reason = "test-mode bypass of the clk reset synchronizer, held off by test_mode = 0 in functional mode"
 
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_hclk_reset.stage2_n"]
+modes = ["func"]
+reason = "test-mode bypass of the hclk reset synchronizer, held off by test_mode = 0 in functional mode"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
 gated_by = ["test_mode"]
 reason = "rst_n is asynchronous to both clocks and enters the clk reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["hresetn"]
+modes = ["func"]
+gated_by = ["test_mode"]
+reason = "hresetn may fall at any time, asynchronously to hclk, and enters only the hclk reset synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -113,12 +127,6 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 0.33]
 output_ns = [0.0, 0.33]
-
-# hresetn is released on an hclk edge and timed as an AHB-Lite input.
-[[timing.port]]
-name = "hresetn"
-modes = ["func"]
-input_ns = [0.0, 1.1]
 
 # The top's DEF is the base's byte for byte (make copies it), so sign-off refuses it as its
 # own start. The base's final netlist is the start instead, which holds ports, netlist,

@@ -3,8 +3,10 @@
 // model and the model of its right neighbor are at hand and the update stage has a
 // free entry, and then occupies the evaluators for SLOTS cycles. The last column never
 // waits for a right model. A pixel with a cut marker behind it still waits, because the
-// top delivers the right model of the last pixel passed before a cut. A cut issues a
-// token that flushes the result row and closes the model stream.
+// top delivers the right model of the last pixel passed before a cut. A cut also waits
+// while the tail of a short row passes through, however slowly its models arrive, because
+// that row is complete and the top delivers all of its models. A cut issues a token that
+// flushes the result row and closes the model stream.
 module bgs_lane_ctrl
   import bgs_pkg::*;
 (
@@ -138,7 +140,7 @@ module bgs_lane_ctrl
 
   assign scored_ready = frame_active && !pass_mode && !skip_row && pixel_valid && !pixel_cut && (init || (right_valid && right_known)) && room;
   assign pass_ready = frame_active && pass_mode && (init || right_valid) && room;
-  assign cut_ready = frame_active && pixel_valid && pixel_cut && !(pass_mode && (init || right_valid || model_valid)) && room;
+  assign cut_ready = frame_active && pixel_valid && pixel_cut && !pass_mode && room;
 
   assign start_scored = slot_free && scored_ready;
   assign start_pass = slot_free && pass_ready;

@@ -134,7 +134,6 @@ module bgs_top
 
   bgs_top_regs u_regs (
     .hclk          (hclk),
-    .hresetn       (hresetn),
     .hrst_n        (hrst_sync_n),
     .clk_rst_n     (rst_in_hclk_n),
     .ahb_hsel      (ahb_hsel),

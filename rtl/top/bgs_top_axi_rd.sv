@@ -111,8 +111,9 @@ module bgs_top_axi_rd
   end
 
   // R write queue
-  // Only the head moves on. Its lane writes it into the read-ahead buffer when its own
-  // read leaves the port free, or drops it outside a read phase.
+  // Only the head moves on. Its lane writes it into the read-ahead buffer in the cycle in
+  // which it reaches the head, or drops it outside a read phase, so the queue drains one
+  // beat a cycle.
   logic [257:0] queue_head;
   logic [3:0]   queue_count;
 

@@ -1,10 +1,11 @@
 // Read side of one lane: burst planning, read-ahead buffer and model port.
 // At a frame start we count the frame's models (WIDTH x HEIGHT, shift-and-add over twelve
 // cycles) and then ask for 8-beat bursts while the buffer can hold every outstanding beat.
-// The lane's beats are written from the head of the shared R write queue in cycles that
-// its reads leave free. A cut lowers the frame's model limit to the models of the pixels
-// already passed. Once the limit has been delivered we drop every later beat and buffered
-// model, and the lane is drained when the last beat has landed and every credit is back.
+// The lane's beats are written from the head of the shared R write queue as soon as they
+// reach it, and the lane's reads take the cycles that its writes leave free. A cut lowers
+// the frame's model limit to the models of the pixels already passed. Once the limit has
+// been delivered we drop every later beat and buffered model, and the lane is drained when
+// the last beat has landed and every credit is back.
 module bgs_top_rd_lane
   import bgs_pkg::*;
 (
@@ -205,11 +206,15 @@ module bgs_top_rd_lane
   end
 
   // Buffer port
-  // The lane's read wins the port. Outside a read phase our beats leave the queue unwritten.
+  // A beat at the queue head wins the port, so the head never waits for a lane's read and
+  // the queue drains one beat a cycle whatever the order of the beats. The buffer always
+  // has room, since no more beats are asked for than it can hold. The lane's read waits
+  // for a cycle with none of its beats at the head. Outside a read phase our beats leave
+  // the queue unwritten.
   assign lane_read = (state == ST_READ) && !limit_reached && (buffer_count != 9'd0) &&
-                     (credits != 3'd0);
-  assign buffer_write = (state == ST_READ) && beat_valid && !lane_read;
-  assign beat_taken = buffer_write || ((state != ST_READ) && beat_valid);
+                     (credits != 3'd0) && !beat_valid;
+  assign buffer_write = (state == ST_READ) && beat_valid;
+  assign beat_taken = beat_valid;
 
   // The read and the write never share a cycle, so the count steps by one at most.
   always_ff @(posedge clk) begin

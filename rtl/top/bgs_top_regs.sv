@@ -7,7 +7,6 @@ module bgs_top_regs
   import bgs_top_pkg::*;
 (
   input  logic              hclk,
-  input  logic              hresetn,
   input  logic              hrst_n,
   input  logic              clk_rst_n,
 
@@ -51,10 +50,14 @@ module bgs_top_regs
   end
 
   // Transfer phases
-  // The response flops and the phase flops are reset by the hresetn pin itself, which is
-  // synchronous to hclk, because a transfer may start in the first cycle after its release
-  // while the synchronized reset is still low. Like hreadyout, hresp is decided from the
-  // address-phase pins so that the ERROR response takes exactly two cycles.
+  // The response flops and the phase flops have no reset. The master drives HTRANS IDLE
+  // while hresetn is low, as AHB-Lite requires, so they reach their idle values (hreadyout
+  // high, hresp OKAY, no phase) by the second hclk edge of a reset, and they answer a
+  // transfer in the first cycle after its release while the synchronized reset is still low.
+  // hresetn itself reaches only its synchronizer, so an assertion between two edges leaves
+  // no flop unknown and a transfer in progress is either completed whole or cleared whole
+  // by the synchronized reset. Like hreadyout, hresp is decided from the address-phase pins
+  // so that the ERROR response takes exactly two cycles.
   logic        new_transfer;
   logic        first_phase;
   logic        second_phase;
@@ -66,17 +69,10 @@ module bgs_top_regs
   assign first_phase = hsel_q && htrans_active_q && hready_q && (hsize_q == 3'd2);
 
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
-      second_phase <= 1'b0;
-      error_phase <= 1'b0;
-      ahb_hreadyout <= 1'b1;
-      ahb_hresp <= 1'b0;
-    end else begin
-      second_phase <= first_phase;
-      error_phase <= new_transfer && (ahb_hsize != 3'd2);
-      ahb_hreadyout <= !new_transfer;
-      ahb_hresp <= (new_transfer && (ahb_hsize != 3'd2)) || error_phase;
-    end
+    second_phase <= first_phase;
+    error_phase <= new_transfer && (ahb_hsize != 3'd2);
+    ahb_hreadyout <= !new_transfer;
+    ahb_hresp <= (new_transfer && (ahb_hsize != 3'd2)) || error_phase;
   end
 
   always_ff @(posedge hclk) begin
@@ -200,8 +196,10 @@ module bgs_top_regs
     end
   end
 
+  // The group holds still through either reset, because the clk side may be taking the
+  // previous toggle until its own end of the link is reset.
   always_ff @(posedge hclk) begin
-    if (send_start) begin
+    if (send_start && hrst_n && clk_rst_n) begin
       cfg_data <= committed;
     end
   end
