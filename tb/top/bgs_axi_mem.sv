@@ -42,6 +42,13 @@ module bgs_axi_mem
   bit check_data = 1;
   bit scramble = 0;
 
+  // R return mode: beats of the ready IDs interleaved at random, or each burst whole in
+  // the order of the AR requests after a fixed latency. ack_latency fixes the B delay after
+  // the last W beat when it is not negative.
+  bit whole_bursts = 0;
+  int read_latency = 40;
+  int ack_latency = -1;
+
   // memory, and the error response (SLVERR or DECERR) of chosen addresses, indexed by
   // model (byte address / 32)
   logic [255:0] mem [longint];
@@ -82,6 +89,7 @@ module bgs_axi_mem
   burst_t write_pending [$];
   burst_t ack_pending [4][$];
   longint read_history [4][$];
+  int read_order [$];
 
   // held outputs and the last sampled inputs
   logic         ar_seen_valid;
@@ -127,6 +135,7 @@ module bgs_axi_mem
       write_errors[lane] = 0;
     end
     write_pending.delete();
+    read_order.delete();
   endfunction
 
   initial clear_all();
@@ -294,9 +303,13 @@ module bgs_axi_mem
         burst.addr = araddr;
         burst.len = arlen;
         burst.beat = 0;
-        burst.due = cycle + $urandom_range(latency_max, latency_min);
+        if (whole_bursts)
+          burst.due = cycle + read_latency;
+        else
+          burst.due = cycle + $urandom_range(latency_max, latency_min);
         burst.resp = 2'b00;
         read_pending[arid].push_back(burst);
+        read_order.push_back(arid);
       end
       ar_seen_valid = arvalid && !arready;
       ar_seen = {arid, araddr, arlen[1:0]};
@@ -350,7 +363,10 @@ module bgs_axi_mem
         burst.beat++;
         write_pending[0] = burst;
         if (burst.beat > burst.len) begin
-          burst.due = cycle + $urandom_range(latency_max / 2, latency_min / 2);
+          if (ack_latency >= 0)
+            burst.due = cycle + ack_latency;
+          else
+            burst.due = cycle + $urandom_range(latency_max / 2, latency_min / 2);
           ack_pending[lane].push_back(burst);
           void'(write_pending.pop_front());
         end
@@ -372,18 +388,28 @@ module bgs_axi_mem
         burst = read_pending[rid][0];
         read_history[rid].push_back(cycle);
         burst.beat++;
-        if (burst.beat > burst.len)
+        if (burst.beat > burst.len) begin
           void'(read_pending[rid].pop_front());
-        else
+          foreach (read_order[i])
+            if (read_order[i] == rid) begin
+              read_order.delete(i);
+              break;
+            end
+        end else
           read_pending[rid][0] = burst;
       end
       if (!rvalid || rready) begin
         int ready_lanes[$];
         int lane;
         ready_lanes.delete();
-        for (int id = 0; id < 4; id++)
-          if (read_pending[id].size() > 0 && read_pending[id][0].due <= cycle)
-            ready_lanes.push_back(id);
+        if (whole_bursts) begin
+          if (read_order.size() > 0 && read_pending[read_order[0]][0].due <= cycle)
+            ready_lanes.push_back(read_order[0]);
+        end else begin
+          for (int id = 0; id < 4; id++)
+            if (read_pending[id].size() > 0 && read_pending[id][0].due <= cycle)
+              ready_lanes.push_back(id);
+        end
         if (stall || ready_lanes.size() == 0)
           rvalid <= 0;
         else begin

@@ -68,9 +68,13 @@
   //----------------------------------------------------------------------------------------
   // sustained four-lane workload
   //----------------------------------------------------------------------------------------
+  localparam int WORKLOAD_WIDTH = 1024;
+  localparam int WORKLOAD_HEIGHT = 4;
+  localparam int WORKLOAD_FRAMES = 3;
+
+  // Every frame is scored and reads its models, which are preloaded valid. The memory
+  // returns each read burst whole, in AR order, which is what most slaves and NoCs do.
   task automatic test_workload();
-    int widths[4] = '{128, 128, 128, 128};
-    int heights[4] = '{8, 8, 8, 8};
     longint total = 0;
     longint start_cycle = 0;
     longint end_cycle = 0;
@@ -83,18 +87,23 @@
     set_gaps(0);
     u_sink.ready_pct = 100;
     u_mem.ready_pct = 100;
-    u_mem.latency_min = 40;
-    u_mem.latency_max = 80;
+    u_mem.whole_bursts = 1;
+    u_mem.read_latency = 40;
+    u_mem.ack_latency = 40;
     power_on();
-    configure_all(widths, heights, 1);
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_cfg_t cfg = small_cfg(lane, WORKLOAD_WIDTH, WORKLOAD_HEIGHT, 0);
+      preload(lane, cfg.base, WORKLOAD_WIDTH * WORKLOAD_HEIGHT, 0);
+      write_lane(lane, cfg);
+    end
     commit();
-    for (int number = 0; number < 3; number++)
+    for (int number = 0; number < WORKLOAD_FRAMES; number++)
       for (int lane = 0; lane < 4; lane++)
         queue_plain(lane, number);
-    total = 3 * 4 * 128 * 8;
+    total = 4 * WORKLOAD_FRAMES * WORKLOAD_WIDTH * WORKLOAD_HEIGHT;
 
     // steady state: from 10% to 90% of the pixels taken
-    while (end_cycle == 0 && cycle < 100000) begin
+    while (end_cycle == 0 && cycle < 400000) begin
       longint sum;
       @(posedge clk);
       cycle++;
@@ -107,6 +116,10 @@
       end
       if (sum >= total * 9 / 10)
         end_cycle = cycle;
+    end
+    if (end_cycle == 0) begin
+      fail("the workload did not reach 90% of its pixels");
+      end_cycle = cycle;
     end
     figure = real'(total * 8 / 10) / real'(end_cycle - start_cycle);
     $display("steady state: %0d cycles, %0d R beats, %0d W beats, rready low in %0d cycles",
@@ -388,6 +401,7 @@
     check_status("after cuts");
     lone_pixel_frames();
     right_neighbor_cut();
+    short_row_cut();
   endtask
 
   // Lane 3: an initialization frame, a scored frame cut after its first pixel, and a frame
@@ -513,6 +527,67 @@
     check_status("after the right-neighbor cut");
   endtask
 
+  // Lane 0: a 44 x 4 frame whose last row is short (20 pixels with tlast), cut by the next
+  // tuser right behind it, after zero, one and two full rows. The short row is complete, so
+  // its result has both beats and all 44 of its models go back, however late the models of
+  // its tail arrive. R is stalled for 300 cycles once the lane has the models up to the
+  // short row's pixel 23, so the tail waits. The other lanes stream meanwhile.
+  task automatic short_row_cut();
+    lane_cfg_t cfg = small_cfg(0, 44, 4, 1);
+    longint beats;
+    longint models;
+    int target;
+    int count;
+    int cycles;
+    write_lane(0, cfg);
+    commit();
+    u_pix0.gap_pct = 0;
+    for (int lane = 0; lane < 4; lane++)
+      queue_plain(lane, 95);
+    wait_drained();
+    cfg.init = 0;
+    write_lane(0, cfg);
+    commit();
+
+    for (int full = 0; full < 3; full++) begin
+      int rows[$];
+      repeat (full)
+        rows.push_back(44);
+      rows.push_back(20);
+      beats = u_sink.received[0];
+      models = u_mem.models_written[0];
+      for (int lane = 1; lane < 4; lane++)
+        queue_plain(lane, 96 + full);
+      queue_frame(0, rows, 96 + full);
+      queue_plain(0, 99 + full);
+
+      // R beats are counted at the falling edge, where the next transfer is already decided
+      target = 44 * full + 24;
+      count = 0;
+      cycles = 0;
+      while (count < target && cycles < 5000) begin
+        @(negedge clk);
+        if (axi_rvalid && axi_rready && axi_rid == 2'd0)
+          count++;
+        cycles++;
+      end
+      if (count < target)
+        fail($sformatf("lane 0 read %0d models of the short-row frame, waited for %0d", count,
+                       target));
+      u_mem.stall = 1;
+      repeat (300)
+        @(posedge clk);
+      u_mem.stall = 0;
+      wait_drained();
+      check_equal($sformatf("lane 0 result beats, short row after %0d full rows and next frame",
+                            full), u_sink.received[0] - beats, 2 * (full + 1) + 8);
+      check_equal($sformatf("lane 0 models written, short row after %0d full rows and next frame",
+                            full), u_mem.models_written[0] - models, 44 * (full + 1) + 176);
+    end
+    u_pix0.gap_pct = 20;
+    check_status("after cuts behind short rows");
+  endtask
+
   //----------------------------------------------------------------------------------------
   // STOP between frames and during a frame
   //----------------------------------------------------------------------------------------
@@ -582,11 +657,10 @@
   //----------------------------------------------------------------------------------------
   // memory stall, then one lane's bursts back to back; error responses
   //----------------------------------------------------------------------------------------
-  int rready_low_cycles = 0;
-
   task automatic test_rqueue();
     int widths[4] = '{64, 64, 64, 64};
     int heights[4] = '{4, 4, 4, 4};
+    longint rready_mark;
     set_gaps(0);
     u_sink.ready_pct = 100;
     power_on();
@@ -604,29 +678,23 @@
       u_mem.error_write[longint'(staged[2].base >> 5) + 41 * i + 5] = resp;
     end
 
+    // The queue head is written in the cycle it arrives, so the queue drains a beat a
+    // cycle and rready must stay high even while one lane's bursts come back to back.
     u_mem.stall = 1;
     u_mem.ready_pct = 100;
     u_mem.prefer_id = 0;
+    rready_mark = u_mem.rready_low;
     for (int number = 1; number < 3; number++)
       for (int lane = 0; lane < 4; lane++)
         queue_plain(lane, number);
     repeat (600)
       @(posedge clk);
     u_mem.stall = 0;
-    fork
-      begin
-        repeat (3000) begin
-          @(posedge clk);
-          if (!axi_rready)
-            rready_low_cycles++;
-        end
-      end
-    join_none
     wait_drained();
     u_mem.prefer_id = -1;
-    if (rready_low_cycles == 0)
-      fail("rready never fell while lane 0's bursts came back to back");
-    $display("rready low in %0d cycles after the stall", rready_low_cycles);
+    if (u_mem.rready_low != rready_mark)
+      fail($sformatf("rready low in %0d cycles while lane 0's bursts came back to back",
+                     u_mem.rready_low - rready_mark));
     check_status("after the stall");
 
     // Writes held back by a slow wready while every lane produces at full rate, so the
