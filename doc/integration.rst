@@ -174,9 +174,10 @@ Port budgets
 ------------
 
 The SDCs give each interface the part of the cycle that lies outside the block. Every
-budget but ``rst_n``'s counts from the mean clock arrival at the block's registers, so the
-chip's launch and capture registers must be clocked near that mean for the budgets to hold. Every port is
-timed with a ``BUFx2_ASAP7_75t_R`` driver and 5 fF of load, with 5% derates.
+budget but those of ``rst_n`` and ``hresetn`` counts from the mean clock arrival at the
+block's registers, so the chip's launch and capture registers must be clocked near that mean
+for the budgets to hold. Every port is timed with a ``BUFx2_ASAP7_75t_R`` driver and 5 fF of
+load, with 5% derates.
 
 =========================  ======  ======================  ======================  ===========
 ports                      clock   outside, func (ps)      outside, shift (ps)     inside, func
@@ -185,7 +186,8 @@ AXI4 ``axi_*``             clk     470 in, 470 out         470 in, 470 out      
 pixel inputs ``pix*``      clk     380 in, 380 out         380 in, 380 out         533 ps
 result ``res_*``           clk     330 in, 330 out         330 in, 330 out         583 ps
 AHB-Lite ``ahb_*``         hclk    1,100 in, 1,100 out     1,100 in, 1,100 out     1,325 ps
-``hresetn``                hclk    1,100 in                5,000 in                1,325 ps
+``hresetn``                hclk    1,400 ps from the pin   5,000 in                n/a
+                                   to the synchronizer
 ``scan_in[20:0]``,         clk     50 in, 50 out           5,000 in, 5,000 out     n/a
 ``scan_out[20:0]``
 ``scan_in[21]``,           hclk    50 in, 50 out           5,000 in, 5,000 out     n/a
@@ -197,9 +199,12 @@ AHB-Lite ``ahb_*``         hclk    1,100 in, 1,100 out     1,100 in, 1,100 out  
 "Inside" is the period less the outside budget and the setup uncertainty (30 ps on
 ``clk``, 75 ps on ``hclk``). The minimum input and output delay is 0 everywhere, so hold is
 checked with no help from outside. In shift both clocks run at 10 ns. ``rst_n`` is
-asynchronous and enters a two-flop synchronizer, so its hold is not checked. ``scan_en``
-and ``test_mode`` have no budget. They are held at 0 in functional mode and at 1 in shift,
-by case analysis, and the chip must hold them static in each mode.
+asynchronous and enters a two-flop synchronizer, so its hold is not checked. ``hresetn`` may
+fall at any time and enters only the ``hclk`` reset synchronizer. It is released at most
+1.1 ns after a rising ``hclk`` edge, like the fabric's other inputs, and its 1,400 ps bound
+brings the release to the first flop by the next edge. Its hold is not checked either.
+``scan_en`` and ``test_mode`` have no budget. They are held at 0 in functional mode and at 1
+in shift, by case analysis, and the chip must hold them static in each mode.
 
 The lane's SDCs give every lane port 500 ps outside (5,000 ps for the scan ports in shift).
 Those budgets are met inside the top and concern the chip only if the lane is used alone.
@@ -207,22 +212,26 @@ Those budgets are met inside the top and concern the chip only if the lane is us
 Reset
 -----
 
-Both resets are active low and are taken synchronously, so both clocks must run while either
-is low.
+Both resets are active low and each enters a two-flop synchronizer on its own clock, so both
+clocks must run while either is low. The clock ratios that the reset rules hold for are in
+``doc/interface.rst`` ("Clocks and resets").
 
 #. Drive ``test_mode`` and ``scan_en`` to 0.
 #. Assert ``rst_n`` and ``hresetn`` in any order, at any time, also in mid-traffic.
 #. Hold each low for at least 16 ``hclk`` cycles (40 ns at 400 MHz), whichever reset it is.
    That covers the synchronizers in both directions and the clearing of every handshake
    between the domains.
-#. Release ``hresetn`` on a rising ``hclk`` edge (it is timed as an AHB-Lite input).
-   ``rst_n`` may be released at any time.
+#. Release ``hresetn`` on a rising ``hclk`` edge, as AHB-Lite requires, within 1.1 ns of
+   the edge. ``rst_n`` may be released at any time.
 #. The first AHB-Lite access may come in the first ``hclk`` cycle after ``hresetn`` rises,
    and the first stream or AXI4 transfer in the first ``clk`` cycle after ``rst_n`` rises.
 
-While ``rst_n`` is low every clk-domain ready, credit and valid output is low, ``bready``
-and ``rready`` included. While ``hresetn`` is low ``ahb_hreadyout`` is high and
-``ahb_hresp`` is OKAY. What each reset alone clears is in ``doc/interface.rst``.
+From the third rising ``clk`` edge after ``rst_n`` falls until it is released, every
+clk-domain ready, credit and valid output is low, ``bready`` and ``rready`` included.
+``hresetn`` resets no flop by itself. With the master driving HTRANS IDLE during the reset,
+as AHB-Lite requires, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY by the second
+rising ``hclk`` edge after ``hresetn`` falls. What each reset alone clears is in
+``doc/interface.rst``.
 
 Sign-off figures
 ----------------
@@ -307,8 +316,8 @@ help and in the notes of its reports:
   (333 of the lane's 19,994 compare points in run 005).
 - The crossing search does not cover the shift mode, and it takes every input that the SDC
   times against a clock as synchronous to that clock. The chip must deliver each port on
-  the clock of its budget. The ``rst_n`` bypass is listed with a reason and not verified,
-  and the handshakes are checked for structure only.
+  the clock of its budget. The test-mode bypasses of both reset synchronizers are listed with
+  a reason and not verified, and the handshakes are checked for structure only.
 - Neither Liberty nor the SDCs limit fanout, so fanout is not judged.
 - At the top the lanes are timed by their Liberty views. Sign-off does not judge flat timing
   across the hierarchy, the lane's Liberty against its layout, or whether the two levels'

@@ -13,22 +13,37 @@ Clocks and resets
 port          dir     meaning
 ============  ======  ===================================================================
 ``clk``       in      core clock, 1.06 GHz (0.943 ns); every AXI4, stream and lane port
-``rst_n``     in      clk-domain reset, active low, taken synchronously
+``rst_n``     in      clk-domain reset, active low, asynchronous to both clocks
 ``hclk``      in      fabric clock, 400 MHz (2.5 ns), asynchronous to ``clk``
-``hresetn``   in      hclk-domain reset, active low, taken synchronously
+``hresetn``   in      hclk-domain reset, active low, released on an ``hclk`` edge
 ============  ======  ===================================================================
 
 Each reset must be held low for at least 16 ``hclk`` cycles (40 ns at 400 MHz), whichever
 reset it is. That covers the two-flop synchronizers in both directions and the clearing of
-every handshake between the domains. The resets may be asserted and released in any order
-and at any time, also in the middle of traffic. ``rst_n`` is asynchronous to both clocks.
-``hresetn`` is released on a rising ``hclk`` edge, as the AHB-Lite protocol requires, and is
-timed as an AHB-Lite input.
+every handshake between the domains as long as a ``clk`` period is at most four ``hclk``
+periods. Within that bound the clocks may have any ratio, each at or below its rated
+frequency. Either clock may stop while both resets are high. Commits and status snapshots
+then wait for it, and the 64-cycle age of status holds only while ``clk`` runs.
 
-While ``rst_n`` is low, every clk-domain ready or credit output is low, ``res_tvalid`` and
-every AXI4 valid output are low, and ``bready`` and ``rready`` are low.
-While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY, as the
-AHB-Lite protocol asks, and no transfer has an effect.
+The resets may be asserted in any order and at any time, also in the middle of traffic.
+``rst_n`` is asynchronous to both clocks and enters a two-flop synchronizer, so it may also
+be released at any time. ``hresetn`` may fall at any time, asynchronously to ``hclk``, and is
+released on a rising ``hclk`` edge, as the AHB-Lite protocol requires (within the fabric's
+input budget of 1.1 ns after the edge). It reaches only its two-flop synchronizer, and no
+flop is reset by the pin itself.
+
+From the third rising ``clk`` edge after ``rst_n`` falls until it is released, every
+clk-domain ready or credit output is low, ``res_tvalid`` and every AXI4 valid output are low,
+and ``bready`` and ``rready`` are low. The peers are reset with ``rst_n``, and every VALID is
+low long before the release.
+
+The AHB-Lite phase and response flops (``ahb_hreadyout``, ``ahb_hresp`` and the two phase
+flops) have no reset. The master drives HTRANS IDLE while HRESETn is low, as AHB-Lite
+requires, so by the second rising ``hclk`` edge after ``hresetn`` falls ``ahb_hreadyout`` is
+high and ``ahb_hresp`` is OKAY, and they answer a transfer in the first cycle after the
+release. A transfer in progress when ``hresetn`` falls is either completed whole or cleared
+whole by the synchronized reset two or three ``hclk`` edges later. No transfer is applied in
+part, and the clk side receives only a whole committed group or the reset group.
 
 What each reset does:
 
@@ -43,10 +58,10 @@ What each reset does:
   until the next start of frame (a pixel with ``tuser``).
 
 ``hresetn`` alone
-  Every hclk-domain register returns to its reset value, the staged and the committed
-  configuration included, and the hclk end of both handshakes is cleared. The clk side sees
-  the reset through a synchronizer and clears its end of both handshakes. The register block
-  then sends the reset values as a new committed group. A lane in the middle of a frame
+  The register block returns to its reset values, the staged and the committed configuration
+  included, and the hclk end of both handshakes is cleared. The clk side sees the reset
+  through a synchronizer and clears its end of both handshakes. The register block then
+  sends the reset values as a new committed group. A lane in the middle of a frame
   finishes that frame with its latched configuration; the reset values apply from the next
   frame start of each lane.
 
@@ -85,7 +100,7 @@ port                dir  width  meaning
 ``axi_araddr``      out  40     byte address, 256-byte aligned
 ``axi_arlen``       out  8      beats minus one, 0 to 7
 ``axi_rvalid``      in   1
-``axi_rready``      out  1      high unless the R write queue is nearly full
+``axi_rready``      out  1      high out of reset (see the R write queue below)
 ``axi_rid``         in   2
 ``axi_rdata``       in   256    one model
 ``axi_rresp``       in   2      SLVERR or DECERR marks the model invalid
@@ -110,7 +125,8 @@ Model ``i`` of a frame (``i = y * WIDTH + x``) of lane ``n`` lives at byte addre
 (see "Lane frame rules"). Reads and writes are INCR bursts of 8 beats starting at a multiple
 of 256 bytes, so no burst crosses a 4 KB boundary. The last burst of a frame carries only
 the models that remain (``len`` = remaining - 1), so nothing is read or written beyond
-``BASE(n) + 32 * WIDTH * HEIGHT``.
+``BASE(n) + 32 * WIDTH * HEIGHT``. After a cut, the remaining reads carry only the models
+that the lane still needs, so the last may be shorter than 8 beats.
 
 Ordering and arbitration:
 
@@ -127,10 +143,12 @@ Ordering and arbitration:
 - A read beat with RRESP of SLVERR or DECERR is stored with its valid bit (bit 214)
   cleared, so the lane initializes that model from its pixel. A write response with an error
   is counted and otherwise ignored. Both are counted in the lane's AXI_ERR register.
-- R beats of all lanes enter one eight-entry write queue, which writes each beat into its
-  lane's read-ahead buffer in a cycle that the lane's own read leaves free. ``axi_rready``
-  falls when the queue holds more than four entries (four beats can still land while the low
-  level travels through the registers), and rises again when it holds four or fewer.
+- R beats of all lanes enter one eight-entry write queue. The beat at its head is written
+  into its lane's read-ahead buffer in the cycle in which it reaches the head (a beat that a
+  cut has made unneeded is dropped there instead), whatever the order of the beats, so the
+  queue never holds more than one beat. ``axi_rready`` is lowered only when the queue holds
+  more than four entries (four beats can still land while the low level travels through the
+  registers), so it stays high out of reset.
 
 Pixel inputs, AXI4-Stream (``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -227,7 +245,9 @@ address        name        type  fields
 =============  ==========  ====  ============================================================
 0x000          ID          RO    0x5A42_0001
 0x004          CTRL        RW    [0] COMMIT: write 1 to send the staged group; reads 1 while
-                                 a commit is in progress or waiting
+                                 a commit is in progress or waiting, and after either reset,
+                                 until the clk side has taken the group that the block sends
+                                 by itself
 0x008          STATE       RO    [3:0] lane idle flags, [8] commit busy (same as CTRL[0])
 lane + 0x00    BASE_LO     RW    [31:8] model base address bits 31:8; [7:0] read zero
 lane + 0x04    BASE_HI     RW    [7:0] model base address bits 39:32
@@ -262,13 +282,16 @@ with ``tuser`` is waiting at the lane's input, the lane's previous frame is comp
 write responses are in, STOP is 0, and a group has arrived since the last reset of either
 domain. The latch comes before the first model read and
 before the ``tuser`` pixel is passed to the lane, and the lane loads its ``cfg_`` inputs when
-it takes that pixel. A write and commit made at any time before a frame's first pixel
-arrives at the top therefore applies to that frame, and one made after applies to the next.
+it takes that pixel. A commit that has completed (COMMIT reads 0) before a frame's first
+pixel arrives at the top therefore applies to that frame, and one whose group arrives after
+the frame has started applies to the next. A commit in progress while the frame starts
+applies to one of them, whole.
 
 INIT asks for one frame in initialization mode. Each committed group that has INIT = 1 sets
 the lane's init request; the next frame that starts runs in initialization mode (no model is
 read), and the request is cleared when that frame completes without a cut. A cut
-initialization frame is therefore followed by another one.
+initialization frame is therefore followed by another one. A group with INIT = 1 that
+arrives while a frame is open asks for the next frame as well.
 
 STOP takes effect as soon as the group arrives, not at a frame start. A lane with STOP = 1
 that is in a frame has that frame cut at once (as if a new ``tuser`` had arrived, without
@@ -296,20 +319,25 @@ are delimited by ``tlast`` and frames by ``tuser``.
   ``x + 1`` to ``WIDTH - 1`` are completed by writing their models back unchanged, with zero
   flags. In an initialization frame, where no models were read, each missing pixel's model is
   written as all zeros (valid = 0), so the next frame initializes it from its pixel. One
-  short-row event is counted.
+  short-row event is counted. A short row is completed in full even when the next frame's
+  ``tuser`` follows at once, and it gives all its result beats and writes back all WIDTH
+  models.
 - After HEIGHT rows the frame is complete. The last row ends at its ``tlast`` or at its
   WIDTH-th pixel, whichever comes first. Further pixels are dropped until the next ``tuser``,
-  and each dropped pixel counts as a dropped pixel.
+  and each dropped pixel counts as a dropped pixel. An overlong last row counts no long-row
+  event.
 - A ``tuser`` before HEIGHT rows are complete cuts the frame. The pixels that the lane has
   taken are finished and their models written. Models of the frame that were read but not yet
   used are discarded, no further models of that frame are read, and the models not yet read
   stay untouched in DRAM. The result frame ends early: the open result row ends with the
   beat that holds its first missing pixel, with zero flags from that pixel on and ``tlast``
-  (after exactly 32 pixels of a row that is an all-zero beat). The last pixel taken before
-  the cut still has its right neighbor, whose model the top delivers. One cut-frame event is counted. The ``tuser`` pixel
+  (after exactly 32 pixels of a row that is an all-zero beat). With no pixel of the open row
+  passed, no beat is added. The last pixel taken before the cut still has its right
+  neighbor, whose model the top delivers. One cut-frame event is counted. The ``tuser`` pixel
   then starts the next frame as soon as the cut frame's write responses are in.
 - Pixels that arrive while no frame is open (after a reset, after a complete frame, or while
-  STOP is set) and have no ``tuser`` are dropped and counted.
+  STOP is set) and have no ``tuser`` are dropped and counted. A ``tuser`` pixel dropped under
+  STOP is not counted.
 
 Requests that meet on one resource
 ----------------------------------
@@ -317,14 +345,14 @@ Requests that meet on one resource
 ================================  ==============================================================
 where                             outcome
 ================================  ==============================================================
-read-ahead buffer port            the lane's read wins; the R beat waits in the write queue
+read-ahead buffer port            the R beat at the queue head wins; the lane's read waits
 writeback buffer port             the lane's write wins; the W staging FIFO reads in free cycles
 line-buffer port                  one read and one write per pixel, in different cycles of the
                                   pixel's slots, so they never meet
 AXI4 AR and AW                    round-robin among the lanes, one burst per grant
 result merge                      round-robin among the lanes, beat by beat
 register write against commit     a write after the COMMIT transfer goes to the next commit
-register write against frame      the frame takes the group committed before its start
+register write against frame      the frame takes the last group to arrive before its start
 COMMIT during a commit            kept and performed next (one deep)
 STOP against a frame start        a group with STOP = 1 that arrives in the same cycle as a
                                   start wins: the frame does not start
