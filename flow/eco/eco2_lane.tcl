@@ -67,6 +67,12 @@ set luma_nets [lmap inst $luma_registers { [$inst findITerm QN] getNet }]
 set floor_nets [lmap inst $floor_registers { [$inst findITerm QN] getNet }]
 lassign [centre_of $luma_registers] clamp_x clamp_y
 
+# The floor flops stand at the clamp rather than beside the BW_INIT_C flops, because their
+# path into the scale table is the tighter one and their capture from the port has time.
+foreach flop $floor_registers {
+  $flop setLocation $clamp_x $clamp_y
+}
+
 set generate {}
 set propagate {}
 for {set bit 0} {$bit < 4} {incr bit} {
@@ -114,8 +120,14 @@ foreach flop $floor_registers {
 # Every unchanged cell is locked while the new ones are legalized, so nothing else moves.
 legalize_new_cells
 
-# routing
 global_route -end_incremental
+
+# timing repair
+# The clamp takes about 140 ps, more than the base's path into the scale table may have in
+# hand, so the paths of the change are repaired on their global routes before routing.
+repair_change_timing $scale_registers
+
+# routing
 destroy_touched_wires
 detailed_route -output_drc $out_dir/eco2_lane.drc.rpt -verbose 1
 check_route_violations $out_dir/eco2_lane.drc.rpt

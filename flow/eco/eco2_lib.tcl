@@ -530,6 +530,84 @@ proc legalize_new_cells {} {
   puts "eco: [llength $::eco_new_insts] new cells legalized, [llength $locked] cells held"
 }
 
+# Setup repair of the change on global routes. Only the new cells and the logic in front of
+# the given registers may change, so every other cell and net is held while the repair runs.
+# The cells that change are legalized with every other cell locked, and the nets on their
+# pins count as touched.
+proc repair_change_timing {registers} {
+  set block [ord::get_db_block]
+  set open [dict create]
+  foreach inst $::eco_new_insts {
+    dict set open [$inst getName] 1
+  }
+  foreach register $registers {
+    foreach name [dict keys [d_cone $register]] {
+      dict set open $name 1
+    }
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $open [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} continue
+    set free 0
+    foreach iterm [$net getITerms] {
+      if {[dict exists $open [[$iterm getInst] getName]]} {
+        set free 1
+        break
+      }
+    }
+    if {!$free} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  estimate_parasitics -global_routing
+  puts "eco: [dict size $open] cells open to the repair; worst setup slack on global routes before it [format %.1f [worst_slack -max]] ps"
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 5
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+      continue
+    }
+    lappend changed $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        touch $net
+      }
+    }
+  }
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts "eco: [llength $changed] cells added or resized by the repair; worst setup slack on global routes after it [format %.1f [worst_slack -max]] ps"
+}
+
 # Only the nets whose pins changed lose their wires and are routed again.
 proc destroy_touched_wires {} {
   set count 0
