@@ -860,6 +860,138 @@ module bgs_lane_tb;
     send_frame(stim.make_cfg(48, 6, 1'b0), '{48, 30, 48, 48, 48, 48}, 2, 40, 0, 20);
     send_frame(stim.make_cfg(48, 6, 1'b0), '{48, 48, 48, 48, 48, 48}, 1, 32, 0, 20);
     plain_frame(stim.make_cfg(48, 6, 1'b0), 20);
+    run_short_row_cuts();
+  endtask
+
+  // The supplier is held for 4 to 12 cycles before each model of a short row's tail, so
+  // the pass-through runs dry again and again with the cut marker waiting behind it.
+  // Returns how many of those holds began after the marker was sent.
+  task automatic hold_tail_models(longint pixels_before, bit [7:0] cuts_before,
+                                  int unsigned tail_first, int unsigned tail_end,
+                                  output int holds_behind_cut);
+    int saved_stall;
+    holds_behind_cut = 0;
+    while (pixels_sent == pixels_before) begin
+      @(negedge clk);
+      #0.001;
+    end
+    @(negedge clk);
+    #0.001;
+
+    saved_stall = rd_stall_pct;
+    for (int unsigned index = tail_first; index < tail_end; index++) begin
+      while (supply_next < index) begin
+        @(negedge clk);
+        #0.001;
+      end
+      if (ref_lane.cut_frames != cuts_before)
+        holds_behind_cut++;
+      rd_stall_pct = 100;
+      repeat (4 + 4 * (index % 3)) @(negedge clk);
+      #0.001;
+      rd_stall_pct = saved_stall;
+    end
+  endtask
+
+  // A short row of a normal frame with the next frame's tuser right behind its tlast. The
+  // row is complete, so all of its models come back unchanged and all of its result beats
+  // go out, and only the row after it is cut.
+  task automatic short_row_then_cut(int width, int height, int short_row, int short_length);
+    bgs_cfg_t    cfg;
+    int          row_length[$];
+    int          beats;
+    int unsigned tail_first;
+    int unsigned tail_end;
+    bit [255:0]  tail_before[int unsigned];
+    int unsigned writes_before;
+    longint      pixels_before;
+    bit [15:0]   frames_before;
+    bit [7:0]    short_before;
+    bit [7:0]    cuts_before;
+    int          beats_seen;
+    int          holds_behind_cut;
+    bit          done;
+
+    beats = (width + 31) / 32;
+    tail_first = short_row * width + short_length;
+    tail_end = (short_row + 1) * width;
+    for (int y = 0; y < height; y++)
+      row_length.push_back(y == short_row ? short_length : width);
+    cfg = stim.make_cfg(width, height, 1'b0);
+
+    wait_quiet();
+    for (int unsigned i = tail_first; i < tail_end; i++)
+      tail_before[i] = dram[i];
+    writes_before = writes_seen;
+    pixels_before = pixels_sent;
+    frames_before = sts_frames;
+    short_before = sts_short_rows;
+    cuts_before = ref_lane.cut_frames;
+    beats_seen = 0;
+    done = 1'b0;
+
+    fork
+      begin
+        send_frame(cfg, row_length, short_row, short_length, 0, 20);
+        wait_quiet();
+        done = 1'b1;
+      end
+      hold_tail_models(pixels_before, cuts_before, tail_first, tail_end, holds_behind_cut);
+
+      // result beats against the frame rules
+      while (!done) begin
+        @(negedge clk);
+        #0.001;
+        if (res_valid === 1'b1) begin
+          int column;
+          if (beats_seen >= (short_row + 1) * beats)
+            fail($sformatf("result beat %0d after the short row of a cut frame", beats_seen));
+          if (res_user !== (beats_seen == 0) || res_last !== (beats_seen % beats == beats - 1))
+            fail($sformatf("result beat %0d of row %0d with user %b last %b", beats_seen,
+                           beats_seen / beats, res_user, res_last));
+          for (int b = 0; b < 32; b++) begin
+            column = 32 * (beats_seen % beats) + b;
+            if (res_data[b] !== 1'b0 && (column >= width ||
+                (beats_seen / beats == short_row && column >= short_length)))
+              fail($sformatf("flag set for column %0d of row %0d, past the short row's end",
+                             column, beats_seen / beats));
+          end
+          beats_seen++;
+        end
+      end
+    join
+
+    phase = $sformatf("short row %0d of %0d pixels cut at %0dx%0d", short_row, short_length,
+                      width, height);
+    if (holds_behind_cut < int'(tail_end - tail_first) - 1)
+      fail($sformatf("cut marker sent late, only %0d of %0d tail models held behind it",
+                     holds_behind_cut, tail_end - tail_first));
+    if (beats_seen != (short_row + 1) * beats)
+      fail($sformatf("%0d result beats, expected %0d", beats_seen, (short_row + 1) * beats));
+    if (writes_seen - writes_before != tail_end)
+      fail($sformatf("%0d models written, expected %0d", writes_seen - writes_before, tail_end));
+    for (int unsigned i = tail_first; i < tail_end; i++)
+      if (dram[i] !== tail_before[i])
+        fail($sformatf("model %0d of the short row's tail changed", i));
+    if (sts_frames !== frames_before || sts_short_rows !== short_before + 8'd1 ||
+        sts_cut_frames !== cuts_before + 8'd1)
+      fail($sformatf("frames %0d short %0d cut %0d, expected %0d %0d %0d", sts_frames,
+                     sts_short_rows, sts_cut_frames, frames_before, short_before + 8'd1,
+                     cuts_before + 8'd1));
+  endtask
+
+  // short rows cut at once, each followed by a normal frame that reads their models
+  task automatic run_short_row_cuts();
+    fill_dram(44, 4, 0);
+    for (int row = 0; row < 3; row++) begin
+      short_row_then_cut(44, 4, row, 20);
+      plain_frame(stim.make_cfg(44, 4, 1'b0), 20);
+    end
+    fill_dram(70, 3, 0);
+    short_row_then_cut(70, 3, 0, 9);
+    plain_frame(stim.make_cfg(70, 3, 1'b0), 20);
+    short_row_then_cut(70, 3, 1, 40);
+    plain_frame(stim.make_cfg(70, 3, 1'b0), 20);
   endtask
 
   task automatic run_init();
