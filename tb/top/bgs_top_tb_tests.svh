@@ -402,6 +402,7 @@
     lone_pixel_frames();
     right_neighbor_cut();
     short_row_cut();
+    hand_set_scores();
   endtask
 
   // Lane 3: an initialization frame, a scored frame cut after its first pixel, and a frame
@@ -586,6 +587,112 @@
     end
     u_pix0.gap_pct = 20;
     check_status("after cuts behind short rows");
+  endtask
+
+  // Lane 2: a 1040 x 2 scored frame in which only the row above makes the second row
+  // background. Row 0 matches its models, so every line-buffer word holds four copies of the
+  // pixel's sample, whose Cr bit 1 (word bit 49) is 0. Row 1 models are 128 away in luma,
+  // and T_NB sits between the above score and the score with that bit set. A bit 49 that
+  // reads 1 from the fifth bank (columns 1024 to 1039) therefore flags those columns.
+  function automatic lane_cfg_t fifth_bank_setup();
+    lane_cfg_t cfg = reset_cfg();
+    logic [15:0] near = 16'h8C69;
+    logic [15:0] far = 16'h0C69;
+    logic [255:0] row_models [2];
+    logic [63:0] word;
+    longint first;
+    int own_sums [2];
+    int side_sum;
+    int above_sum;
+    int above_bad;
+    cfg.base = 40'h03_2000_0000;
+    cfg.width = 12'd1040;
+    cfg.height = 12'd2;
+    cfg.t_own = 12'd1000;
+    cfg.t_nb = 10'd1000;
+    cfg.init = 0;
+    row_models[0] = flat_model(near);
+    row_models[1] = flat_model(far);
+
+    // the case as the reference scores it
+    word = {4{near}};
+    own_sums[0] = bgs_ref_pkg::own_score(near, row_models[0]);
+    own_sums[1] = bgs_ref_pkg::own_score(near, row_models[1]);
+    side_sum = bgs_ref_pkg::neighbor_score_model(near, row_models[1], row_models[1]);
+    above_sum = bgs_ref_pkg::neighbor_score_line(near, row_models[1], word);
+    word[49] = 1'b1;
+    above_bad = bgs_ref_pkg::neighbor_score_line(near, row_models[1], word);
+    $display("fifth bank: own %0d and %0d, side %0d, above %0d, above with bit 49 set %0d",
+             own_sums[0], own_sums[1], side_sum, above_sum, above_bad);
+    if (own_sums[0] < int'(cfg.t_own) || own_sums[1] >= int'(cfg.t_own) ||
+        side_sum >= int'(cfg.t_nb) || above_sum < int'(cfg.t_nb) || above_bad >= int'(cfg.t_nb))
+      fail("fifth bank: row 1 is not background through the row above alone");
+
+    first = longint'(cfg.base >> 5);
+    for (int i = 0; i < 2 * 1040; i++) begin
+      u_mem.mem[first + i] = row_models[i / 1040];
+      model_preload(2, first + i, row_models[i / 1040]);
+    end
+    return cfg;
+  endfunction
+
+  // Lane 3: a 16 x 2 scored frame in which every kernel is 255 or 0, with T_OWN at 3060
+  // and T_NB at 1020, so every score that counts sits exactly on its threshold. Each
+  // neighbor decides one probe pixel alone (near pixel on a far model, one near neighbor),
+  // and the other pixels match their own models. The partial sums of three and four equal
+  // kernels (765 and 1020) both have bit 3 set, so a score that loses it falls below.
+  function automatic lane_cfg_t exact_score_setup();
+    lane_cfg_t cfg = reset_cfg();
+    logic [15:0] near = 16'h8C69;
+    logic [15:0] far = 16'h0C69;
+    // bit x set for a near model at column x of row 0 (row 1 models are all far)
+    logic [15:0] near_models = 16'b0000_0000_0100_0010;
+    longint first;
+    cfg.base = 40'h04_2000_0000;
+    cfg.width = 12'd16;
+    cfg.height = 12'd2;
+    cfg.t_own = 12'd3060;
+    cfg.t_nb = 10'd1020;
+    cfg.init = 0;
+    if (bgs_ref_pkg::kernel(near, near, 16, 2, 2) != 255 ||
+        bgs_ref_pkg::kernel(near, far, 16, 2, 2) != 0)
+      fail("exact scores: kernels are not 255 and 0");
+
+    first = longint'(cfg.base >> 5);
+    for (int i = 0; i < 32; i++) begin
+      logic [255:0] word = flat_model(i < 16 && near_models[i] ? near : far);
+      u_mem.mem[first + i] = word;
+      model_preload(3, first + i, word);
+    end
+    return cfg;
+  endfunction
+
+  // Both groups go in one commit, because a commit also takes the other lanes' staged INIT.
+  task automatic hand_set_scores();
+    // bit x set for a near pixel at column x, rows 0 and 1
+    logic [15:0] near_pixels [2] = '{16'b0000_0000_0110_0110, 16'b0000_0000_0010_0111};
+    write_lane(2, fifth_bank_setup());
+    write_lane(3, exact_score_setup());
+    commit();
+    if (init_request[2] || init_request[3])
+      fail("hand-set scores: INIT still pending on lane 2 or 3, so a frame would not be scored");
+
+    // pixel data {Cr, Cb, Y} with the near sample
+    fixed_lane = 2;
+    repeat (2 * 1040)
+      fixed_values.push_back(24'h946A8C);
+    queue_plain(2, 102);
+
+    // Row 0 probes the left neighbor at x = 2 and the right one at x = 5. Row 1 probes
+    // above-right at x = 0 and 5, above at x = 1 and above-left at x = 2.
+    fixed_lane = 3;
+    for (int y = 0; y < 2; y++)
+      for (int x = 0; x < 16; x++)
+        fixed_values.push_back(near_pixels[y][x] ? 24'h946A8C : 24'h946A0C);
+    queue_plain(3, 102);
+    fixed_lane = -1;
+    wait_drained(60000);
+    check_status("after the hand-set scores");
   endtask
 
   //----------------------------------------------------------------------------------------
