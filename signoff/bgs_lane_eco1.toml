@@ -53,8 +53,8 @@ start = "$base/final.def"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
 reason = "ECO 1 is a script on the routed base lane, with clock tree, pins and outline frozen"
 
-# At most 1% of the lane's 26,793 cells after synthesis may be added or moved.
+# At most 1% of the lane's 26,642 cells after synthesis may be added or moved.
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_moved"
-max = 267
+max = 266

@@ -55,8 +55,8 @@ keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
 except = ["u_ctrl.bw_floor*"]
 reason = "ECO 2 is a script on the routed base lane, with clock tree, pins and outline frozen; the BW_FLOOR capture flops join an existing clk leaf"
 
-# At most 1% of the lane's 26,793 cells after synthesis may be added or moved.
+# At most 1% of the lane's 26,642 cells after synthesis may be added or moved.
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_moved"
-max = 267
+max = 266

@@ -1,9 +1,9 @@
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 5cb55fc..68d5ff5 100644
+index 5aed688..7bcdadb 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -35,9 +35,10 @@ bits        field          meaning
- 255:215     reserved       written as zero, ignored when read
+@@ -36,9 +36,10 @@ bits        field          meaning
+                            when read
  ==========  =============  ==============================================================
  
 -Samples 0 to 5 are the background set, replaced only on background. Samples 6 to 11 are the
@@ -16,7 +16,7 @@ index 5cb55fc..68d5ff5 100644
  
  The ``j``-th newest background sample (``j`` = 1 to 4) is sample ``(bg_ptr + 6 - j) mod 6``.
  The newest blind sample is sample ``6 + (bl_ptr + 5) mod 6``, the previous frame's value.
-@@ -98,9 +99,9 @@ For a pixel with a usable own model, in this order, all from the model as read:
+@@ -99,9 +100,9 @@ For a pixel with a usable own model, in this order, all from the model as read:
  #. Bandwidths: with ``a_c = |p_c - n_c|``, where ``n`` is the newest blind sample,
     ``bw_c`` rises by 1 when ``a_c > bw_c`` (and ``bw_c`` is below 255 for Y or 15 for chroma),
     falls by 1 when ``a_c < bw_c``, and stays otherwise.
@@ -29,7 +29,7 @@ index 5cb55fc..68d5ff5 100644
  #. Blind set: sample ``6 + bl_ptr`` becomes ``p`` and ``bl_ptr`` steps to
     ``(bl_ptr + 1) mod 6``.
  #. ``valid`` is 1 and the reserved bits are 0.
-@@ -361,7 +362,10 @@ ECO provisions
+@@ -367,7 +368,10 @@ ECO provisions
  --------------
  
  ECO 1 changes one decision in the update stage. The own-background and neighbor-background
@@ -107,7 +107,7 @@ index f8c11de..1f2bbca 100644
      result_close <= beat_close;
      result_last <= row_last;
 diff --git a/tb/lane/README.rst b/tb/lane/README.rst
-index f1a9aa6..eb88d7e 100644
+index 721b1d7..dc04b0d 100644
 --- a/tb/lane/README.rst
 +++ b/tb/lane/README.rst
 @@ -75,7 +75,8 @@ plusargs                   contents
@@ -120,7 +120,7 @@ index f1a9aa6..eb88d7e 100644
  ``+test=rows``             short rows (down to one pixel), long rows, a short and a long last
                             row, a ``pix_user`` pixel inside a frame, a long row whose six
                             extra pixels come after an idle gap, and a 2048 x 3 frame with a
-@@ -95,8 +96,17 @@ plusargs                   contents
+@@ -102,8 +103,17 @@ plusargs                   contents
                             pixels, so every 8-bit counter wraps
  ``+test=stalls +seed=2``   twelve random frames with stalls on every interface
  ``+test=random +seed=3``   sixteen random frames with stalls on every interface
@@ -139,7 +139,7 @@ index f1a9aa6..eb88d7e 100644
  the lane. In the 1900 x 3 frame and in the last row of the 2048 x 3 frame every sample of
  the own model lies 128 away from its pixel in luma, as do those of the left and right
 diff --git a/tb/lane/bgs_lane_tb.sv b/tb/lane/bgs_lane_tb.sv
-index f829dd6..d5e7935 100644
+index f574904..e4a34f3 100644
 --- a/tb/lane/bgs_lane_tb.sv
 +++ b/tb/lane/bgs_lane_tb.sv
 @@ -805,6 +805,44 @@ module bgs_lane_tb;
@@ -187,7 +187,7 @@ index f829dd6..d5e7935 100644
    endtask
  
    task automatic run_rows();
-@@ -987,7 +1025,7 @@ module bgs_lane_tb;
+@@ -1119,7 +1157,7 @@ module bgs_lane_tb;
          junk_cfg = 1'b1;
          scramble_cfg = 1'b1;
        end
@@ -196,7 +196,7 @@ index f829dd6..d5e7935 100644
          if (seed > 1) begin
            pix_stall_pct = 20;
            rd_stall_pct = 20;
-@@ -1024,6 +1062,7 @@ module bgs_lane_tb;
+@@ -1156,6 +1194,7 @@ module bgs_lane_tb;
        "invalid":  run_invalid();
        "reset":    run_reset();
        "counters": run_counters();
@@ -236,10 +236,10 @@ index e37849e..2a2b473 100644
        bgs_cfg_t c;
        c.width = 12'(width);
 diff --git a/tb/top/README.rst b/tb/top/README.rst
-index 349c024..c48adbc 100644
+index 0da487f..366fddf 100644
 --- a/tb/top/README.rst
 +++ b/tb/top/README.rst
-@@ -106,7 +106,8 @@ frames            back-to-back frames of 16 x 4, 17 x 3, 40 x 3 and 33 x 2, then
+@@ -113,7 +113,8 @@ frames            back-to-back frames of 16 x 4, 17 x 3, 40 x 3 and 33 x 2, then
                    group), then INIT written in blanking. Then smooth scenes with T_OWN at
                    4095 and T_NB stepped from 100 to 950 over six frames, lane 3 with 90%
                    gaps, and last an initialization frame and a scored frame of 1100, 1040,
@@ -249,7 +249,7 @@ index 349c024..c48adbc 100644
  registers         register map, AHB-Lite responses and pipelined pairs, the queued COMMIT,
                    a staged write that waits for the next commit, the idle flags
  malformed         pixels before any ``tuser``, short rows (also in an initialization
-@@ -136,6 +137,12 @@ reset_both        random inputs with no reset asserted, then both resets; both a
+@@ -145,6 +146,12 @@ reset_both        random inputs with no reset asserted, then both resets; both a
  reset_sweep       ``rst_n`` 0 to 9 ``hclk`` cycles after a COMMIT, and ``hresetn`` 0 to 7
                    cycles after one, each followed by frames that show the group in force
                    (after ``hresetn`` the reset group first, then a new commit)
@@ -262,9 +262,9 @@ index 349c024..c48adbc 100644
  ================  ==========================================================================
  
  The lone-pixel frames put a pixel alone in lane 3's pixel FIFO while it waits for its right
-@@ -165,6 +172,19 @@ background through its right neighbor alone, and the frame's only result beat mu
- 0x00000003 (user 1, last 1). A design that scores it without model 3 gives 0x00000007.
- A full 32 x 3 frame follows on the same models.
+@@ -231,6 +238,19 @@ set (765 and 1020 for three and four), so a score tree that loses that bit score
+ probe is then flagged, or a pixel on its own model is written back without the background
+ update.
  
 +The above-left frames let the above-left neighbor decide a flag alone, so that a wrong bit
 +in one of its samples shows. Every lane gets a 16 x 2 frame with T_OWN 4095 and T_NB 128.
@@ -282,7 +282,7 @@ index 349c024..c48adbc 100644
  Every reset is followed by an access in the first cycle after its release: an ID read on
  AHB-Lite after ``hresetn``, and pixels offered on the streams after ``rst_n`` (the memory
  gives ready in that cycle too). The configuration in force after a reset is checked
-@@ -237,9 +257,9 @@ mutants were added to the caught list by the phases above:
+@@ -305,9 +325,9 @@ mutants were added to the caught list by the phases above:
  ===========================================  ===============  ============================
  mutant                                       caught by        phase
  ===========================================  ===============  ============================
@@ -295,7 +295,7 @@ index 349c024..c48adbc 100644
  line-buffer bank 4 data bit 49, lane 2       frames           1280 x 2 frames
  ``hresetn`` clearing the clk-side link       reset_fabric     frame start held by hresetn
  read-ahead count bit 8, lane 1               rqueue           full read-ahead buffers
-@@ -262,6 +282,18 @@ valid, so with the fix in place it can no longer change the design's behaviour,
+@@ -354,6 +374,18 @@ valid, so with the fix in place it can no longer change the design's behaviour,
  can catch it. It is not counted as caught for the fixed RTL, and the mutant check has not
  been run again since the fix.
  
@@ -315,7 +315,7 @@ index 349c024..c48adbc 100644
  
  - Mutant 9, lane 1's write credit given while the W fetch reads its writeback buffer. The
 diff --git a/tb/top/bgs_top_tb.sv b/tb/top/bgs_top_tb.sv
-index c463b82..c4e59d0 100644
+index a7d3d17..6df338a 100644
 --- a/tb/top/bgs_top_tb.sv
 +++ b/tb/top/bgs_top_tb.sv
 @@ -270,10 +270,21 @@ module bgs_top_tb;
@@ -341,10 +341,10 @@ index c463b82..c4e59d0 100644
        luma = 8'(60 + x / 3 + 4 * y + 29 * lane + $urandom_range(6));
        cb = 8'(64 + 16 * ((x / 16 + y) % 4) + $urandom_range(20));
 diff --git a/tb/top/bgs_top_tb_tests.svh b/tb/top/bgs_top_tb_tests.svh
-index ec30de9..0dd769f 100644
+index 630d28d..5228864 100644
 --- a/tb/top/bgs_top_tb_tests.svh
 +++ b/tb/top/bgs_top_tb_tests.svh
-@@ -219,6 +219,142 @@
+@@ -232,6 +232,142 @@
      wait_drained(100000);
      smooth = 0;
      check_status("after wide frames");
@@ -487,7 +487,7 @@ index ec30de9..0dd769f 100644
    endtask
  
    //----------------------------------------------------------------------------------------
-@@ -944,6 +1080,7 @@
+@@ -1119,6 +1255,7 @@
        "reset_fabric": test_reset_fabric();
        "reset_both": test_reset_both();
        "reset_sweep": test_reset_sweep();
