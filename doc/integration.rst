@@ -316,8 +316,8 @@ help and in the notes of its reports:
   (333 of the lane's 19,994 compare points in run 005).
 - The crossing search does not cover the shift mode, and it takes every input that the SDC
   times against a clock as synchronous to that clock. The chip must deliver each port on
-  the clock of its budget. The test-mode bypasses of both reset synchronizers are listed with
-  a reason and not verified, and the handshakes are checked for structure only.
+  the clock of its budget. The ``rst_n`` synchronizer's test-mode bypass is listed with a
+  reason and not verified, and the handshakes are checked for structure only.
 - Neither Liberty nor the SDCs limit fanout, so fanout is not judged.
 - At the top the lanes are timed by their Liberty views. Sign-off does not judge flat timing
   across the hierarchy, the lane's Liberty against its layout, or whether the two levels'

@@ -111,9 +111,9 @@ foreach line [split [read $channel] \n] {
 close $channel
 
 # port registers
-# The registers that an input port reaches, or that reach an output port, through buffers
-# and inverters alone, traced on the netlist (port_register_map), so two runs on one layout
-# judge the same set. Ports that meet other logic first have none and are listed.
+# The registers whose data an input port reaches, or that reach an output port, through
+# any logic, traced on the netlist (port_register_map), so two runs on one layout judge the
+# same set. Ports that reach no register are listed.
 set port_map [port_register_map]
 set port_instances [dict create]
 set bare_ports {}

@@ -45,22 +45,16 @@ stage = "layout"
 reason = "scan flops and chains are added after synthesis; the RTL ties the top's own scan_out bits low"
 
 # resets
-# Each synchronizer's test-mode bypass joins its reset pin to the input of its second flop.
-# In functional mode test_mode is 0, so that path carries nothing and only the two-flop path
-# remains; the structure search does not apply the case analysis there.
+# The clk synchronizer's test-mode bypass joins rst_n to the input of its second flop. In
+# functional mode test_mode is 0, so that path carries nothing and only the two-flop path
+# remains; the structure search does not apply the case analysis there. The search finds no
+# such path from hresetn into the hclk synchronizer's second flop.
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
 to = ["u_clk_reset.stage2_n"]
 modes = ["func"]
 reason = "test-mode bypass of the clk reset synchronizer, held off by test_mode = 0 in functional mode"
-
-[[crossing]]
-scheme = "other"
-from = ["hresetn"]
-to = ["u_hclk_reset.stage2_n"]
-modes = ["func"]
-reason = "test-mode bypass of the hclk reset synchronizer, held off by test_mode = 0 in functional mode"
 
 [[crossing]]
 scheme = "synchroniser"

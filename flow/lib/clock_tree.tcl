@@ -133,18 +133,18 @@ proc report_lane_clock_pins {stage} {
   close $handle
 }
 
-# Port registers are the registers at the pins: those that an input port reaches, or that
-# reach an output port, through buffers and inverters alone. The trace reads the netlist
-# only, never the timing, so equal slacks cannot change the set between runs.
+# Port registers are the registers at the pins: those whose data an input port reaches, and
+# those that reach an output port, through any logic, which is how sign-off counts them.
+# The trace follows the netlist only, never the timing, so equal slacks cannot change the
+# set between runs.
 # Returns {port {register ...}} for each traced port (clock, test, scan and supply ports
-# aside), with an empty list where the port meets other logic first or is unread.
+# aside), with an empty list where the port reaches no register or is unread.
 proc port_register_map {{skipped {clk hclk scan_en test_mode scan_in* scan_out*}}} {
   set block [ord::get_db_block]
   set register_masters [dict create]
   foreach cell [all_registers -edge_triggered -cells] {
     dict set register_masters [get_property $cell ref_name] 1
   }
-  set kinds [dict create]
   set bterms [dict create]
   foreach bterm [$block getBTerms] {
     dict set bterms [$bterm getName] $bterm
@@ -154,47 +154,15 @@ proc port_register_map {{skipped {clk hclk scan_en test_mode scan_in* scan_out*}
     set bterm [dict get $bterms $name]
     if {[$bterm getSigType] in {POWER GROUND} || [port_matches $name $skipped]} continue
     set registers {}
-    set nets {}
-    if {[$bterm getNet] ne "NULL"} {
-      set nets [list [$bterm getNet]]
-    }
-
-    # inputs, forward through every buffer branch
-    set seen [dict create]
-    while {[$bterm getIoType] in {INPUT INOUT} && [llength $nets]} {
-      set nets [lassign $nets net]
-      if {[dict exists $seen [$net getName]]} continue
-      dict set seen [$net getName] 1
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        switch [trace_kind $inst $register_masters kinds] {
-          register { lappend registers [get_full_name [sta::db_inst_to_sta $inst]] }
-          buffer {
-            foreach output [$inst getITerms] {
-              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
-            }
-          }
-        }
+    set port [get_ports $name]
+    if {[$bterm getIoType] in {INPUT INOUT}} {
+      foreach pin [get_fanout -from $port -flat -endpoints_only] {
+        lappend registers {*}[register_of_pin $pin $register_masters]
       }
     }
-
-    # outputs, back along the drivers
-    if {[$bterm getIoType] in {OUTPUT INOUT} && [$bterm getNet] ne "NULL"} {
-      set net [$bterm getNet]
-      for {set hop 0} {$hop < 100 && $net ne "NULL"} {incr hop} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} break
-        set inst [$driver getInst]
-        set kind [trace_kind $inst $register_masters kinds]
-        if {$kind eq "register"} {
-          lappend registers [get_full_name [sta::db_inst_to_sta $inst]]
-        }
-        if {$kind ne "buffer"} break
-        set net NULL
-        foreach input [$inst getITerms] {
-          if {[$input isInputSignal]} { set net [$input getNet] }
-        }
+    if {[$bterm getIoType] in {OUTPUT INOUT}} {
+      foreach pin [get_fanin -to $port -flat -startpoints_only] {
+        lappend registers {*}[register_of_pin $pin $register_masters]
       }
     }
     dict set found $name [lsort -unique $registers]
@@ -202,24 +170,12 @@ proc port_register_map {{skipped {clk hclk scan_en test_mode scan_in* scan_out*}
   return $found
 }
 
-# register, buffer (inverters too), macro or logic, kept per master in kinds
-proc trace_kind {inst register_masters kinds_name} {
-  upvar 1 $kinds_name kinds
-  set master [$inst getMaster]
-  set name [$master getName]
-  if {![dict exists $kinds $name]} {
-    set cell [sta::db_inst_to_sta $inst]
-    if {[$master isBlock]} {
-      dict set kinds $name macro
-    } elseif {[dict exists $register_masters $name]} {
-      dict set kinds $name register
-    } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
-      dict set kinds $name buffer
-    } else {
-      dict set kinds $name logic
-    }
-  }
-  return [dict get $kinds $name]
+# The register that owns a pin, or nothing for a port, a macro or a latch
+proc register_of_pin {pin register_masters} {
+  if {[get_property $pin is_port]} { return {} }
+  set cell [get_cells -of_objects $pin]
+  if {![dict exists $register_masters [get_property $cell ref_name]]} { return {} }
+  return [list [get_full_name $cell]]
 }
 
 proc port_registers {} {
