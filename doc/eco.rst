@@ -15,11 +15,13 @@ revision    content                                                     levels c
 Each revision's RTL, reference-model, specification and test changes are one patch,
 ``eco/<revision>/patch.diff``, that make applies to a copy of the sources under
 ``build/<revision>/src``. The base sources stay as they are, so make still rebuilds the base
-database. The ECO scripts are in ``flow/eco/`` and find registers by name and everything else
-by query, so they run unchanged on a rebuilt base. Clock trees, macro and partition
-placement, pins, pin order and the outline stay as in the base, and sign-off's ``frozen``
-check holds each revision to that. The details and figures are in ``eco/eco1/README.rst``,
-``eco/eco2/README.rst``, ``runs/010-eco1.rst`` and ``runs/011-eco2.rst``.
+database. The ECO scripts are in ``flow/eco/`` and find registers by name and everything
+else by query, so they run on a rebuilt base. The eco2 lane stage also repairs the setup
+paths of its own change, because the slack that the base leaves on the scale table's inputs
+depends on the base's placement. Clock trees, macro and partition placement, pins, pin order
+and the outline stay as in the base, and sign-off's ``frozen`` check holds each revision to
+that. The details are in ``eco/eco1/README.rst`` and ``eco/eco2/README.rst``, and the
+figures of the present layouts in ``runs/024-mends.rst``.
 
 ECO 1: background update on neighbor background
 -----------------------------------------------
@@ -51,45 +53,34 @@ scale table.
 Figures
 -------
 
+From run 024, on the base laid out from ``67900ea``:
+
 =====================================  ==========================  ==========================
 figure                                 eco1                        eco2
 =====================================  ==========================  ==========================
-cells added, lane                      1                           63 (4 flops)
-cells added, top                       0                           155: 87 of the change, 68
-                                                                   buffers of its repair on
-                                                                   global routes (run 016)
-cells moved                            0                           lane 0; top 9, each by one
-                                                                   site, all resized by that
-                                                                   repair
-nets routed again, lane / top          3 / 0                       102 / 242 of the change
-                                                                   and 25 of the base's, by
-                                                                   the scripts; sign-off finds
-                                                                   109 / 1,860 nets whose
-                                                                   wires differ from the base
-equivalence with the patched RTL       lane proved                 lane and top proved (top:
-                                                                   run 016)
-worst setup / hold of the top, flow    as the base                 +35.2 / +9.4 ps (base
-                                                                   +42.5 / +9.5 ps, same
-                                                                   session)
-lane sign-off                          SIGNOFF PASS (runs 007,     SIGNOFF PASS (runs 008,
-                                       014, 018; release run       015, 018; release run
-                                       017)                        017)
-top sign-off                           SIGNOFF PASS (runs 014,     SIGNOFF PASS (runs 016;
-                                       018; release runs 019,      release runs 017, 023)
-                                       021)
+cells added, lane                      1                           64 (4 flops; the repair
+                                                                   resized 42 cells of the
+                                                                   change's paths)
+cells added, top                       0                           220
+cells moved                            0                           lane 0, top 6
+nets routed again, lane / top          3 / 0                       139 / 232
+worst setup / hold, lane, flow         +16.5 / +7.7 ps (as the     +16.5 / +3.7 ps
+                                       base)
+worst setup / hold, top, flow          as the base (+3.1 /         +3.7 / +6.7 ps
+                                       +6.7 ps)
+lane sign-off                          not run on these layouts    not run on these layouts
+top sign-off                           not run on these layouts    not run on these layouts
 =====================================  ==========================  ==========================
 
-The lane figures come from runs 007 and 008 on run 005's base lane, which run 012's base
-keeps byte for byte (the revision lanes built on it in run 013 are byte for byte those of
-runs 007 and 008). The eco2 top's ECO stage adds the write and read-back logic in the
-register block, which stands in the channels between the lanes; where those channels cross,
-global routing puts demand at 136% of what detailed routing can fill, and fourteen versions
-of the stage left router violations there (``runs/013-revisions.rst``,
-``runs/015-eco2-top.rst``). The stage is now two scripts with the routed change saved
-between them (``runs/016-eco2-top.rst``). ``flow/eco/eco2_top.tcl`` makes the change, takes
-the base's own decoded write data where it has it, repairs the change on its global routes
-and routes it incrementally. ``flow/eco/eco2_top_close.tcl`` then routes again, first, the
-base's nets that the change's route lengthened: those of the setup paths that fail, then
-those over a slew limit, each in a round of its own. The change then routes clean and
-leaves nothing to repair. The earlier figures of
-both tops, on the base before run 005, are in ``runs/010-eco1.rst`` and ``runs/011-eco2.rst``.
+The eco2 lane's clamp takes about 140 ps on the luma path into the scale table. On this base
+that path had 102 ps in hand, so the stage puts the four floor flops at the clamp rather than
+beside the BW_INIT_C flops, and then repairs setup on global routes with only the new cells
+and the logic in front of the scale registers free to change. The eco2 top's ECO stage adds
+the write and read-back logic in the register block, which stands in the channels between the
+lanes. ``flow/eco/eco2_top.tcl`` makes the change, takes the base's own decoded write data
+where it has it, repairs the change on its global routes and routes it incrementally.
+``flow/eco/eco2_top_close.tcl`` then routes again, first, the base's nets that the change's
+route lengthened: those of the setup paths that fail, then those over a slew limit, each in a
+round of its own. On this base the change routed with no violation, after 11 of the base's
+nets were routed again first. On the previous base the crossing of those channels left router violations in
+fourteen versions of the stage (``runs/015-eco2-top.rst``, ``runs/016-eco2-top.rst``).

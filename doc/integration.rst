@@ -6,22 +6,16 @@ the top's own logic, twelve model-buffer SRAMs and four copies of the hardened l
 ``bgs_lane``, whose layouts are merged into the top's GDS. The chip places ``bgs_top`` alone.
 The lane's own views are handed over as well, for flat timing and for reading the top's
 layout. ``make handoff`` writes every view with a manifest (``flow/README.rst``, "Hand-off
-and sign-off"). Release 1.0 is signed off: every level of the base, eco1 and eco2 passed
-its release run (runs 017 and 019, commits ``236d9f5`` and ``31353bd``, which hold the same
-design, constraint, flow and sign-off files). Later commits change only the top bench; on
-``43a318b`` the eco1 and eco2 tops passed their release runs again (runs 021 and 023), and
-the base top's bench checks passed alone (run 022).
+and sign-off"). The design is not signed off: no ``make signoff`` from a clean checkout has
+passed at every level of the three revisions (``README.rst`` lists what is open).
 
-Every figure below names the run that made it. Run 005 is the clean build of both levels
-from commit ``5b51bb4`` with the whole sign-off of each level. Run 012 rebuilt the top with
-the slew repair on global routes; its placement, pins and clock tree are run 005's (the DEF
-after hold repair is byte for byte the same), only its routing and the repairs on it differ,
-and the lane is run 005's byte for byte. Figures of the outline, pins and placement
-therefore hold for run 012 as given; the clock arrivals of run 012 lie within 5 ps of run
-005's means (``report-clocks``: ``clk`` 607 ps at SS and 390 ps at FF, against 611 and
-393), and the sign-off figures below are run 012's. Runs 007, 008, 010, 011 and 013 are the
-ECO revisions. Coordinates are in um from the block's southwest corner, as in
-``final.def``.
+The layouts are those of commit ``67900ea`` (run 024), built from the RTL with the mends of
+``87ba375``. Their floorplan scripts are those of the earlier layouts, so the outline, pins,
+macro placement, power grid and port budgets below hold for them as given. Clock figures
+name run 024. Where a section still gives figures of run 005 or 012, it says so: those come
+from the layouts before ``87ba375``, which are no longer built, and are kept only until the
+present layouts have their own. Coordinates are in um from the block's southwest corner, as
+in ``final.def``.
 
 Outline
 -------
@@ -126,22 +120,22 @@ Clocks
 SRAMs and the four lane clock pins. ``hclk`` enters on the north edge and reaches only the
 register block and the synchronizers. The first table gives the insertion delay from the
 block's clock pin to its registers (clock gates and SRAM pins left out), from the flow's final
-reports of run 005 (``final.clock.tsv``, ``final.lane_clock.tsv``).
+reports of run 024 (``final.clock.tsv``, ``final.lane_clock.tsv``).
 
 ==========  ======  ======  ==========  ==========  ==========  ======
 level       clock   corner  min (ps)    mean (ps)   max (ps)    sinks
 ==========  ======  ======  ==========  ==========  ==========  ======
-bgs_top     clk     SS      579.6       610.9       649.9       10,963
-bgs_top     clk     FF      367.6       392.9       425.8       10,963
-bgs_top     hclk    SS      321.7       331.5       345.3       1,519
-bgs_top     hclk    FF      204.2       213.2       223.8       1,519
-bgs_lane    clk     SS      226.0       242.0       251.3       6,358
-bgs_lane    clk     FF      131.3       141.9       150.5       6,358
+bgs_top     clk     SS      531.6       557.3       616.0       10,963
+bgs_top     clk     FF      333.4       358.5       412.8       10,963
+bgs_top     hclk    SS      313.3       319.1       326.0       1,519
+bgs_top     hclk    FF      194.8       199.2       205.3       1,519
+bgs_lane    clk     SS      220.9       232.4       245.8       6,358
+bgs_lane    clk     FF      127.4       136.7       144.7       6,358
 ==========  ======  ======  ==========  ==========  ==========  ======
 
 The flow does not time the typical corner. The Liberty views give it, because each carries
-the level's tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` (run 005, rising
-edge, 20 ps at the clock pin):
+the level's tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` (figures of run
+005, on the earlier layouts; rising edge, 20 ps at the clock pin):
 
 ==========  ======  ================  ================  ================
 view        clock   SS min / max      TT min / max      FF min / max
@@ -159,16 +153,16 @@ lane pins are reached at:
 ============  ===================  ===================
 pin           SS early / late      FF early / late
 ============  ===================  ===================
-u_lane0/clk   350.1 / 399.1 ps     227.7 / 259.1 ps
-u_lane1/clk   344.3 / 392.1 ps     221.5 / 251.8 ps
-u_lane2/clk   350.1 / 398.3 ps     228.3 / 259.0 ps
-u_lane3/clk   354.7 / 403.5 ps     232.0 / 263.3 ps
+u_lane0/clk   307.6 / 351.2 ps     196.2 / 223.6 ps
+u_lane1/clk   309.0 / 352.8 ps     198.4 / 226.2 ps
+u_lane2/clk   330.9 / 379.1 ps     222.8 / 254.6 ps
+u_lane3/clk   318.3 / 364.3 ps     213.2 / 243.4 ps
 ============  ===================  ===================
 
 The chip's tree can treat ``bgs_top`` the same way. Its ``clk`` pin wants the clock about
-640 ps (SS, sign-off's mean arrival: 641 ps in run 005, 635 ps in run 012) ahead of the chip registers that exchange
-data with the block, and its ``hclk`` pin about 350 ps ahead. A chip tree that reads the top's Liberty views finds these delays
-there.
+575 ps (SS, sign-off's mean arrival in run 024: 573 ps) ahead of the chip registers that
+exchange data with the block, and its ``hclk`` pin about 340 ps ahead (337 ps). A chip tree
+that reads the top's Liberty views finds these delays there.
 
 Port budgets
 ------------
@@ -236,36 +230,33 @@ rising ``hclk`` edge after ``hresetn`` falls. What each reset alone clears is in
 Sign-off figures
 ----------------
 
-Both levels pass their whole sign-off: the lane in run 005 (``SIGNOFF PASS``, 28 checks
-passed and six not applicable), the top in run 012 (``SIGNOFF PASS``, 29 passed and five
-not applicable). Both are recorded in ``runs/signoff.csv``. Power is at TT on the bench's
-workload run. Slack is sign-off's worst, with the SDCs' uncertainty and derates.
+Both levels pass their whole sign-off on the layouts of run 024: the lane at ``5be49d6``
+(``SIGNOFF PASS``, 27 checks passed), the top at ``67900ea`` (``SIGNOFF PASS``, 29 passed).
+Both are recorded in ``runs/signoff.csv``. Power is at TT on the bench's workload run. Slack
+is sign-off's worst, with the SDCs' uncertainty and derates.
 
 ==================================  ==========================  ==========================
-figure                              bgs_lane, run 005           bgs_top, run 012
+figure                              bgs_lane                    bgs_top
 ==================================  ==========================  ==========================
 verdict                             SIGNOFF PASS                SIGNOFF PASS
-power on the workload (TT)          52.75 mW, 40.06 mW of it    306.7 mW, 283.6 mW of it
-                                    in the SRAMs                in the lanes and SRAMs
-static drop, VDD / VSS              0.451% / 0.409%             1.11% / 1.11%
+power on the workload (TT)          52.56 mW, 40.06 mW of it    307.9 mW
+                                    in the SRAMs
+static drop, worst rail             0.48%                       1.11%
 drop limit                          0.5%                        1.5%
-setup, func, SS / TT / FF           +28.2 / +161.1 / +217.1 ps  +33.1 / +140.2 / +195.4 ps
-hold, func, SS / TT / FF            +25.1 / +14.8 / +6.8 ps     +28.0 / +16.6 / +9.4 ps
-setup, shift, SS                    +4,725.6 ps                 +4,192.0 ps
-hold, shift, FF                     +6.8 ps                     +9.4 ps
-mean ``clk`` arrival, SS / TT / FF  240.7 / 177.0 / 141.6 ps    634.9 / 495.3 / 415.2 ps
-mean ``hclk`` arrival, SS to FF     n/a                         344.1 / 268.7 / 225.5 ps
-port-register skew, worst           8.7 ps (limit 47.15 ps)     28.0 ps (limit 47.15 ps on
-                                                                ``clk``, 125 ps on ``hclk``)
-worst slew, SS                      within the limits           308 ps at
-                                                                ``g_lane[3].u_wr.model_data
-                                                                [86]`` (limit 320 ps)
+setup, func, SS / TT / FF           +23.6 / +151.6 / +216.0 ps  +7.8 / +126.1 / +187.8 ps
+hold, func, SS / TT / FF            +25.3 / +15.3 / +6.9 ps     +28.6 / +11.5 / +1.1 ps
+setup, shift, SS                    +4,747.1 ps                 +4,226.8 ps
+hold, shift, FF                     +6.9 ps                     +1.1 ps
+mean ``clk`` arrival, SS / TT / FF  233.2 / 172.2 / 138.2 ps    572.7 / 445.3 / 373.0 ps
+mean ``hclk`` arrival, SS to FF     n/a                         336.8 / 258.9 / 214.4 ps
+port-register skew, worst           9.3 ps (limit 47.15 ps)     31.8 ps (limit 47.15 ps on
+                                                                ``clk``, 125 ps on
+                                                                ``hclk``)
 ==================================  ==========================  ==========================
 
-The top counts each lane with the 52.75 mW of the lane's own run. The drop limits add up
-over the levels (0.5% in a lane and 1.5% in the top, 2% per rail). Run 005's top had 53
-pins over the slew limit at SS; run 012 repairs slew on the global routes, where the
-repeater nets' detours round the lanes already show (``runs/012-top-slew.rst``).
+The top counts each lane with the power of the lane's own run. The drop limits add up over
+the levels (0.5% in a lane and 1.5% in the top, 2% per rail). The top's hold at FF has
+1.1 ps to spare; flat timing across the hierarchy (``make report-flat``) reads +6.7 ps.
 
 SRAM views
 ----------
@@ -331,20 +322,19 @@ revision is handed off in its own folder (``build/handoff/<level>/`` for the bas
 ``build/handoff/<revision>/<level>/`` for the others).
 
 =========  ===========================================  ==============================================
-revision   change                                       state
+revision   change                                       state on the layouts of run 024
 =========  ===========================================  ==============================================
-base       as specified, with ``cfg_bw_floor``          signed off: lane in run 005, top in run 012
-           unread and MODE[27:24] reading zero          (above)
-eco1       a pixel also replaces its background sample  1 gate in the lane; the top is run 012's
-           when only its best neighbor finds            layout with the eco1 lanes. Both levels
-           background. Flags and result stream stay     SIGNOFF PASS from a clean checkout (run 014:
-           as they are, and the written models and      +33.1 ps setup, +9.4 ps hold at the top)
+base       as specified, with ``cfg_bw_floor``          lane and top SIGNOFF PASS (whole runs)
+           unread and MODE[27:24] reading zero
+eco1       a pixel also replaces its background sample  1 gate in the lane; the top is the base
+           when only its best neighbor finds            top's layout with the eco1 lanes. The lane
+           background. Flags and result stream stay     is proved equal to the patched RTL; no whole
+           as they are, and the written models and      sign-off run yet
            line-buffer words change
-eco2       BW_FLOOR (MODE[27:24]) floors the luma       63 cells (4 flops) in the lane (runs 008 and
-           bandwidth at ``16 * BW_FLOOR``. With 0 the   015: SIGNOFF PASS); 155 cells added and 9
-           revision behaves as the base                 moved at the top, routed clean on run 012's
-                                                        base (run 016: SIGNOFF PASS,
-                                                        +31.0 ps setup, +9.4 ps hold)
+eco2       BW_FLOOR (MODE[27:24]) floors the luma       64 cells (4 flops) in the lane; 220 cells
+           bandwidth at ``16 * BW_FLOOR``. With 0 the   added and 6 moved at the top, routed with no
+           revision behaves as the base                 violation. Both levels are proved equal to the
+                                                        patched RTL; no whole sign-off run yet
 =========  ===========================================  ==============================================
 
 We recommend the base unless the customer has released an ECO. ECO 1 waits for the
@@ -353,13 +343,11 @@ stepping. No revision carries both ECOs. The eco1 top's DEF is the base's byte f
 its LEF and its SS, TT and FF timing models are written from it with the eco1 lane's views
 of the same corner.
 
-The eco1 revision is built on run 012's base (runs 013 and 014): its lane is byte for byte
-run 007's, and its top keeps the base's outline, pins, clock tree and power grid, which
-sign-off's ``frozen`` check held in its whole run (run 014). The eco2 lane built on this
-base is byte for byte run 008's, and the eco2 top is built on it by two scripts, the change
-and its route, then the closing steps (run 016); it keeps the base's outline, pins, clock
-tree and power grid (sign-off's ``frozen`` check, run 016). Its LEF and SS, TT and FF timing
-models are written from its own layout with the eco2 lane's views of the same corner.
+Both revisions keep the base's outline, pins, clock tree and power grid, which sign-off's
+``frozen`` check holds in their whole runs. The eco2 top is built on the base by two scripts,
+the change and its route, then the closing steps; its LEF and SS, TT and FF timing models
+are written from its own layout with the eco2 lane's views of the same corner
+(``doc/eco.rst``).
 
 What was not run
 ----------------
@@ -367,6 +355,6 @@ What was not run
 - We have not placed the block in a chip. No chip-level timing, no chip wire over the block
   and no connection of a chip grid to the M9 pins has been tried.
 - No LEF abstract with the notch cut out has been made.
-- ``make signoff`` ran from a clean checkout for the base and eco1 in run 014, and for all
-  three revisions in run 018 (commit ``31353bd``), where the eco2 top's whole run, the
-  last of the chain, was stopped and run again alone with the same command.
+- ``make signoff`` has not run on the present layouts. On the earlier ones it ran from a
+  clean checkout for the base and eco1 in run 014, and for all three revisions in run 018,
+  whose last step, the eco2 top's whole run, was stopped before it ended.

@@ -66,7 +66,7 @@ make target                 result
 ==========================  =================================================================
 
 ``ECO1_BASE_LANE`` and ``ECO1_BASE_TOP`` name the base layouts (``build/bgs_lane`` and
-``build/bgs_top`` by default). The results are recorded in ``runs/010-eco1.rst``.
+``build/bgs_top`` by default). The figures of the present layouts are in ``runs/024-mends.rst``.
 
 Sign-off
 --------
@@ -74,7 +74,7 @@ Sign-off
 ``signoff/bgs_lane_eco1.toml`` and ``signoff/bgs_top_eco1.toml`` include the base limits and
 read the design and benches from the patched copy. The lane's ``[frozen]`` table holds the
 clock tree, ports, pins, pin order and outline against the base DEF, and a goal holds added
-plus moved cells to 267 (1% of the lane's cells after synthesis). The top's DEF is the
+plus moved cells to 266 (1% of the lane's cells after synthesis). The top's DEF is the
 base's byte for byte, which sign-off refuses as its own start, so the top is held against
 the base's final netlist (ports, netlist, clock tree and logic), with at most 329 cells
 added, removed or resized. ``-D base=FOLDER`` names a copy of the base.

@@ -57,36 +57,36 @@ Building
 of them instead, for a base that is being rebuilt. ``make eco2-equiv`` proves both final
 netlists against the patched RTL, and ``make eco2-sim`` runs the reset check and the scan
 shift on them. Both stages find the registers by name and everything else by query, so they
-run unchanged on a rebuilt base.
+run on a rebuilt base.
 
 The stages keep the base's clock trees, pins and outline. New cells are placed beside their
 fan-in and legalized with every other cell locked, and only the nets whose pins changed are
-routed again. Results are in ``runs/011-eco2.rst``.
+routed again. The lane's four floor flops go to the clamp, whose path into the scale table is
+the tight one, and the lane stage then repairs setup on global routes with only the new cells
+and the logic in front of the scale registers free to change. The figures of the present
+layouts are in ``runs/024-mends.rst``.
 
 Status
 ------
 
-Both levels are routed with no router violation, and both final netlists are proved equal
-to the patched RTL. Both levels are signed off: the lane passed its whole runs in runs 008,
-015 and 018 and its release run in run 017; the top passed its whole run in run 016 and
-its release runs in runs 017 and 023 (``43a318b``, with the top-bench change of run 022).
-The top's ECO stage is split in two, with the routed change saved between, and routes again
-first the base's nets that the change lengthened (run 016); before that the copied write
-logic of the 16 staged floor flops drove wires of up to 200 um and failed ``electrical``
-(``runs/011-eco2.rst``).
+On the base laid out from ``67900ea`` (run 024) both levels are routed with no router
+violation: the lane with 64 cells added and none moved, the top with 220 added and 6 moved.
+Both final netlists are proved equal to the patched RTL (``make eco2-equiv``). Both benches
+pass sign-off's bench check on the patched copy. Neither level has had a whole sign-off run
+on these layouts, so the revision is not signed off.
 
 Surviving mutants of the top's mutant check
 -------------------------------------------
 
-The patched RTL gives the mutant check another draw than the base. In runs 017 and 023 it
-caught 27 of 30 mutants (90%) and 17 of 20 control mutants (85%), above the bars of 85% and
-70%. Three survivors are the base top's (9, 92 and 99, ``tb/top/README.rst``). The other
-three have no better test yet and were not traced:
+The patched RTL gives the mutant check another draw than the base. In runs 017 and 023, on
+the RTL before ``87ba375``, it caught 27 of 30 mutants (90%) and 17 of 20 control mutants
+(85%), above the bars of 85% and 70%. Three survivors are the base top's (9, 92 and 99,
+``tb/top/README.rst``). The other three are these:
 
 - 12: bit 3 of a partial kernel sum in lane 3's score tree (``bgs_lane_tree.sv:86``)
   stuck at 0.
-- 22: bit 49 of the write data of lane 2's fifth line-buffer bank stuck at 1. Only lane 2's
-  frames of 1280 pixels or wider reach that bank.
+- 22: bit 49 of the write data of lane 2's fifth line-buffer bank (columns 1024 to 1279)
+  stuck at 1.
 - 104: the enable of lane 0's new ``bw_floor`` flops inverted, so they follow
   ``cfg_bw_floor`` except at a frame's first pixel. The top already holds each lane's
   configuration (``frame_cfg`` in ``bgs_top_frame.sv``) for a frame: it loads it only when
@@ -95,5 +95,9 @@ three have no better test yet and were not traced:
   never change while it has a frame open, so no test at the top's ports can catch the
   mutant; this is a reading of the RTL, not a proof. The lane bench, which changes
   ``cfg_`` inputs within a frame, tests the flops at the lane's ports.
+
+The top bench's ``malformed`` run ends with two hand-set frames that fail on hand-made copies
+of the RTL with mutants 12 and 22 (``tb/top/README.rst``), and the base top's mutant check on
+``29796f9`` catches 22. The eco2 top's mutant check has not been run with them.
 
 Each is listed here until a test catches it or a proof shows that no test can.
