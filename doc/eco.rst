@@ -68,7 +68,8 @@ worst setup / hold, lane, flow         +16.5 / +7.7 ps (as the     +16.5 / +3.7 
                                        base)
 worst setup / hold, top, flow          as the base (+3.1 /         +3.7 / +6.7 ps
                                        +6.7 ps)
-lane sign-off                          not run on these layouts    not run on these layouts
+lane sign-off                          SIGNOFF PASS (+23.6 /       SIGNOFF PASS (+23.6 /
+                                       +6.9 ps)                    +3.2 ps)
 top sign-off                           not run on these layouts    not run on these layouts
 =====================================  ==========================  ==========================
 

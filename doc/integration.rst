@@ -328,13 +328,14 @@ base       as specified, with ``cfg_bw_floor``          lane and top SIGNOFF PAS
            unread and MODE[27:24] reading zero
 eco1       a pixel also replaces its background sample  1 gate in the lane; the top is the base
            when only its best neighbor finds            top's layout with the eco1 lanes. The lane
-           background. Flags and result stream stay     is proved equal to the patched RTL; no whole
-           as they are, and the written models and      sign-off run yet
+           background. Flags and result stream stay     is proved equal to the patched RTL and
+           as they are, and the written models and      passes its whole run; the top has had none
            line-buffer words change
 eco2       BW_FLOOR (MODE[27:24]) floors the luma       64 cells (4 flops) in the lane; 220 cells
            bandwidth at ``16 * BW_FLOOR``. With 0 the   added and 6 moved at the top, routed with no
            revision behaves as the base                 violation. Both levels are proved equal to the
-                                                        patched RTL; no whole sign-off run yet
+                                                        patched RTL; the lane passes its whole run,
+                                                        the top has had none
 =========  ===========================================  ==============================================
 
 We recommend the base unless the customer has released an ECO. ECO 1 waits for the

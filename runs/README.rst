@@ -242,3 +242,39 @@ not exist for that run. Each run has a record beside this file.
      - n/r
      - 0
      - layout of runs 016 to 018 (DEF byte for byte); 164 ECO cells
+   * - `024 <024-mends.rst>`_
+     - 5be49d6
+     - bgs_lane
+     - GDS, whole sign-off: SIGNOFF PASS (RTL of 87ba375)
+     - +23.6 / 0
+     - +6.9
+     - not read
+     - 0
+     - 26,642 synthesized
+   * - `024 <024-mends.rst>`_
+     - 5be49d6
+     - bgs_top
+     - GDS, whole sign-off: SIGNOFF FAIL (clocks: port skew; crossings: a stale entry)
+     - +13.7 / 0
+     - +8.4
+     - not read
+     - 0
+     - 32,936 synthesized
+   * - `024 <024-mends.rst>`_
+     - 67900ea
+     - bgs_top
+     - GDS, whole sign-off: SIGNOFF PASS, 29 passed
+     - +7.8 / 0
+     - +1.1
+     - not read
+     - 0
+     - 32,936 synthesized
+   * - `024 <024-mends.rst>`_
+     - 67900ea
+     - bgs_lane_eco1, bgs_lane_eco2
+     - GDS, whole sign-off: SIGNOFF PASS each, 29 passed
+     - +23.6 / 0
+     - +6.9, +3.2
+     - not read
+     - 0
+     - 1 and 64 ECO cells

@@ -72,8 +72,9 @@ Status
 On the base laid out from ``67900ea`` (run 024) both levels are routed with no router
 violation: the lane with 64 cells added and none moved, the top with 220 added and 6 moved.
 Both final netlists are proved equal to the patched RTL (``make eco2-equiv``). Both benches
-pass sign-off's bench check on the patched copy. Neither level has had a whole sign-off run
-on these layouts, so the revision is not signed off.
+pass sign-off's bench check on the patched copy. The lane passed its whole sign-off run
+(setup +23.6 ps, hold +3.2 ps); the top has had none on these layouts, so the revision is not
+signed off.
 
 Surviving mutants of the top's mutant check
 -------------------------------------------
