@@ -320,7 +320,7 @@ RECORD ?=
 REVISIONS := eco1 eco2
 SIGNOFF_CONFIGS := bgs_lane bgs_top $(foreach revision,$(REVISIONS),bgs_lane_$(revision) bgs_top_$(revision))
 OWN_CHECKS = $(sort $(wildcard scripts/check_*.sh scripts/check_*.py))
-SIGNOFF_SCRIPTS := own-checks sim-scan sim-reset report-flat report-clocks
+SIGNOFF_SCRIPTS := own-checks sim-scan sim-reset sim-link report-flat report-clocks
 REVISION_SCRIPTS := revision-checks sim-scan sim-reset report-flat report-clocks
 # The scripts of a revision run with LANE and TOP at its build, so its rules must still take
 # the base from the base's build: without this, the eco1 top's views were copied from

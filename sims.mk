@@ -4,7 +4,7 @@ include tools/sims.mk
 
 SIM := build/sims
 
-.PHONY: sim-reset sim-scan report-clocks report-flat sim-cases
+.PHONY: sim-reset sim-link sim-scan report-clocks report-flat sim-cases
 
 # Runs a check into a log and keeps its exit code and wall time beside it, so that every
 # run of a target is summarized even when an earlier one fails.
@@ -45,6 +45,16 @@ sim-reset: $(SIM)/cells/models.f $(LANE)/synth.v $(TOP)/synth.v
 	@$(call checked,$(SIM)/reset/top_rtl.log,$(call simulate,$(SIM)/reset/top_rtl.f,bgs_top_reset_tb))
 	@$(call checked,$(SIM)/reset/top_netlist.log,$(call simulate,$(SIM)/reset/top_netlist.f,bgs_top_reset_tb,$(NETLIST_SIM_OPTIONS)))
 	@tclsh scripts/sim_summary.tcl sim-reset RESET-CHECK $(addprefix $(SIM)/reset/,lane_rtl.log lane_netlist.log top_rtl.log top_netlist.log)
+
+# configuration link across resets
+# The whole top as RTL, with the bench that sweeps resets against a COMMIT.
+LINK_RTL := $(patsubst tb/gate/bgs_top_reset_tb.sv,tb/link/bgs_link_tb.sv,$(TOP_RESET_RTL))
+
+sim-link:
+	@mkdir -p $(SIM)/link
+	@printf '%s\n' $(LINK_RTL) > $(SIM)/link/top_rtl.f
+	@$(call checked,$(SIM)/link/top_rtl.log,$(call simulate,$(SIM)/link/top_rtl.f,bgs_link_tb))
+	@tclsh scripts/sim_summary.tcl sim-link LINK-CHECK $(SIM)/link/top_rtl.log
 
 # scan shift
 # The stitched netlists and each level's chain table come from the layout flow.
@@ -109,19 +119,27 @@ report-flat:
 
 # bad inputs
 # Each check is run on inputs that it must reject: a lane whose res_valid has no reset, a
-# chain table one flop short, a chain with a cut link, a placed lane without a clock tree,
-# a clock slew limit below what the lane's tree gives, a lane SPEF that is missing or half
-# there, an SDC without the port budgets' reference, and
-# clock reports with a port window of 1 ps, a window that is not a number or no layout. The small stitched stand-in also
-# runs once as it is, so that a pass of the scan check is seen as well.
+# register block that reloads the configuration group during a reset (a patch of the present
+# one), a chain table one flop short, a chain with a cut link, a placed lane without a clock
+# tree, a clock slew limit below what the lane's tree gives, a lane SPEF that is missing or
+# half there, an SDC without the port budgets' reference, and clock reports with a port
+# window of 1 ps, a window that is not a number or no layout. The small stitched stand-in
+# also runs once as it is, so that a pass of the scan check is seen as well.
 CASES := tests/cases
 RESET_CASE_RTL := $(patsubst rtl/lane/bgs_lane_result.sv,$(CASES)/sim_reset_no_valid_reset/bgs_lane_result.sv,$(LANE_RESET_RTL))
 SCAN_TOY := $(CASES)/sim_scan_toy
+LINK_CASE := $(SIM)/cases/link_load_in_reset
+LINK_CASE_RTL := $(patsubst rtl/top/bgs_top_regs.sv,$(LINK_CASE)/bgs_top_regs.sv,$(LINK_RTL))
 
 sim-cases: $(SIM)/cells/models.f
 	@mkdir -p $(SIM)/cases/toy $(SIM)/cases/toy_short $(SIM)/cases/toy_broken
 	@printf '%s\n' $(RESET_CASE_RTL) > $(SIM)/cases/reset_no_valid_reset.f
 	@$(call checked,$(SIM)/cases/reset_no_valid_reset.log,$(call simulate,$(SIM)/cases/reset_no_valid_reset.f,bgs_lane_reset_tb))
+	@mkdir -p $(LINK_CASE) && rm -f $(LINK_CASE)/bgs_top_regs.sv
+	@printf '%s\n' $(LINK_CASE_RTL) > $(LINK_CASE).f
+	@$(call checked,$(LINK_CASE).log,patch -s -o $(LINK_CASE)/bgs_top_regs.sv -r $(LINK_CASE)/rejects \
+	  rtl/top/bgs_top_regs.sv $(CASES)/sim_link_load_in_reset/bgs_top_regs.patch && \
+	  $(call simulate,$(LINK_CASE).f,bgs_link_tb))
 	@$(call checked,$(SIM)/cases/scan_toy.log,$(call scan_run,bgs_lane,4,$(SCAN_TOY)/scan_chains.tsv,\
 	  $(SCAN_TOY)/bgs_lane.v,$(SIM)/cases/toy))
 	@$(call checked,$(SIM)/cases/scan_toy_short.log,$(call scan_run,bgs_lane,4,$(SCAN_TOY)/scan_chains_short.tsv,\
@@ -139,6 +157,7 @@ sim-cases: $(SIM)/cells/models.f
 	@$(call checked,$(SIM)/cases/flat_no_reference.log,$(call flat_run,func,slow,$(LANE)/final.spef,$(SIM)/cases/flat_no_reference.rpt,\
 	  $(CASES)/flat_no_reference/bgs_top.func.sdc))
 	@tclsh scripts/sim_summary.tcl sim-cases-reset RESET-CHECK $(SIM)/cases/reset_no_valid_reset.log:fail
+	@tclsh scripts/sim_summary.tcl sim-cases-link LINK-CHECK '$(LINK_CASE).log:fail:capture at [0-9]+ ps took cfg_data'
 	@tclsh scripts/sim_summary.tcl sim-cases-scan SCAN-CHECK $(SIM)/cases/scan_toy.log \
 	  $(SIM)/cases/scan_toy_short.log:fail $(SIM)/cases/scan_toy_broken.log:fail
 	@tclsh scripts/sim_summary.tcl sim-cases-clocks CLOCK-REPORT '$(SIM)/cases/clocks_no_tree.log:fail:port registers beyond' \
