@@ -53,7 +53,7 @@ scale table.
 Figures
 -------
 
-From run 024, on the base laid out from ``67900ea``:
+From runs 024 and 025, on the base laid out from ``67900ea``:
 
 =====================================  ==========================  ==========================
 figure                                 eco1                        eco2
@@ -70,7 +70,8 @@ worst setup / hold, top, flow          as the base (+3.1 /         +3.7 / +6.7 p
                                        +6.7 ps)
 lane sign-off                          SIGNOFF PASS (+23.6 /       SIGNOFF PASS (+23.6 /
                                        +6.9 ps)                    +3.2 ps)
-top sign-off                           not run on these layouts    not run on these layouts
+top sign-off                           SIGNOFF PASS (+7.8 /        whole run not ended when
+                                       +1.1 ps)                    recorded
 =====================================  ==========================  ==========================
 
 The eco2 lane's clamp takes about 140 ps on the luma path into the scale table. On this base

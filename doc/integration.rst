@@ -7,7 +7,8 @@ the top's own logic, twelve model-buffer SRAMs and four copies of the hardened l
 The lane's own views are handed over as well, for flat timing and for reading the top's
 layout. ``make handoff`` writes every view with a manifest (``flow/README.rst``, "Hand-off
 and sign-off"). The design is not signed off: no ``make signoff`` from a clean checkout has
-passed at every level of the three revisions (``README.rst`` lists what is open).
+passed at every level of the three revisions with every own script (``README.rst`` lists
+what is open).
 
 The layouts are those of commit ``67900ea`` (run 024), built from the RTL with the mends of
 ``87ba375``. Their floorplan scripts are those of the earlier layouts, so the outline, pins,
@@ -230,9 +231,9 @@ rising ``hclk`` edge after ``hresetn`` falls. What each reset alone clears is in
 Sign-off figures
 ----------------
 
-Both levels pass their whole sign-off on the layouts of run 024: the lane at ``5be49d6``
-(``SIGNOFF PASS``, 27 checks passed), the top at ``67900ea`` (``SIGNOFF PASS``, 29 passed).
-Both are recorded in ``runs/signoff.csv``. Power is at TT on the bench's workload run. Slack
+Both levels pass their whole sign-off on the layouts of run 024, in run 025's ``make
+signoff`` from a clean checkout of ``08c7ab4`` (``SIGNOFF PASS``, the lane 28 checks
+passed, the top 29). Both are recorded in ``runs/signoff.csv``. Power is at TT on the bench's workload run. Slack
 is sign-off's worst, with the SDCs' uncertainty and derates.
 
 ==================================  ==========================  ==========================
@@ -328,14 +329,14 @@ base       as specified, with ``cfg_bw_floor``          lane and top SIGNOFF PAS
            unread and MODE[27:24] reading zero
 eco1       a pixel also replaces its background sample  1 gate in the lane; the top is the base
            when only its best neighbor finds            top's layout with the eco1 lanes. The lane
-           background. Flags and result stream stay     is proved equal to the patched RTL and
-           as they are, and the written models and      passes its whole run; the top has had none
+           background. Flags and result stream stay     is proved equal to the patched RTL. Lane
+           as they are, and the written models and      and top pass their whole runs (run 025)
            line-buffer words change
 eco2       BW_FLOOR (MODE[27:24]) floors the luma       64 cells (4 flops) in the lane; 220 cells
            bandwidth at ``16 * BW_FLOOR``. With 0 the   added and 6 moved at the top, routed with no
            revision behaves as the base                 violation. Both levels are proved equal to the
-                                                        patched RTL; the lane passes its whole run,
-                                                        the top has had none
+                                                        patched RTL; the lane passes its whole run
+                                                        (run 025); the top's had not ended
 =========  ===========================================  ==============================================
 
 We recommend the base unless the customer has released an ECO. ECO 1 waits for the
@@ -356,6 +357,8 @@ What was not run
 - We have not placed the block in a chip. No chip-level timing, no chip wire over the block
   and no connection of a chip grid to the M9 pins has been tried.
 - No LEF abstract with the notch cut out has been made.
-- ``make signoff`` has not run on the present layouts. On the earlier ones it ran from a
-  clean checkout for the base and eco1 in run 014, and for all three revisions in run 018,
-  whose last step, the eco2 top's whole run, was stopped before it ended.
+- ``make signoff`` ran on the present layouts from a clean checkout in run 025. Every
+  level's whole run passed except the eco2 top's, the last, which had not ended when the
+  run was recorded; the project's ``report-clocks`` fails the eco2 top (a port register
+  35.1 ps after the mean, against 30 ps), and ``make sim-link``, added after it, fails
+  (``tb/link/README.rst``).

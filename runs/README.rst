@@ -278,3 +278,21 @@ not exist for that run. Each run has a record beside this file.
      - not read
      - 0
      - 1 and 64 ECO cells
+   * - `025 <025-clean-signoff.rst>`_
+     - 08c7ab4
+     - bgs_lane, bgs_top
+     - one make signoff from a clean checkout, layouts of run 024 byte for byte: SIGNOFF PASS each (28 and 29 passed)
+     - +23.6 / 0, +7.8 / 0
+     - +6.9, +1.1
+     - not read
+     - 0
+     - 26,642 and 32,936 synthesized
+   * - `025 <025-clean-signoff.rst>`_
+     - 08c7ab4
+     - bgs_lane_eco1, bgs_top_eco1, bgs_lane_eco2
+     - same run: SIGNOFF PASS each (29, 30 and 29 passed); the eco2 top's whole run had not ended when recorded, and report-clocks fails the eco2 top
+     - +23.6 / 0, +7.8 / 0, +23.6 / 0
+     - +6.9, +1.1, +3.2
+     - not read
+     - 0
+     - 1, 0 and 64 ECO cells
