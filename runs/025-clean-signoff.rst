@@ -62,7 +62,11 @@ bgs_lane_eco2      setup +23.6 ps, hold +3.2 ps, 52.6 mW, ``frozen`` 6 of 6, goa
 =================  ==================================================================
 
 The eco2 top's whole run, the chain's last, started at 09:28 and was still going when this
-record was written (every check that had ended by then passed).
+record was written (every check that had ended by then passed). Its mutant check caught 28
+of 30 and 17 of 20 control mutants, 12 and 22 among them, which survived runs 017 and 023;
+it left 9, 92, 99 and 104, and 16 (lane 0's above-left sample bit 57 held at 1), which the
+base top's check catches with ``reset_fabric`` and the eco1 top's with the above-left frames
+of its bench (``eco/eco2/README.rst``).
 
 The lane passed 28 checks here against 27 in run 024, because ``lock`` had nothing to
 compare in that run's clone.
