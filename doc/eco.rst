@@ -70,8 +70,8 @@ worst setup / hold, top, flow          as the base (+3.1 /         +3.7 / +6.7 p
                                        +6.7 ps)
 lane sign-off                          SIGNOFF PASS (+23.6 /       SIGNOFF PASS (+23.6 /
                                        +6.9 ps)                    +3.2 ps)
-top sign-off                           SIGNOFF PASS (+7.8 /        whole run not ended when
-                                       +1.1 ps)                    recorded
+top sign-off                           SIGNOFF PASS (+7.8 /        SIGNOFF PASS (+8.1 /
+                                       +1.1 ps)                    +1.1 ps)
 =====================================  ==========================  ==========================
 
 The eco2 lane's clamp takes about 140 ps on the luma path into the scale table. On this base

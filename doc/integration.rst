@@ -335,8 +335,8 @@ eco1       a pixel also replaces its background sample  1 gate in the lane; the 
 eco2       BW_FLOOR (MODE[27:24]) floors the luma       64 cells (4 flops) in the lane; 220 cells
            bandwidth at ``16 * BW_FLOOR``. With 0 the   added and 6 moved at the top, routed with no
            revision behaves as the base                 violation. Both levels are proved equal to the
-                                                        patched RTL; the lane passes its whole run
-                                                        (run 025); the top's had not ended
+                                                        patched RTL; lane and top pass their whole
+                                                        runs (run 025)
 =========  ===========================================  ==============================================
 
 We recommend the base unless the customer has released an ECO. ECO 1 waits for the
@@ -358,7 +358,6 @@ What was not run
   and no connection of a chip grid to the M9 pins has been tried.
 - No LEF abstract with the notch cut out has been made.
 - ``make signoff`` ran on the present layouts from a clean checkout in run 025. Every
-  level's whole run passed except the eco2 top's, the last, which had not ended when the
-  run was recorded; the project's ``report-clocks`` fails the eco2 top (a port register
+  level's whole run passed; the project's ``report-clocks`` fails the eco2 top (a port register
   35.1 ps after the mean, against 30 ps), and ``make sim-link``, added after it, fails
   (``tb/link/README.rst``).

@@ -7,8 +7,8 @@ empty folder. It started at 05:19 and built every level of the three revisions i
 minutes. Every layout came out byte for byte as in run 024 (``final.def`` and ``final.gds``
 of the lane and the top, ``final.def`` of both revision lanes and tops, ``final.v`` of the
 base and eco2 tops), so the figures recorded there stand. In ``runs/signoff.csv`` the rows of the levels that run
-024 recorded came out the same, and the eco1 top's rows, last written by run 021 on the
-release layout, now hold this run's figures.
+024 recorded came out the same, and the rows of the eco1 and eco2 tops, last written by runs
+021 and 023 on the release layouts, now hold this run's figures.
 
 Steps
 -----
@@ -31,7 +31,7 @@ bgs_top                     0       SIGNOFF PASS, 29 passed (1 h 50 min)
 bgs_lane_eco1               0       SIGNOFF PASS, 29 passed (6 min)
 bgs_top_eco1                0       SIGNOFF PASS, 30 passed (1 h 52 min)
 bgs_lane_eco2               0       SIGNOFF PASS, 29 passed (9 min)
-bgs_top_eco2                        started at 09:28, below
+bgs_top_eco2                0       SIGNOFF PASS, 30 passed (1 h 35 min)
 ==========================  ======  =======================================================
 
 The base top's whole run, the run's own lines::
@@ -61,8 +61,8 @@ bgs_lane_eco2      setup +23.6 ps, hold +3.2 ps, 52.6 mW, ``frozen`` 6 of 6, goa
                    of 3, 64 ECO cells
 =================  ==================================================================
 
-The eco2 top's whole run, the chain's last, started at 09:28 and was still going when this
-record was written (every check that had ended by then passed). Its mutant check caught 28
+The eco2 top's whole run, the chain's last, started at 09:28 and passed: setup +8.1 ps,
+hold +1.1 ps, 308.0 mW. Its mutant check caught 28
 of 30 and 17 of 20 control mutants, 12 and 22 among them, which survived runs 017 and 023;
 it left 9, 92, 99 and 104, and 16 (lane 0's above-left sample bit 57 held at 1), which the
 base top's check catches with ``reset_fabric`` and the eco1 top's with the above-left frames
@@ -119,10 +119,8 @@ passes with that case.
 Not done
 --------
 
-- The eco2 top's whole run had not ended when this record was written, so the chain has no
-  exit status yet and ``runs/signoff.csv`` still holds run 023's figures for that level.
-  Whatever its verdict, ``make signoff`` ends with a failure, since
-  ``eco2:report-clocks`` failed.
+- ``make signoff`` ended with ``signoff: failed: eco2:report-clocks(2)``: every whole run
+  passed, and the eco2 top's clock report is the one step that did not.
 - No new eco2 top was built for the clock report's miss, and no RTL change was made for
   the link check's miss; either needs new layouts and another run of this kind.
 - ``sim-link`` is in ``make signoff`` from ``c9de842`` on, after this run's commit.

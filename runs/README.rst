@@ -296,3 +296,12 @@ not exist for that run. Each run has a record beside this file.
      - not read
      - 0
      - 1, 0 and 64 ECO cells
+   * - `025 <025-clean-signoff.rst>`_
+     - 08c7ab4
+     - bgs_top_eco2
+     - same run, its last whole run: SIGNOFF PASS, 30 passed; make signoff failed on eco2:report-clocks
+     - +8.1 / 0
+     - +1.1
+     - not read
+     - 0
+     - 226 ECO cells

@@ -69,18 +69,18 @@ bgs_top_eco1,setup_slack_ns,0.007787
 bgs_top_eco1,synth_cells,32936
 bgs_top_eco1,timed_endpoints,57961
 bgs_top_eco1,wire_length_um,1.65376e+06
-bgs_top_eco2,bench_pixels_per_cycle,0.782
-bgs_top_eco2,cell_area_um2,10120.1
+bgs_top_eco2,bench_pixels_per_cycle,0.877
+bgs_top_eco2,cell_area_um2,9877.08
 bgs_top_eco2,core_area_um2,179853
 bgs_top_eco2,die_area_um2,181690
-bgs_top_eco2,eco_cells,164
-bgs_top_eco2,excepted_endpoints,2606
-bgs_top_eco2,exceptions,14
-bgs_top_eco2,hold_slack_ns,0.009424
-bgs_top_eco2,max_delays_ns,10.943
+bgs_top_eco2,eco_cells,226
+bgs_top_eco2,excepted_endpoints,2612
+bgs_top_eco2,exceptions,16
+bgs_top_eco2,hold_slack_ns,0.001065
+bgs_top_eco2,max_delays_ns,12.343
 bgs_top_eco2,period_ns,0.943
-bgs_top_eco2,power_mw,306.781
-bgs_top_eco2,setup_slack_ns,0.031015
-bgs_top_eco2,synth_cells,32860
-bgs_top_eco2,timed_endpoints,57991
-bgs_top_eco2,wire_length_um,1.69184e+06
+bgs_top_eco2,power_mw,308.001
+bgs_top_eco2,setup_slack_ns,0.008076
+bgs_top_eco2,synth_cells,33126
+bgs_top_eco2,timed_endpoints,57993
+bgs_top_eco2,wire_length_um,1.66256e+06
