@@ -137,8 +137,8 @@ sim-cases: $(SIM)/cells/models.f
 	@$(call checked,$(SIM)/cases/reset_no_valid_reset.log,$(call simulate,$(SIM)/cases/reset_no_valid_reset.f,bgs_lane_reset_tb))
 	@mkdir -p $(LINK_CASE) && rm -f $(LINK_CASE)/bgs_top_regs.sv
 	@printf '%s\n' $(LINK_CASE_RTL) > $(LINK_CASE).f
-	@$(call checked,$(LINK_CASE).log,patch -s -o $(LINK_CASE)/bgs_top_regs.sv -r $(LINK_CASE)/rejects \
-	  rtl/top/bgs_top_regs.sv $(CASES)/sim_link_load_in_reset/bgs_top_regs.patch && \
+	@$(call checked,$(LINK_CASE).log,patch -s -o - -r $(LINK_CASE)/rejects \
+	  rtl/top/bgs_top_regs.sv $(CASES)/sim_link_load_in_reset/bgs_top_regs.patch > $(LINK_CASE)/bgs_top_regs.sv && \
 	  $(call simulate,$(LINK_CASE).f,bgs_link_tb))
 	@$(call checked,$(SIM)/cases/scan_toy.log,$(call scan_run,bgs_lane,4,$(SCAN_TOY)/scan_chains.tsv,\
 	  $(SCAN_TOY)/bgs_lane.v,$(SIM)/cases/toy))
