@@ -54,8 +54,10 @@ module bgs_top_link
     end
   end
 
+  // The group is taken only out of the link's reset: during it the hclk side may still be
+  // changing cfg_data, and cfg holds its value, as the status snapshot does.
   always_ff @(posedge clk) begin
-    if (cfg_req_sync != cfg_ack) begin
+    if (link_rst_n && (cfg_req_sync != cfg_ack)) begin
       cfg <= cfg_data;
     end
   end
