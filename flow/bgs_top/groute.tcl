@@ -5,11 +5,19 @@ source flow/$level/setup.tcl
 
 read_corner_libraries $macro_lefs $macro_libs $fast_macro_libs
 set ::clock_tree_built 1
-open_stage hold
+open_stage hold 0
 
 # global route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -congestion_report_file $out_dir/groute.congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# port budgets on the global routes
+# The SDC picks the port budgets' reference register when it is read, so it is read again
+# on the routes. Read before them, it took a register behind a clock gate whose branch the
+# global routes put 125 ps after the port registers at FF, and hold repair then hung up to
+# eight buffers on each of many AXI4 outputs (150 ps of hold slack left once extracted).
+read_constraints
 estimate_parasitics -global_routing
 report_stage_timing groute_before_repair
 

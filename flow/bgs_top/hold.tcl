@@ -5,7 +5,11 @@ source flow/$level/setup.tcl
 
 read_corner_libraries $macro_lefs $macro_libs $fast_macro_libs
 set ::clock_tree_built 1
-open_stage clock
+open_stage clock 0
+
+# port budgets on the estimated wires
+estimate_parasitics -placement
+read_constraints
 estimate_parasitics -placement
 report_stage_timing hold_before_repair
 
