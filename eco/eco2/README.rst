@@ -100,15 +100,13 @@ the RTL before ``87ba375``, it caught 27 of 30 mutants (90%) and 17 of 20 contro
   ``cfg_`` inputs within a frame, tests the flops at the lane's ports.
 
 The top bench's ``malformed`` run ends with two hand-set frames that fail on hand-made copies
-of the RTL with mutants 12 and 22 (``tb/top/README.rst``). In the eco2 top's whole run of run
-025 the mutant check caught 12 (``reset_clk``) and 22 (``malformed``), 28 of 30 in all
-(93.3%) and 17 of 20 control mutants (85%). It left 9, 92, 99 and 104 and one more:
-
-- 16: bit 57 of lane 0's ``above_left_samples`` held at 1 (``bgs_lane_window.sv:77``). The
-  base bench catches a wrong above-left sample only where a pixel's score against its
-  above-left word lies close to T_NB. ``reset_fabric``'s first frames give such a pixel on
-  the base, where they catch this mutant in run 025, and not on this revision. The above-left frames, which set
-  such a case by hand, are in the eco1 bench alone, and their expectations follow ECO 1's
-  update rule, so they would have to be rewritten for the base rule to serve here.
-
-Each is listed here until a test catches it or a proof shows that no test can.
+of the RTL with mutants 12 and 22 (``tb/top/README.rst``), and its ``frames`` run ends with
+the above-left frames for mutant 16, which holds bit 57 of lane 0's ``above_left_samples``
+at 1 (``bgs_lane_window.sv:77``). The bench catches a wrong above-left sample only where a
+pixel's score against its above-left word lies close to T_NB. The random scenes of this
+revision give no such pixel, so these frames build one by hand, with BW_FLOOR at 0 and the
+base's update rule (the patch's ``tb/top/README.rst`` describes them). In run 026 the mutant
+check on the present patch (``signoff run signoff/bgs_top_eco2.toml --only bench,mutants``)
+caught 29 of 30 mutants (96.7%) and 17 of 20 control mutants (85%), with 12 caught by
+``reset_clk``, 16 by ``frames`` with seed 2 and 22 by ``malformed``. It left 9, 92, 99 and
+104, which stay listed until a test catches them or a proof shows that no test can.
