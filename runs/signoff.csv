@@ -41,19 +41,19 @@ bgs_lane_eco2,synth_cells,27212
 bgs_lane_eco2,timed_endpoints,27446
 bgs_lane_eco2,wire_length_um,216022
 bgs_top,bench_pixels_per_cycle,0.877
-bgs_top,cell_area_um2,9859.23
+bgs_top,cell_area_um2,9903.99
 bgs_top,core_area_um2,179853
 bgs_top,die_area_um2,181690
 bgs_top,excepted_endpoints,2612
 bgs_top,exceptions,16
-bgs_top,hold_slack_ns,0.001055
+bgs_top,hold_slack_ns,0.008454
 bgs_top,max_delays_ns,12.343
 bgs_top,period_ns,0.943
-bgs_top,power_mw,307.936
-bgs_top,setup_slack_ns,0.007787
-bgs_top,synth_cells,32936
+bgs_top,power_mw,306.564
+bgs_top,setup_slack_ns,0.004286
+bgs_top,synth_cells,32945
 bgs_top,timed_endpoints,57961
-bgs_top,wire_length_um,1.65376e+06
+bgs_top,wire_length_um,1.65267e+06
 bgs_top_eco1,bench_pixels_per_cycle,0.877
 bgs_top_eco1,cell_area_um2,9859.23
 bgs_top_eco1,core_area_um2,179853
