@@ -53,7 +53,8 @@ scale table.
 Figures
 -------
 
-From runs 024 and 025, on the base laid out from ``67900ea``:
+The lanes from runs 024 and 025, the tops from run 026, on the base top laid out from
+``492b093`` (the lane's layout is the same since ``67900ea``):
 
 =====================================  ==========================  ==========================
 figure                                 eco1                        eco2
@@ -61,17 +62,19 @@ figure                                 eco1                        eco2
 cells added, lane                      1                           64 (4 flops; the repair
                                                                    resized 42 cells of the
                                                                    change's paths)
-cells added, top                       0                           220
-cells moved                            0                           lane 0, top 6
-nets routed again, lane / top          3 / 0                       139 / 232
+cells added, top                       0                           213
+cells moved                            0                           lane 0, top 7
+nets routed again, lane / top          3 / 0                       139 / 239, and 77 of the
+                                                                   base's nets at the top
 worst setup / hold, lane, flow         +16.5 / +7.7 ps (as the     +16.5 / +3.7 ps
                                        base)
-worst setup / hold, top, flow          as the base (+3.1 /         +3.7 / +6.7 ps
-                                       +6.7 ps)
+worst setup / hold, top, flow          as the base (+2.5 /         +3.2 / +10.5 ps
+                                       +10.5 ps)
 lane sign-off                          SIGNOFF PASS (+23.6 /       SIGNOFF PASS (+23.6 /
                                        +6.9 ps)                    +3.2 ps)
-top sign-off                           SIGNOFF PASS (+7.8 /        SIGNOFF PASS (+8.1 /
-                                       +1.1 ps)                    +1.1 ps)
+top sign-off                           not run on this base (the   SIGNOFF PASS (+3.7 /
+                                       base top: SIGNOFF PASS,     +8.2 ps)
+                                       +4.3 / +8.5 ps)
 =====================================  ==========================  ==========================
 
 The eco2 lane's clamp takes about 140 ps on the luma path into the scale table. On this base

@@ -231,33 +231,34 @@ rising ``hclk`` edge after ``hresetn`` falls. What each reset alone clears is in
 Sign-off figures
 ----------------
 
-Both levels pass their whole sign-off on the layouts of run 024, in run 025's ``make
-signoff`` from a clean checkout of ``08c7ab4`` (``SIGNOFF PASS``, the lane 28 checks
-passed, the top 29). Both are recorded in ``runs/signoff.csv``. Power is at TT on the bench's workload run. Slack
+Both levels pass their whole sign-off: the lane on the layout of run 024, in run 025's
+``make signoff`` from a clean checkout of ``08c7ab4`` (``SIGNOFF PASS``, 28 checks passed),
+and the top on its layout of ``f1d8e7e`` in run 026 (``SIGNOFF PASS``, 29 passed). Both are
+recorded in ``runs/signoff.csv``. Power is at TT on the bench's workload run. Slack
 is sign-off's worst, with the SDCs' uncertainty and derates.
 
 ==================================  ==========================  ==========================
 figure                              bgs_lane                    bgs_top
 ==================================  ==========================  ==========================
 verdict                             SIGNOFF PASS                SIGNOFF PASS
-power on the workload (TT)          52.56 mW, 40.06 mW of it    307.9 mW
+power on the workload (TT)          52.56 mW, 40.06 mW of it    306.6 mW
                                     in the SRAMs
 static drop, worst rail             0.48%                       1.11%
 drop limit                          0.5%                        1.5%
-setup, func, SS / TT / FF           +23.6 / +151.6 / +216.0 ps  +7.8 / +126.1 / +187.8 ps
-hold, func, SS / TT / FF            +25.3 / +15.3 / +6.9 ps     +28.6 / +11.5 / +1.1 ps
-setup, shift, SS                    +4,747.1 ps                 +4,226.8 ps
-hold, shift, FF                     +6.9 ps                     +1.1 ps
-mean ``clk`` arrival, SS / TT / FF  233.2 / 172.2 / 138.2 ps    572.7 / 445.3 / 373.0 ps
-mean ``hclk`` arrival, SS to FF     n/a                         336.8 / 258.9 / 214.4 ps
-port-register skew, worst           9.3 ps (limit 47.15 ps)     31.8 ps (limit 47.15 ps on
+setup, func, SS / TT / FF           +23.6 / +151.6 / +216.0 ps  +4.3 / +132.2 / +203.4 ps
+hold, func, SS / TT / FF            +25.3 / +15.3 / +6.9 ps     +31.4 / +17.3 / +8.5 ps
+setup, shift, SS                    +4,747.1 ps                 +4,203.3 ps
+hold, shift, FF                     +6.9 ps                     +8.5 ps
+mean ``clk`` arrival, SS / TT / FF  233.2 / 172.2 / 138.2 ps    592.1 / 459.0 / 383.4 ps
+mean ``hclk`` arrival, SS to FF     n/a                         331.9 / 256.5 / 213.1 ps
+port-register skew, worst           9.3 ps (limit 47.15 ps)     18.8 ps (limit 47.15 ps on
                                                                 ``clk``, 125 ps on
                                                                 ``hclk``)
 ==================================  ==========================  ==========================
 
 The top counts each lane with the power of the lane's own run. The drop limits add up over
 the levels (0.5% in a lane and 1.5% in the top, 2% per rail). The top's hold at FF has
-1.1 ps to spare; flat timing across the hierarchy (``make report-flat``) reads +6.7 ps.
+8.5 ps to spare; flat timing across the hierarchy (``make report-flat``) reads +7.7 ps.
 
 SRAM views
 ----------
@@ -323,20 +324,20 @@ revision is handed off in its own folder (``build/handoff/<level>/`` for the bas
 ``build/handoff/<revision>/<level>/`` for the others).
 
 =========  ===========================================  ==============================================
-revision   change                                       state on the layouts of run 024
+revision   change                                       state on the top layouts of run 026
 =========  ===========================================  ==============================================
 base       as specified, with ``cfg_bw_floor``          lane and top SIGNOFF PASS (whole runs)
            unread and MODE[27:24] reading zero
 eco1       a pixel also replaces its background sample  1 gate in the lane; the top is the base
            when only its best neighbor finds            top's layout with the eco1 lanes. The lane
            background. Flags and result stream stay     is proved equal to the patched RTL. Lane
-           as they are, and the written models and      and top pass their whole runs (run 025)
-           line-buffer words change
-eco2       BW_FLOOR (MODE[27:24]) floors the luma       64 cells (4 flops) in the lane; 220 cells
-           bandwidth at ``16 * BW_FLOOR``. With 0 the   added and 6 moved at the top, routed with no
+           as they are, and the written models and      passed its whole run (run 025); the top's has
+           line-buffer words change                     not run on this base
+eco2       BW_FLOOR (MODE[27:24]) floors the luma       64 cells (4 flops) in the lane; 213 cells
+           bandwidth at ``16 * BW_FLOOR``. With 0 the   added and 7 moved at the top, routed with no
            revision behaves as the base                 violation. Both levels are proved equal to the
-                                                        patched RTL; lane and top pass their whole
-                                                        runs (run 025)
+                                                        patched RTL; the lane passed its whole run
+                                                        (run 025), the top its own (run 026)
 =========  ===========================================  ==============================================
 
 We recommend the base unless the customer has released an ECO. ECO 1 waits for the
@@ -357,7 +358,6 @@ What was not run
 - We have not placed the block in a chip. No chip-level timing, no chip wire over the block
   and no connection of a chip grid to the M9 pins has been tried.
 - No LEF abstract with the notch cut out has been made.
-- ``make signoff`` ran on the present layouts from a clean checkout in run 025. Every
-  level's whole run passed; the project's ``report-clocks`` fails the eco2 top (a port register
-  35.1 ps after the mean, against 30 ps), and ``make sim-link``, added after it, fails
-  (``tb/link/README.rst``).
+- No ``make signoff`` from a clean checkout has run on the present top layouts. Run 025 ran
+  one on the earlier ones, and run 026 ran the whole runs of the base and eco2 tops and every
+  project script on the present ones. The eco1 top's whole run has not run on them.

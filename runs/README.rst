@@ -305,3 +305,30 @@ not exist for that run. Each run has a record beside this file.
      - not read
      - 0
      - 226 ECO cells
+   * - `026 <026-link-relayout.rst>`_
+     - 7913a1a
+     - bgs_top
+     - first layout of the new link RTL: sign-off slack FAIL (hold -1.8 ps at FF), flat timing FAIL (setup -30.9 ps)
+     - +1.1 / 0 (flow)
+     - +1.2 (flow)
+     - 0
+     - not read
+     - 32,945 synthesized
+   * - `026 <026-link-relayout.rst>`_
+     - f1d8e7e
+     - bgs_top
+     - whole run: SIGNOFF PASS, 29 passed; every own script passes on the three revisions
+     - +4.3 / 0
+     - +8.5
+     - 0
+     - 0
+     - 32,945 synthesized
+   * - `026 <026-link-relayout.rst>`_
+     - f1d8e7e
+     - bgs_top_eco2
+     - whole run: SIGNOFF PASS, 30 passed; mutant 16 caught by the new above-left frames
+     - +3.7 / 0
+     - +8.2
+     - 0
+     - 0
+     - 220 ECO cells

@@ -70,17 +70,17 @@ bgs_top_eco1,synth_cells,32936
 bgs_top_eco1,timed_endpoints,57961
 bgs_top_eco1,wire_length_um,1.65376e+06
 bgs_top_eco2,bench_pixels_per_cycle,0.877
-bgs_top_eco2,cell_area_um2,9877.08
+bgs_top_eco2,cell_area_um2,9920.45
 bgs_top_eco2,core_area_um2,179853
 bgs_top_eco2,die_area_um2,181690
-bgs_top_eco2,eco_cells,226
+bgs_top_eco2,eco_cells,220
 bgs_top_eco2,excepted_endpoints,2612
 bgs_top_eco2,exceptions,16
-bgs_top_eco2,hold_slack_ns,0.001065
+bgs_top_eco2,hold_slack_ns,0.008191
 bgs_top_eco2,max_delays_ns,12.343
 bgs_top_eco2,period_ns,0.943
-bgs_top_eco2,power_mw,308.001
-bgs_top_eco2,setup_slack_ns,0.008076
-bgs_top_eco2,synth_cells,33126
+bgs_top_eco2,power_mw,306.628
+bgs_top_eco2,setup_slack_ns,0.003663
+bgs_top_eco2,synth_cells,33027
 bgs_top_eco2,timed_endpoints,57993
-bgs_top_eco2,wire_length_um,1.66256e+06
+bgs_top_eco2,wire_length_um,1.66151e+06

@@ -64,19 +64,18 @@ fan-in and legalized with every other cell locked, and only the nets whose pins 
 routed again. The lane's four floor flops go to the clamp, whose path into the scale table is
 the tight one, and the lane stage then repairs setup on global routes with only the new cells
 and the logic in front of the scale registers free to change. The figures of the present
-layouts are in ``runs/024-mends.rst``.
+layouts are in ``runs/024-mends.rst`` (lane) and ``runs/026-link-relayout.rst`` (top).
 
 Status
 ------
 
-On the base laid out from ``67900ea`` (run 024) both levels are routed with no router
-violation: the lane with 64 cells added and none moved, the top with 220 added and 6 moved.
-Both final netlists are proved equal to the patched RTL (``make eco2-equiv``). Both benches
-pass sign-off's bench check on the patched copy. The lane passed its whole sign-off run
-(setup +23.6 ps, hold +3.2 ps, run 025). The top passed its whole run too (setup +8.1 ps,
-hold +1.1 ps), but the project's ``report-clocks`` fails the top: the route of the change
-lengthened two clk tree nets above the ``rst_n`` synchronizer's second stage, which sits
-35.1 ps after the mean arrival against the 30 ps window. The revision is not signed off.
+Both levels are routed with no router violation: the lane on the base lane of run 024 with
+64 cells added and none moved, the top on the base top of run 026 with 213 added and 7
+moved. Both final netlists are proved equal to the patched RTL (``make eco2-equiv``). The
+lane passed its whole sign-off run (setup +23.6 ps, hold +3.2 ps, run 025), and the top its
+own in run 026 (setup +3.7 ps, hold +8.2 ps at FF). The project's scripts pass on both
+levels, with the top's port registers within -14.9 and +9.3 ps of the mean at SS. No ``make
+signoff`` from a clean checkout has run on these layouts, so the revision is not signed off.
 
 Surviving mutants of the top's mutant check
 -------------------------------------------
