@@ -10,10 +10,10 @@ and sign-off"). The design is not signed off: no ``make signoff`` from a clean c
 passed at every level of the three revisions with every own script (``README.rst`` lists
 what is open).
 
-The layouts are those of commit ``67900ea`` (run 024), built from the RTL with the mends of
-``87ba375``. Their floorplan scripts are those of the earlier layouts, so the outline, pins,
-macro placement, power grid and port budgets below hold for them as given. Clock figures
-name run 024. Where a section still gives figures of run 005 or 012, it says so: those come
+The lane's layout is that of commit ``67900ea`` (run 024) and the top's that of ``492b093``
+(run 026), built from the RTL with the mends of ``87ba375`` and ``7913a1a``. Their floorplan
+scripts are those of the earlier layouts, so the outline, pins, macro placement, power grid
+and port budgets below hold for them as given. Clock figures name the run that made them. Where a section still gives figures of run 005 or 012, it says so: those come
 from the layouts before ``87ba375``, which are no longer built, and are kept only until the
 present layouts have their own. Coordinates are in um from the block's southwest corner, as
 in ``final.def``.
@@ -121,15 +121,16 @@ Clocks
 SRAMs and the four lane clock pins. ``hclk`` enters on the north edge and reaches only the
 register block and the synchronizers. The first table gives the insertion delay from the
 block's clock pin to its registers (clock gates and SRAM pins left out), from the flow's final
-reports of run 024 (``final.clock.tsv``, ``final.lane_clock.tsv``).
+reports of run 024 for the lane and run 026 for the top (``final.clock.tsv``,
+``final.lane_clock.tsv``).
 
 ==========  ======  ======  ==========  ==========  ==========  ======
 level       clock   corner  min (ps)    mean (ps)   max (ps)    sinks
 ==========  ======  ======  ==========  ==========  ==========  ======
-bgs_top     clk     SS      531.6       557.3       616.0       10,963
-bgs_top     clk     FF      333.4       358.5       412.8       10,963
-bgs_top     hclk    SS      313.3       319.1       326.0       1,519
-bgs_top     hclk    FF      194.8       199.2       205.3       1,519
+bgs_top     clk     SS      556.3       578.7       680.2       10,963
+bgs_top     clk     FF      355.3       371.0       457.2       10,963
+bgs_top     hclk    SS      311.1       321.6       332.0       1,519
+bgs_top     hclk    FF      195.6       204.1       213.4       1,519
 bgs_lane    clk     SS      220.9       232.4       245.8       6,358
 bgs_lane    clk     FF      127.4       136.7       144.7       6,358
 ==========  ======  ======  ==========  ==========  ==========  ======
@@ -154,15 +155,15 @@ lane pins are reached at:
 ============  ===================  ===================
 pin           SS early / late      FF early / late
 ============  ===================  ===================
-u_lane0/clk   307.6 / 351.2 ps     196.2 / 223.6 ps
-u_lane1/clk   309.0 / 352.8 ps     198.4 / 226.2 ps
-u_lane2/clk   330.9 / 379.1 ps     222.8 / 254.6 ps
-u_lane3/clk   318.3 / 364.3 ps     213.2 / 243.4 ps
+u_lane0/clk   333.7 / 380.8 ps     214.6 / 244.7 ps
+u_lane1/clk   334.8 / 381.9 ps     214.9 / 244.7 ps
+u_lane2/clk   326.0 / 371.8 ps     208.1 / 236.9 ps
+u_lane3/clk   329.0 / 374.8 ps     209.4 / 238.2 ps
 ============  ===================  ===================
 
 The chip's tree can treat ``bgs_top`` the same way. Its ``clk`` pin wants the clock about
-575 ps (SS, sign-off's mean arrival in run 024: 573 ps) ahead of the chip registers that
-exchange data with the block, and its ``hclk`` pin about 340 ps ahead (337 ps). A chip tree
+590 ps (SS, sign-off's mean arrival in run 026: 592 ps) ahead of the chip registers that
+exchange data with the block, and its ``hclk`` pin about 330 ps ahead (332 ps). A chip tree
 that reads the top's Liberty views finds these delays there.
 
 Port budgets
