@@ -53,8 +53,9 @@ scale table.
 Figures
 -------
 
-The lanes from runs 024 and 025, the tops from run 026, on the base top laid out from
-``492b093`` (the lane's layout is the same since ``67900ea``):
+Flow figures from the layouts of runs 024 and 026, on the base top laid out from ``492b093``
+(the lane's layout is the same since ``67900ea``); sign-off figures from the whole runs of
+run 027's ``make signoff``:
 
 =====================================  ==========================  ==========================
 figure                                 eco1                        eco2
@@ -72,9 +73,8 @@ worst setup / hold, top, flow          as the base (+2.5 /         +3.2 / +10.5 
                                        +10.5 ps)
 lane sign-off                          SIGNOFF PASS (+23.6 /       SIGNOFF PASS (+23.6 /
                                        +6.9 ps)                    +3.2 ps)
-top sign-off                           not run on this base (the   SIGNOFF PASS (+3.7 /
-                                       base top: SIGNOFF PASS,     +8.2 ps)
-                                       +4.3 / +8.5 ps)
+top sign-off                           SIGNOFF PASS (+4.3 /        SIGNOFF PASS (+3.7 /
+                                       +8.5 ps)                    +8.2 ps)
 =====================================  ==========================  ==========================
 
 The eco2 lane's clamp takes about 140 ps on the luma path into the scale table. On this base

@@ -6,9 +6,9 @@ the top's own logic, twelve model-buffer SRAMs and four copies of the hardened l
 ``bgs_lane``, whose layouts are merged into the top's GDS. The chip places ``bgs_top`` alone.
 The lane's own views are handed over as well, for flat timing and for reading the top's
 layout. ``make handoff`` writes every view with a manifest (``flow/README.rst``, "Hand-off
-and sign-off"). The design is not signed off: no ``make signoff`` from a clean checkout has
-passed at every level of the three revisions with every own script (``README.rst`` lists
-what is open).
+and sign-off"). The design is signed off: one ``make signoff`` from a clean checkout of
+``addf713`` (run 027) gave SIGNOFF PASS at every level of the three revisions, and every own
+script passed (``README.rst`` lists what is still open).
 
 The lane's layout is that of commit ``67900ea`` (run 024) and the top's that of ``492b093``
 (run 026), built from the RTL with the mends of ``87ba375`` and ``7913a1a``. Their floorplan
@@ -232,10 +232,9 @@ rising ``hclk`` edge after ``hresetn`` falls. What each reset alone clears is in
 Sign-off figures
 ----------------
 
-Both levels pass their whole sign-off: the lane on the layout of run 024, in run 025's
-``make signoff`` from a clean checkout of ``08c7ab4`` (``SIGNOFF PASS``, 28 checks passed),
-and the top on its layout of ``f1d8e7e`` in run 026 (``SIGNOFF PASS``, 29 passed). Both are
-recorded in ``runs/signoff.csv``. Power is at TT on the bench's workload run. Slack
+Both levels pass their whole sign-off in run 027's ``make signoff`` from a clean checkout of
+``addf713``: the lane (``SIGNOFF PASS``, 28 checks passed) and the top (``SIGNOFF PASS``, 29
+passed). Both are recorded in ``runs/signoff.csv``. Power is at TT on the bench's workload run. Slack
 is sign-off's worst, with the SDCs' uncertainty and derates.
 
 ==================================  ==========================  ==========================
@@ -325,20 +324,20 @@ revision is handed off in its own folder (``build/handoff/<level>/`` for the bas
 ``build/handoff/<revision>/<level>/`` for the others).
 
 =========  ===========================================  ==============================================
-revision   change                                       state on the top layouts of run 026
+revision   change                                       state in run 027 (``make signoff``)
 =========  ===========================================  ==============================================
 base       as specified, with ``cfg_bw_floor``          lane and top SIGNOFF PASS (whole runs)
            unread and MODE[27:24] reading zero
 eco1       a pixel also replaces its background sample  1 gate in the lane; the top is the base
            when only its best neighbor finds            top's layout with the eco1 lanes. The lane
-           background. Flags and result stream stay     is proved equal to the patched RTL. Lane
-           as they are, and the written models and      passed its whole run (run 025); the top's has
-           line-buffer words change                     not run on this base
+           background. Flags and result stream stay     is proved equal to the patched RTL. The lane
+           as they are, and the written models and      and the top passed their whole runs
+           line-buffer words change
 eco2       BW_FLOOR (MODE[27:24]) floors the luma       64 cells (4 flops) in the lane; 213 cells
            bandwidth at ``16 * BW_FLOOR``. With 0 the   added and 7 moved at the top, routed with no
            revision behaves as the base                 violation. Both levels are proved equal to the
-                                                        patched RTL; the lane passed its whole run
-                                                        (run 025), the top its own (run 026)
+                                                        patched RTL; the lane and the top passed
+                                                        their whole runs
 =========  ===========================================  ==============================================
 
 We recommend the base unless the customer has released an ECO. ECO 1 waits for the
@@ -359,6 +358,3 @@ What was not run
 - We have not placed the block in a chip. No chip-level timing, no chip wire over the block
   and no connection of a chip grid to the M9 pins has been tried.
 - No LEF abstract with the notch cut out has been made.
-- No ``make signoff`` from a clean checkout has run on the present top layouts. Run 025 ran
-  one on the earlier ones, and run 026 ran the whole runs of the base and eco2 tops and every
-  project script on the present ones. The eco1 top's whole run has not run on them.

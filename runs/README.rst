@@ -332,3 +332,30 @@ not exist for that run. Each run has a record beside this file.
      - 0
      - 0
      - 220 ECO cells
+   * - `027 <027-clean-signoff.rst>`_
+     - addf713
+     - bgs_lane, bgs_top
+     - one make signoff from a clean checkout, layouts of run 026 byte for byte: SIGNOFF PASS each (28 and 29 passed); every own script passes on the three revisions
+     - +23.6 / 0, +4.3 / 0
+     - +6.9, +8.5
+     - not read
+     - 0
+     - 26,642 and 32,945 synthesized
+   * - `027 <027-clean-signoff.rst>`_
+     - addf713
+     - bgs_lane_eco1, bgs_top_eco1, bgs_lane_eco2
+     - same run: SIGNOFF PASS each (29, 30 and 29 passed)
+     - +23.6 / 0, +4.3 / 0, +23.6 / 0
+     - +6.9, +8.5, +3.2
+     - not read
+     - 0
+     - 1, 0 and 64 ECO cells
+   * - `027 <027-clean-signoff.rst>`_
+     - addf713
+     - bgs_top_eco2
+     - same run, its last whole run: SIGNOFF PASS, 30 passed; make signoff: every run passed
+     - +3.7 / 0
+     - +8.2
+     - not read
+     - 0
+     - 220 ECO cells

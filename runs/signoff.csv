@@ -55,20 +55,20 @@ bgs_top,synth_cells,32945
 bgs_top,timed_endpoints,57961
 bgs_top,wire_length_um,1.65267e+06
 bgs_top_eco1,bench_pixels_per_cycle,0.877
-bgs_top_eco1,cell_area_um2,9859.23
+bgs_top_eco1,cell_area_um2,9903.99
 bgs_top_eco1,core_area_um2,179853
 bgs_top_eco1,die_area_um2,181690
 bgs_top_eco1,eco_cells,0
 bgs_top_eco1,excepted_endpoints,2612
 bgs_top_eco1,exceptions,16
-bgs_top_eco1,hold_slack_ns,0.001055
+bgs_top_eco1,hold_slack_ns,0.008454
 bgs_top_eco1,max_delays_ns,12.343
 bgs_top_eco1,period_ns,0.943
-bgs_top_eco1,power_mw,307.934
-bgs_top_eco1,setup_slack_ns,0.007787
-bgs_top_eco1,synth_cells,32936
+bgs_top_eco1,power_mw,306.561
+bgs_top_eco1,setup_slack_ns,0.004286
+bgs_top_eco1,synth_cells,32945
 bgs_top_eco1,timed_endpoints,57961
-bgs_top_eco1,wire_length_um,1.65376e+06
+bgs_top_eco1,wire_length_um,1.65267e+06
 bgs_top_eco2,bench_pixels_per_cycle,0.877
 bgs_top_eco2,cell_area_um2,9920.45
 bgs_top_eco2,core_area_um2,179853

@@ -85,3 +85,6 @@ mutant check survived in runs 018 and 019). The patch therefore adds above-left 
 the top bench's ``frames`` and ``neighbor`` runs, in which a pixel is background through
 its above-left neighbor alone. The patched copy's ``tb/top/README.rst`` gives the case.
 The eco1 top's release run with them (run 021, ``43a318b``) passed and caught mutant 16.
+In run 027 (``addf713``) the eco1 top's whole run on the present base passed, and its mutant
+check caught 29 of 30 mutants and 18 of 20 control mutants, 16 among them, and left 9, 92
+and 99, as the base top's.

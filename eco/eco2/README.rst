@@ -71,11 +71,11 @@ Status
 
 Both levels are routed with no router violation: the lane on the base lane of run 024 with
 64 cells added and none moved, the top on the base top of run 026 with 213 added and 7
-moved. Both final netlists are proved equal to the patched RTL (``make eco2-equiv``). The
-lane passed its whole sign-off run (setup +23.6 ps, hold +3.2 ps, run 025), and the top its
-own in run 026 (setup +3.7 ps, hold +8.2 ps at FF). The project's scripts pass on both
-levels, with the top's port registers within -14.9 and +9.3 ps of the mean at SS. No ``make
-signoff`` from a clean checkout has run on these layouts, so the revision is not signed off.
+moved. Both final netlists are proved equal to the patched RTL (``make eco2-equiv``). In run
+027's ``make signoff`` from a clean checkout of ``addf713`` the lane passed its whole sign-off
+run (setup +23.6 ps, hold +3.2 ps) and the top its own (setup +3.7 ps, hold +8.2 ps at FF),
+and the project's scripts passed on both levels, with the top's port registers within -14.9
+and +9.3 ps of the mean at SS.
 
 Surviving mutants of the top's mutant check
 -------------------------------------------
