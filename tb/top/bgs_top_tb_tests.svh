@@ -924,6 +924,51 @@
       wait_drained();
     end
     check_status("after rst_n swept across a pixel");
+
+    // rst_n while the result port is stalled. The sink holds tready low until no lane has
+    // taken a pixel for 500 cycles while every lane still has pixels queued, so the lanes
+    // wait for result credits and the result port holds a beat with more behind it. After
+    // the release the sink takes every beat and nothing is queued for 300 cycles, so a beat
+    // kept through the reset arrives with none expected.
+    begin
+      longint mark [4] = '{-1, -1, -1, -1};
+      int still = 0;
+      int cycles = 0;
+      widths = '{64, 64, 64, 64};
+      heights = '{8, 8, 8, 8};
+      configure_all(widths, heights, 0);
+      commit();
+      u_sink.ready_pct = 0;
+      traffic(8);
+      traffic(9);
+      while (still < 500 && cycles < 50000) begin
+        bit moved = 0;
+        bit waiting = 1;
+        @(posedge clk);
+        cycles++;
+        for (int lane = 0; lane < 4; lane++) begin
+          if (taken(lane) != mark[lane])
+            moved = 1;
+          mark[lane] = taken(lane);
+          if (queued(lane) == 0)
+            waiting = 0;
+        end
+        still = (moved || !waiting) ? 0 : still + 1;
+      end
+      if (still < 500 || !res_tvalid)
+        fail("the stalled result port did not hold back the pixel inputs");
+      $display("result port stalled: no pixel taken in %0d cycles, %0d pixels still queued, at rst_n",
+               still, queued(0) + queued(1) + queued(2) + queued(3));
+      assert_clk_reset();
+      u_sink.ready_pct = 100;
+      release_clk_reset();
+      repeat (300)
+        @(posedge clk);
+      u_sink.ready_pct = 70;
+      traffic(10);
+      wait_drained();
+      check_status("after rst_n with the result port stalled");
+    end
   endtask
 
   // With no commit since hresetn the next frame takes the reset group: an initialization

@@ -1,5 +1,6 @@
 #!/bin/bash
-# Runs the bench on the design with one output fault at a time and expects each run to fail.
+# Runs the bench on the design with one output fault at a time, then on copies of the RTL with
+# one case of tests/cases applied each, and expects each run to fail.
 set -u
 cd "$(dirname "$0")/../.."
 work=build/top_bench/faults
@@ -32,6 +33,38 @@ for entry in none:registers ar_drop:frames araddr:frames arlen:frames rready:fra
     missed=1
   else
     echo "$fault: $first"
+  fi
+done
+# RTL cases: a patched copy of one RTL file, the run that must fail and the text of its
+# first failure
+for entry in "bench_merge_skid_no_reset:reset_clk:result beat .* with none expected"; do
+  name=${entry%%:*}
+  rest=${entry#*:}
+  test=${rest%%:*}
+  pattern=${rest#*:}
+  patch_file=$(ls tests/cases/$name/*.patch)
+  target=$(sed -n '1s/^--- //p' $patch_file)
+  mkdir -p $work/$name
+  copy=$work/$name/$(basename $target)
+  patch -s -o - $target $patch_file > $copy || { echo "$name: patch does not apply"; missed=1; continue; }
+  sed "s#^$target\$#$copy#" tb/top/bgs_top_tb.f > $work/$name/files.f
+  grep -qx "$copy" $work/$name/files.f || { echo "$name: $target is not in the file list"; missed=1; continue; }
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style +incdir+tb/top \
+    --top-module bgs_top_tb -f $work/$name/files.f --Mdir $work/$name/obj -o sim > $work/$name/build.log 2>&1 || {
+    echo "$name: build failed, see $work/$name/build.log"
+    missed=1
+    continue
+  }
+  $work/$name/obj/sim +test=$test > $work/$name/$test.log 2>&1
+  first=$(grep -m1 'BENCH FAIL' $work/$name/$test.log)
+  if [ -z "$first" ]; then
+    echo "$name: not caught by $test"
+    missed=1
+  elif ! grep -Eq "$pattern" <<< "$first"; then
+    echo "$name: $test fails, but not as expected: $first"
+    missed=1
+  else
+    echo "$name: $first"
   fi
 done
 exit $missed
