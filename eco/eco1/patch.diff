@@ -1,5 +1,5 @@
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 5aed688..7bcdadb 100644
+index 293ca51..83e1474 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -36,9 +36,10 @@ bits        field          meaning
@@ -29,7 +29,7 @@ index 5aed688..7bcdadb 100644
  #. Blind set: sample ``6 + bl_ptr`` becomes ``p`` and ``bl_ptr`` steps to
     ``(bl_ptr + 1) mod 6``.
  #. ``valid`` is 1 and the reserved bits are 0.
-@@ -367,7 +368,10 @@ ECO provisions
+@@ -370,7 +371,10 @@ ECO provisions
  --------------
  
  ECO 1 changes one decision in the update stage. The own-background and neighbor-background
@@ -236,7 +236,7 @@ index e37849e..2a2b473 100644
        bgs_cfg_t c;
        c.width = 12'(width);
 diff --git a/tb/top/README.rst b/tb/top/README.rst
-index 0da487f..366fddf 100644
+index 5069838..0c97121 100644
 --- a/tb/top/README.rst
 +++ b/tb/top/README.rst
 @@ -113,7 +113,8 @@ frames            back-to-back frames of 16 x 4, 17 x 3, 40 x 3 and 33 x 2, then
@@ -249,7 +249,7 @@ index 0da487f..366fddf 100644
  registers         register map, AHB-Lite responses and pipelined pairs, the queued COMMIT,
                    a staged write that waits for the next commit, the idle flags
  malformed         pixels before any ``tuser``, short rows (also in an initialization
-@@ -145,6 +146,12 @@ reset_both        random inputs with no reset asserted, then both resets; both a
+@@ -146,6 +147,12 @@ reset_both        random inputs with no reset asserted, then both resets; both a
  reset_sweep       ``rst_n`` 0 to 9 ``hclk`` cycles after a COMMIT, and ``hresetn`` 0 to 7
                    cycles after one, each followed by frames that show the group in force
                    (after ``hresetn`` the reset group first, then a new commit)
@@ -262,7 +262,7 @@ index 0da487f..366fddf 100644
  ================  ==========================================================================
  
  The lone-pixel frames put a pixel alone in lane 3's pixel FIFO while it waits for its right
-@@ -231,6 +238,19 @@ set (765 and 1020 for three and four), so a score tree that loses that bit score
+@@ -232,6 +239,19 @@ set (765 and 1020 for three and four), so a score tree that loses that bit score
  probe is then flagged, or a pixel on its own model is written back without the background
  update.
  
@@ -279,10 +279,10 @@ index 0da487f..366fddf 100644
 +computes these scores with the reference's functions and fails if the case no longer
 +holds.
 +
- Every reset is followed by an access in the first cycle after its release: an ID read on
- AHB-Lite after ``hresetn``, and pixels offered on the streams after ``rst_n`` (the memory
- gives ready in that cycle too). The configuration in force after a reset is checked
-@@ -305,9 +325,9 @@ mutants were added to the caught list by the phases above:
+ The stalled result port: 64 x 8 scored frames, two at every lane, are queued with no gaps
+ while the sink holds ``res_tready`` low. Once no lane has taken a pixel for 500 cycles while
+ every lane still has pixels queued, the lanes are waiting for result credits, so the result
+@@ -332,9 +352,9 @@ mutants were added to the caught list by the phases above:
  ===========================================  ===============  ============================
  mutant                                       caught by        phase
  ===========================================  ===============  ============================
@@ -295,7 +295,7 @@ index 0da487f..366fddf 100644
  line-buffer bank 4 data bit 49, lane 2       frames           1280 x 2 frames
  ``hresetn`` clearing the clk-side link       reset_fabric     frame start held by hresetn
  read-ahead count bit 8, lane 1               rqueue           full read-ahead buffers
-@@ -354,6 +374,18 @@ valid, so with the fix in place it can no longer change the design's behaviour,
+@@ -381,6 +401,18 @@ valid, so with the fix in place it can no longer change the design's behaviour,
  can catch it. It is not counted as caught for the fixed RTL, and the mutant check has not
  been run again since the fix.
  
@@ -341,7 +341,7 @@ index a7d3d17..6df338a 100644
        luma = 8'(60 + x / 3 + 4 * y + 29 * lane + $urandom_range(6));
        cb = 8'(64 + 16 * ((x / 16 + y) % 4) + $urandom_range(20));
 diff --git a/tb/top/bgs_top_tb_tests.svh b/tb/top/bgs_top_tb_tests.svh
-index 630d28d..5228864 100644
+index d5d0ec4..d27cb3b 100644
 --- a/tb/top/bgs_top_tb_tests.svh
 +++ b/tb/top/bgs_top_tb_tests.svh
 @@ -232,6 +232,142 @@
@@ -487,7 +487,7 @@ index 630d28d..5228864 100644
    endtask
  
    //----------------------------------------------------------------------------------------
-@@ -1119,6 +1255,7 @@
+@@ -1164,6 +1300,7 @@
        "reset_fabric": test_reset_fabric();
        "reset_both": test_reset_both();
        "reset_sweep": test_reset_sweep();
