@@ -6,9 +6,11 @@ the top's own logic, twelve model-buffer SRAMs and four copies of the hardened l
 ``bgs_lane``, whose layouts are merged into the top's GDS. The chip places ``bgs_top`` alone.
 The lane's own views are handed over as well, for flat timing and for reading the top's
 layout. ``make handoff`` writes every view with a manifest (``flow/README.rst``, "Hand-off
-and sign-off"). The design is signed off: one ``make signoff`` from a clean checkout of
-``addf713`` (run 027) gave SIGNOFF PASS at every level of the three revisions, and every own
-script passed (``README.rst`` lists what is still open).
+and sign-off"). The design is signed off at ``addf713``: one ``make signoff`` from a clean checkout of it
+(run 027) gave SIGNOFF PASS at every level of the three revisions, and every own script
+passed. The later commits change the top bench and the ECO patches' bench only, and the
+head's own ``make signoff`` (run 028) is not complete (``README.rst`` gives its state and
+lists what is still open).
 
 The lane's layout is that of commit ``67900ea`` (run 024) and the top's that of ``492b093``
 (run 026), built from the RTL with the mends of ``87ba375`` and ``7913a1a``. Their floorplan

@@ -359,3 +359,21 @@ not exist for that run. Each run has a record beside this file.
      - not read
      - 0
      - 220 ECO cells
+   * - `028 <028-stalled-reset.rst>`_
+     - c8a0edb
+     - bgs_lane, bgs_top
+     - top bench's reset_clk ends with rst_n while the result port is stalled; one make signoff from a clean checkout: SIGNOFF PASS each (28 and 29 passed), every own script passes on the three revisions
+     - +23.6 / 0, +4.3 / 0
+     - +6.9, +8.5
+     - not read
+     - 0
+     - 26,642 and 32,945 synthesized
+   * - `028 <028-stalled-reset.rst>`_
+     - c8a0edb
+     - bgs_lane_eco1, bgs_top_eco1, bgs_lane_eco2
+     - same run: SIGNOFF PASS each (29, 30 and 29 passed); bgs_top_eco2 not ended when recorded (its bench, coverage, mutants and gatesim passed in a partial run)
+     - +23.6 / 0, +4.3 / 0, +23.6 / 0
+     - +6.9, +8.5, +3.2
+     - not read
+     - 0
+     - 1, 0 and 64 ECO cells
